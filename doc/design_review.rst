@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, by working concrete
+cases through it. Each row gives the failing case, its severity, the fix that
+the plan and the specification now carry, and the testbench run or flow step
+that covers it. Run names are the ``+test=`` arguments of the testbench.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A request raises (q, s) from 0 to 512 and leaves a pending set; the
+       credit's debit takes it back to 0 while the set still waits. The
+       opposite order needs the opposite result, so no fixed priority is
+       right.
+     - serious
+     - Sets and clears of one bank travel in order on one path; per bit the
+       later event wins.
+     - ``order`` (both orders), ``random`` (every credit against the model)
+   * - DR-2
+     - A queue's only demand is a pending set. It is picked, and the set
+       drains into its word in the cycle that P3 reads it, so the source
+       starves.
+     - serious
+     - An entry of a queue between its pick and its completion drains only
+       into that completion. No regfile word is read and written in one
+       cycle (RTL assertion).
+     - ``order``, assertion in the source round-robin
+   * - DR-3
+     - Two ports of one bank restart together; debits picked before the
+       debit queue fills still arrive and are dropped.
+     - serious
+     - A debit entry is reserved at the pick and returned at the queue's
+       release.
+     - ``one_bank``, overflow assertion in the bank
+   * - DR-4
+     - A 64-bit configuration write does not fit a 64-bit packet, nor its
+       answer a 48-bit credit message.
+     - serious
+     - Configuration moves 32 bits: a register or half a memory word.
+     - ``config``
+   * - DR-5
+     - A stopped queue keeps earning and bursts when it resumes.
+     - serious
+     - The refill uses scale 0 while the queue is stopped.
+     - ``shaping``
+   * - DR-6
+     - Two banks raise sets while the pending buffer has one free entry,
+       and one set is lost.
+     - serious
+     - A bank holds a reservation before it issues a request's read; the
+       half grants only while entries and reservations fit.
+     - ``order`` (buffer kept full)
+   * - DR-7
+     - A clock gate whose enable is low or unknown in reset hides the reset
+       edge from its flops.
+     - serious
+     - Every functional enable includes the unit's reset and its sweep.
+     - four-state reset simulation, ``reset``
+   * - DR-8
+     - A queue's band and stop go stale after a profile write until its next
+       report.
+     - serious
+     - The specification states that band and stop follow the table as it
+       stands at each report, and space 4 writes them directly.
+     - ``shaping``
+   * - DR-9
+     - With one credit per request the two demand write ports carry two
+       writes per credit; the plain port order fed one half sixteen cycles
+       in a row.
+     - serious
+     - Port order {port[3:0], port[4]}; 16 pending entries per half. The
+       one-credit-per-request rate is measured and reported.
+     - ``workload`` (FIGURE credits_per_cycle), ``single``
+   * - DR-10
+     - Requests to one balance word serialise three cycles apart.
+     - serious
+     - A request merges into a queued or in-flight update of its word.
+     - ``same_word``
+   * - DR-11
+     - Refill arithmetic before the macro write does not fit a cycle.
+     - serious
+     - The multiply has its own stage; write-back three cycles after the
+       read.
+     - placed timing at SS; refill-period assertion in the shaper
+   * - DR-12
+     - The single-queue rate was overstated.
+     - minor
+     - The allowance caps a queue at 7 credits in 128 cycles.
+     - ``shaping``
+   * - DR-13
+     - With ``crd_ready`` low, a read answer found no slot and stalled the
+       depth channel.
+     - minor
+     - One output entry is kept for read answers.
+     - ``output_stall``
+   * - DR-14
+     - A balance could wrap past 2^31 - 1.
+     - minor
+     - Balances saturate.
+     - ``same_word``
+   * - DR-15
+     - Cell area and outline disagreed.
+     - minor
+     - The outline follows the first synthesis at 52% utilization.
+     - floorplan check in CI
+   * - DR-16
+     - The stage budget ignored clock-to-Q, skew and clock-path OCV.
+     - minor
+     - About 800 ps of logic flop to flop and 750 ps into an SRAM.
+     - placed timing at SS
+   * - DR-17
+     - ``PROFILE_ENTRIES`` moves the total by only about 4%.
+     - minor
+     - Stated; the planned size is corrected if synthesis is further off.
+     - first synthesis record in runs/
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - Only north ports have demand. A set for (q, a) ages past 16 cycles
+       while q is picked, takes the write port in the cycle that P3 reads
+       q's word, and is lost.
+     - serious
+     - The in-flight ban covers aged entries too.
+     - ``order``, read-write assertion in the source round-robin
+   * - R2-2
+     - A request merges into a debit's update and raises a set for which no
+       pending entry was reserved.
+     - serious
+     - A request brings a reservation before it merges into a debit.
+     - ``order``
+   * - R2-3
+     - With 512-byte requests each credit needs a completion and a set write,
+       two writes a cycle on two ports.
+     - serious
+     - Pending buffers deepened to 16 entries a half, so sets combine with
+       each other and with completions. The one-credit-per-request rate is
+       measured; the sustained requirement is met with larger requests.
+     - ``single`` (FIGURE credits_per_cycle_single)
+   * - R2-4
+     - A configuration write to a demand or balance word hangs a queue or
+       starves a source.
+     - serious
+     - Demand and balance words are read-only to configuration.
+     - ``config``
+   * - R2-5
+     - Completions pile up with no storage when one half takes every pick.
+     - serious
+     - A bank's debit reservation is returned only at the completion write,
+       so at most 4 completions a bank wait, held in the bank.
+     - ``order`` (north ports only)

@@ -1,0 +1,295 @@
+Pinega-ECS interface
+====================
+
+Pinega-ECS issues 512-byte credits for the 256 egress queues of one egress
+core to up to 32 source devices. Everything that the neighbours see is given
+here: ports, packet formats, the configuration space, latencies, reset and the
+outcome wherever two requests meet on one resource. The testbench is written
+from this page alone.
+
+A queue is numbered q = port × 8 + class (port 0 to 31, class 0 to 7), and a
+source s runs from 0 to 31. All multi-bit fields are unsigned unless marked
+signed. A cycle is one period of ``clk``; a transfer on a valid/ready channel
+takes place at a rising edge at which both valid and ready are high.
+
+Ports
+-----
+
+=================  =====  ======  ==========================================
+Port               Dir    Width   Meaning
+=================  =====  ======  ==========================================
+``clk``            in     1       937.5 MHz in mode ``func``, 100 MHz in ``shift``
+``rst_n``          in     1       synchronous reset, active low
+``depth_valid``    in     1       depth report or configuration packet offered
+``depth_ready``    out    1       packet accepted at this edge if valid
+``depth_data``     in     64      packet, format below
+``req0_valid``     in     1       credit request offered on lane 0
+``req0_ready``     out    1       request accepted at this edge if valid
+``req0_data``      in     48      request, format below
+``req1_*``         ..     ..      lane 1, as lane 0
+``crd_valid``      out    1       credit message or read answer offered
+``crd_ready``      in     1       message taken at this edge if valid
+``crd_data``       out    48      message, format below
+``scan_en``        in     1       scan shift enable, low in mode ``func``
+``scan_in``        in     16      scan chain inputs
+``scan_out``       out    16      scan chain outputs
+=================  =====  ======  ==========================================
+
+Every ready and ``crd_valid`` is driven from a register. ``depth_data`` and
+the request data are captured into registers at the port before any decoding.
+Bits that a format leaves unused are ignored on inputs and driven low on
+outputs.
+
+Formats
+-------
+
+Depth channel (``depth_data``)
+    ====== ============================================================
+    Bits   Field
+    ====== ============================================================
+    63:62  kind: 0 depth report, 1 configuration write,
+           2 configuration read, 3 accepted and dropped
+    ====== ============================================================
+
+    Depth report (kind 0)
+
+    ====== ============================================================
+    39:32  queue q
+    23:0   egress depth of q in bytes
+    ====== ============================================================
+
+    Configuration write or read (kind 1 or 2)
+
+    ====== ============================================================
+    61:59  space (table below)
+    58:46  address within the space
+    43:32  tag, returned in the read answer (ignored by writes)
+    31:0   write data (ignored by reads)
+    ====== ============================================================
+
+Credit request (``req0_data``, ``req1_data``)
+    ====== ============================================================
+    44:40  source s
+    39:32  queue q
+    15:0   byte count, added to the balance of (q, s)
+    ====== ============================================================
+
+Credit channel (``crd_data``)
+    ====== ============================================================
+    47     0 credit message, 1 read answer
+    ====== ============================================================
+
+    Credit message (bit 47 low): one credit of 512 bytes for queue q,
+    granted to source s.
+
+    ====== ============================================================
+    44:40  source s
+    39:32  queue q
+    ====== ============================================================
+
+    Read answer (bit 47 high)
+
+    ====== ============================================================
+    46:44  space of the read
+    43:32  tag of the read
+    31:0   read data
+    ====== ============================================================
+
+Configuration space
+-------------------
+
+A configuration packet reads or writes 32 bits. The depth channel takes no
+further packet until a configuration packet has finished, so packets act in
+the order in which they are accepted, and a read that follows a write returns
+the written value. A write to an address that the tables do not list is
+ignored, and a read of one returns zero.
+
+===== =========================== ===================================== =====
+Space Contents                    Address                               Write
+===== =========================== ===================================== =====
+0     registers                   register number (table below)         yes
+1     class bucket words          {half, q}: bit 8 selects bits 63:32   yes
+2     demand words                {half, q}: bit 8 selects bits 63:32   no
+3     balances                    {q, s}: bits 12:5 q, bits 4:0 s       no
+4     queue state                 q                                     yes
+===== =========================== ===================================== =====
+
+Balance and demand words can only be read. A write would break the rule that
+a demand bit is set exactly when its balance is positive, and a queue whose
+demand word is empty would then be picked with no source to credit.
+
+Registers (space 0)
+
+============= ========= ============================================== =======
+Address       Bits      Field                                          Reset
+============= ========= ============================================== =======
+0x000 + p     15:0      port p rate, in 1/16 byte per cycle            0
+              31:16     port p bucket depth, in bytes                  0
+0x020 + k     4j+3:4j   weight of source 8k + j (k 0 to 3, j 0 to 7)    0
+0x040 + e     23:0      profile entry e: depth threshold in bytes      0
+              31:24     profile entry e: rate scale in 1/16            0
+0x080 + p     23:0      stop threshold of profile p (p 0 to 3)         0
+0x0A0 + k     2j+1:2j   profile of queue 16k + j (k 0 to 15, j 0 to 15) 0
+============= ========= ============================================== =======
+
+Profile entries run from e = 0 to ``PROFILE_ENTRIES`` - 1 (32 as built). With
+B = ``PROFILE_ENTRIES`` / 4 bands per profile, entry e belongs to profile
+e / B as its band e mod B. Unused bits of a register read as zero.
+
+Class bucket word (space 1), one per queue
+
+======== ======================================================
+Bits     Field
+======== ======================================================
+23:0     tokens, in bytes
+31:24    zero
+47:32    base rate, in bytes per refill period of 128 cycles
+63:48    bucket depth (cap on the tokens), in bytes
+======== ======================================================
+
+Demand word (space 2), one per queue
+
+======== ======================================================
+Bits     Field
+======== ======================================================
+31:0     demand bitmap: bit s is set when the balance of (q, s) is positive
+36:32    round-robin pointer: the source that received the last credit
+43:40    remaining weight of the pointer source
+======== ======================================================
+
+A balance (space 3) is a signed 32-bit byte count. Queue state (space 4) holds
+the queue's band in bits 3:0 and its stop bit in bit 4.
+
+Normal operation
+----------------
+
+Reset leaves every register, balance, demand word and bucket word at zero, so
+no queue earns until software has written its port, profile and bucket
+settings.
+
+Depth reports
+    A report for queue q with depth d sets the queue's band and stop bit at
+    once, against the profile table as it stands then. With p the queue's
+    profile, the band is the number of entries b = 1 to B - 1 of profile p
+    whose threshold is at most d, and the stop bit is set when d is at least
+    the stop threshold of p. A later write to a threshold, a scale or a
+    profile select acts on the queue at its next report. A write to space 4
+    sets a queue's band and stop bit directly.
+
+Credit requests
+    A request adds its byte count to the balance of (q, s), saturating at
+    2^31 - 1. A source has demand for a queue while its balance is positive.
+
+Shaping
+    Every queue is refilled once every 128 cycles. A refill adds
+    base rate × scale / 16 bytes (rounded down) to the tokens, where scale is
+    the scale of the queue's band in its profile, or 0 while the queue is
+    stopped. It takes 512 bytes for each credit issued since the last refill,
+    and caps the tokens at the bucket depth. After the refill the queue may
+    take up to min(7, tokens / 512) credits before its next refill. A port's
+    bucket gains its rate every cycle, is capped at its depth, loses 512 bytes
+    for each credit of the port, and lets the port take credits only while it
+    is positive. It can fall to at most two credits below zero.
+
+Queue pick
+    A queue is picked when it is not stopped, has a source with demand, has
+    credits left in this refill period, its port bucket is positive, and no
+    credit of the queue is still being processed. A credit is being processed
+    from its pick until its balance update has been written back, which takes
+    about 12 cycles. Ports are taken in round-robin order port[3:0], port[4]
+    (0, 16, 1, 17, and so on), and within a port the classes in round-robin
+    order. At most one queue is picked per cycle.
+
+Source choice
+    Each credit of a queue goes to a source with demand for it, by weighted
+    round-robin. The source at the pointer keeps the grant while its
+    remaining weight is not zero and it still has demand; the remaining
+    weight then falls by one. Otherwise the grant moves to the next source
+    after the pointer that has demand, and its remaining weight is loaded
+    with its weight. A source with weight w therefore takes w + 1 credits in
+    a row when it has the demand. The credit is subtracted from the granted
+    source's balance.
+
+Throughput
+    One credit per cycle is sustained while enough queues are eligible and
+    ``crd_ready`` is high. The workload of the testbench measures it
+    (FIGURE credits_per_cycle).
+
+Latencies
+---------
+
+Cycle a is the cycle that ends at the rising edge at which a transfer takes
+place.
+
+============================ ===================================================
+Event                        Latency
+============================ ===================================================
+pick to credit output        A queue picked in cycle c has its credit on
+                             ``crd_data`` with ``crd_valid`` high in cycle
+                             c + 4 when no earlier message is waiting.
+stop                         After a report with the stop condition accepted
+                             in cycle a, the queue is not picked in cycle a + 3
+                             or later. With an empty output queue and
+                             ``crd_ready`` high, its last credit can therefore
+                             be offered in cycle a + 6, and none in cycle a + 7
+                             or later.
+un-stop                      After a report that clears the stop bit, accepted
+                             in cycle a, the queue can be picked from cycle
+                             a + 3 on.
+request to credit            A request accepted in cycle a that gives an
+                             otherwise eligible queue its only demand, with
+                             nothing else eligible and the output empty, has
+                             its credit offered by cycle a + 24.
+configuration read           The answer is offered within 200 cycles.
+============================ ===================================================
+
+Reset
+-----
+
+``rst_n`` must be held low for at least 4 cycles. It clears every register,
+queue, pipeline and reservation, whatever state it interrupts, and starts the
+initial sweep that writes zero to every word of every memory. While ``rst_n``
+is low and during the sweep, ``depth_ready``, ``req0_ready`` and
+``req1_ready`` are low, so no transfer is accepted, and ``crd_valid`` is low.
+The readies are low for at least 256 cycles after the first cycle in which
+``rst_n`` is high, and rise by cycle 270. A request or packet offered in the
+first cycle after they rise is accepted and acts normally.
+
+Where requests meet
+-------------------
+
+============================================== =================================
+Case                                           Outcome
+============================================== =================================
+A request and a debit on one balance word      Both apply. The demand bit of
+                                               each source ends set exactly
+                                               when its balance is positive.
+Both lanes on one bank                         Both are taken; the bank takes
+                                               one a cycle. Within a lane,
+                                               requests act in their order.
+                                               Between lanes the order is free.
+Both lanes on one balance word                 The byte counts add. Saturation
+                                               at 2^31 - 1 makes the order
+                                               matter only when a debit lies
+                                               between them at the limit.
+A set and a completion on one demand word      The events of one queue act in
+                                               the order of their balance
+                                               updates, and for each bit the
+                                               later one wins.
+Configuration write and refill on one bucket   The written half replaces the
+word                                           half that the refill would write,
+                                               at that queue's next refill, and
+                                               the allowance is then taken from
+                                               the tokens as written.
+Configuration read of a bucket word            Answered at the queue's next
+                                               refill read.
+A read answer and credits at the output        Free order. One output entry is
+                                               kept for read answers, so an
+                                               answer waits for nothing but
+                                               ``crd_ready``.
+Stop and un-stop reports back to back          Each acts in its order with the
+                                               latencies above; the last one
+                                               decides.
+A report and a queue-state write               They arrive in order on one
+                                               channel; the later one decides.
+============================================== =================================

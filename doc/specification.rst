@@ -1,0 +1,131 @@
+Pinega-ECS specification
+========================
+
+Pinega-ECS is the egress credit scheduler of a 12.8 Tb/s VOQ chassis switch.
+The chip carries four of them, one for each egress core of 32 ports at 100G.
+Each issues 512-byte credits for its 256 egress queues (32 ports by 8
+classes) to up to 32 fabric-attached source devices, at one credit per cycle
+(937.5 M credits/s, the fabric's 1.2x speedup over 3.2 Tb/s at 512 bytes a
+credit). It is one flat ASAP7 block, ``ecs``, with one clock at 937.5 MHz and
+twenty SRAM macros.
+
+The behaviour at the ports is specified in :doc:`interface`. The units, the
+pipeline and the signals between units are in :doc:`microarchitecture`. The
+review of the plan is in :doc:`design_review`, and the integration data for
+the neighbouring blocks is in :doc:`integration`.
+
+Units
+-----
+
+A credit passes through the units from west to east.
+
+- Depth and configuration ingest takes depth reports and configuration
+  packets from the egress traffic manager and answers reads on the credit
+  channel.
+- Rate adaptation holds the profile table and sets each queue's band and stop
+  bit at each report.
+- The shaper refills the class buckets from two bucket macros, keeps the 32
+  port buckets in flops, and picks one eligible queue per cycle, port first.
+- Source round-robin, one per half of the queues, reads the picked queue's
+  demand word and chooses a source by weighted round-robin.
+- Sixteen balance banks add requests to and subtract credits from the
+  per-source balances and report each balance that crosses zero.
+- The credit output merges credits and read answers into the 48-bit credit
+  channel.
+
+Memories
+--------
+
+=================== ===================== ===== ==========================================
+Memory              Macro                 Count Contents
+=================== ===================== ===== ==========================================
+balance bank m      fakeram_256x64        16    balances of ports 2m and 2m+1, all sources
+class bucket k      fakeregfile_128x64    2     tokens, base rate, depth of queues 128k+
+demand k            fakeregfile_128x64    2     demand bitmap, pointer, remaining weight
+=================== ===================== ===== ==========================================
+
+Macro area is 16 × 702.2 + 4 × 280.9 = 12,360 um². The SRAM Liberty views
+are typical-only, so the macro timing carries a 10% derate and every SRAM
+figure here is an estimate.
+
+Sizing
+------
+
+``PROFILE_ENTRIES`` sets the size of the profile table (16 to 48 entries, 4
+profiles). It is the only parameter that moves the logic size, by about 120
+cells an entry. It is set from the first synthesis to come nearest 49,000
+cells.
+
+Timing budget
+-------------
+
+The clock period is 1066.7 ps. At the slow corner (SS, 0.63 V, 100 C) a
+register-to-register stage keeps about 800 ps for logic and wire:
+
+========================================= ==========
+Item                                      ps
+========================================= ==========
+period                                    1066.7
+setup uncertainty                         32
+skew, clock-path variation                60 + 20
+scan flop clock-to-Q and setup            94 + 15
+data-path variation (5%)                  40
+logic and wire                            about 805
+========================================= ==========
+
+An SRAM input needs 50 ps of setup and its clock pin is tapped about 30 ps
+ahead of the flops, which leaves about 750 ps into an SRAM. SRAM outputs
+switch 218 ps after the clock at the typical view, so their data is
+registered beside the macro before any logic.
+
+Port budgets count from the mean clock arrival at the registers: 425 ps for
+depth reports and 530 ps for credit requests and credit messages, inside
+and outside. The neighbours time their port flops against our insertion
+delay, which must stay at 350 ps or less at every flop and SRAM clock pin,
+with 80 ps of skew or less, macros included.
+
+Clock, reset and test
+---------------------
+
+- ``clk`` enters mid-south. A root buffer at the pin drives a trunk to the
+  core centre and balanced branches to the four quadrants, on M5 and M6 at
+  double width and spacing. The SRAM clock pins hang on the register tree,
+  tapped early to close their 50 ps input hold with few buffers.
+- ``rst_n`` is synchronous. It is registered at the pin and fanned out
+  through a register for each unit.
+- Every flop is a scan flop, on 16 chains balanced to one flop and stitched
+  by location after global placement. Scan ports sit on the south edge. The
+  SRAMs are not on the chains. Clock gates sit on the configuration register
+  groups and on the balance-bank pipelines, with their test enable on
+  ``scan_en``.
+- Mode ``func`` runs at 937.5 MHz with ``scan_en`` low, and mode ``shift``
+  at 100 MHz with ``scan_en`` high.
+
+Floorplan
+---------
+
+::
+
+   north +-------------------------------------------------------------+
+         | [B0|ch|B1]  [B2|ch|B3]      [B4|ch|B5]  [B6|ch|B7]           |
+   west  |  ingest       [RB0]   pick     [RD0]  source RR   requests   | east
+   depth |  rate adapt   [RB1]   elig.    [RD1]  credit out  credits    |
+         | [B8|ch|B9]  [B10|ch|B11]  gap [B12|ch|B13] [B14|ch|B15]      |
+   south +-----------------------------clk, rst_n, scan----------------+
+
+- The bank macros stand upright in pairs, the left one mirrored, so both pin
+  edges face a 14 um channel that holds the two bank controllers. The rows
+  are flush with the north and south core edges, and the south row leaves a
+  20 um gap at the middle for the clock entry and the scan and reset pins.
+- The bucket macros stand left of centre beside the refill engines and the
+  demand macros right of centre beside the source round-robin.
+- Depth reports enter on the west edge, requests and credits on the east,
+  clock, reset and scan on the south. Signals use M1 to M7, and M8 and M9
+  carry power only.
+- Power: M1 and M2 rails, straps on M5 to M7, an M8 and M9 mesh with the
+  block's supply pins on M9, and M5 straps over each macro's M4 supply pins.
+  Macros take 1.5 mW (single port) and 1.2 mW (1R1W) each, 28.8 mW in all,
+  and the static drop must stay within 3% of the supply on each rail.
+
+The outline comes from 52% utilization of the synthesized cells plus the
+macros, as a rectangle of aspect ratio 1:1 to 1.6:1.
