@@ -19,7 +19,7 @@ Module                      Work
                             ``run`` once every initial sweep has ended
 ``ecs_ingest``              depth channel register, report decode, configuration
                             sequencer, read answers
-``ecs_config_regs``         register space 0, clock-gated by group
+``ecs_config_regs``         register space 0, one clock gate a register
 ``ecs_rate_adapt``          band and stop of every queue, space 4
 ``ecs_shaper``              eligibility, port buckets, two-level pick (P0 to P2),
                             reservations, in-flight bits

@@ -95,8 +95,8 @@ Clock, reset and test
   through a register for each unit.
 - Every flop is a scan flop, on 16 chains balanced to one flop and stitched
   by location after global placement. Scan ports sit on the south edge. The
-  SRAMs are not on the chains. Clock gates sit on the configuration register
-  groups and on the balance-bank pipelines, with their test enable on
+  SRAMs are not on the chains. Clock gates sit on every configuration register
+  and on the balance-bank pipelines, with their test enable on
   ``scan_en``.
 - Mode ``func`` runs at 937.5 MHz with ``scan_en`` low, and mode ``shift``
   at 100 MHz with ``scan_en`` high.
