@@ -210,9 +210,14 @@ Dispatcher to bank m
 ``bank_req_q``          [15:0][3:0]  q[3:0]
 ``bank_req_s``          [15:0][4:0]  source
 ``bank_req_bytes``      [15:0][15:0] byte count
-``bank_req_taken``      [15:0]       bank m moved a request out of its queue;
-                                     the dispatcher holds 2 credits per bank
+``bank_req_taken``      [15:0]       bank m moved a request out of its queue
+                                     or merged it; the dispatcher holds 2
+                                     credits per bank
 ======================= ============ ===========================================
+
+Two credits give one request a cycle per bank only because the bank takes a
+request in its arrival cycle when its queue is empty, and the dispatcher may
+spend a credit in the cycle that ``bank_req_taken`` returns it.
 
 Output
 
