@@ -132,7 +132,7 @@ Address       Bits      Field                                          Reset
 0x0A0 + k     2j+1:2j   profile of queue 16k + j (k 0 to 15, j 0 to 15) 0
 ============= ========= ============================================== =======
 
-Profile entries run from e = 0 to ``PROFILE_ENTRIES`` - 1 (32 as built). With
+Profile entries run from e = 0 to ``PROFILE_ENTRIES`` - 1 (16 as built). With
 B = ``PROFILE_ENTRIES`` / 4 bands per profile, entry e belongs to profile
 e / B as its band e mod B. Unused bits of a register read as zero.
 
@@ -196,7 +196,9 @@ Queue pick
     credits left in this refill period, its port bucket is positive, and no
     credit of the queue is still being processed. A credit is being processed
     from its pick until its balance update has been written back, which takes
-    about 12 cycles. Ports are taken in round-robin order port[3:0], port[4]
+    about 12 cycles. A queue is also not picked in the four cycles in which
+    its bucket word is being refilled. Ports are taken in round-robin order
+    port[3:0], port[4]
     (0, 16, 1, 17, and so on), and within a port the classes in round-robin
     order. At most one queue is picked per cycle.
 
@@ -235,7 +237,10 @@ stop                         After a report with the stop condition accepted
                              or later.
 un-stop                      After a report that clears the stop bit, accepted
                              in cycle a, the queue can be picked from cycle
-                             a + 3 on.
+                             a + 3 on while its port is being served. A queue
+                             that is the only eligible one of its port is
+                             picked from cycle a + 5 on, because the port pick
+                             uses eligibility registered a cycle earlier.
 request to credit            A request accepted in cycle a that gives an
                              otherwise eligible queue its only demand, with
                              nothing else eligible and the output empty, has
@@ -248,9 +253,10 @@ Reset
 
 ``rst_n`` must be held low for at least 4 cycles. It clears every register,
 queue, pipeline and reservation, whatever state it interrupts, and starts the
-initial sweep that writes zero to every word of every memory. While ``rst_n``
-is low and during the sweep, ``depth_ready``, ``req0_ready`` and
-``req1_ready`` are low, so no transfer is accepted, and ``crd_valid`` is low.
+initial sweep that writes zero to every word of every memory. From the
+first cycle after a rising edge that samples ``rst_n`` low, and until the
+sweep has ended, ``depth_ready``, ``req0_ready`` and ``req1_ready`` are low,
+so no transfer is accepted, and ``crd_valid`` is low.
 The readies are low for at least 256 cycles after the first cycle in which
 ``rst_n`` is high, and rise by cycle 270. A request or packet offered in the
 first cycle after they rise is accepted and acts normally.

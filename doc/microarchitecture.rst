@@ -72,8 +72,9 @@ Signal                  Width  Meaning
 ======================= ====== =================================================
 ``rst_*``               1      unit resets, registered copies of the pin register
 ``init_done_*``         1      the unit's initial sweep has ended (low in reset)
-``run``                 1      every sweep has ended and no unit is in reset;
-                               gates the readies of the ports
+``run``                 1      every sweep has ended, no unit is in reset and
+                               ``rst_n`` is high; gates the readies of the
+                               ports and ``crd_valid``
 ======================= ====== =================================================
 
 Configuration bus (``ecs_ingest`` to every target)

@@ -1,6 +1,6 @@
 // Egress credit scheduler of one egress core: 256 queues, 32 sources.
 module ecs #(
-  parameter int PROFILE_ENTRIES = 32
+  parameter int PROFILE_ENTRIES = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -380,6 +380,7 @@ module ecs #(
   ecs_credit_out u_credit_out (
     .clk          (clk),
     .rst          (rst_out),
+    .run          (run),
     .credit_valid (credit_valid),
     .credit_q     (credit_q),
     .credit_s     (credit_s),

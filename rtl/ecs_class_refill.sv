@@ -264,24 +264,24 @@ module ecs_class_refill #(
   // Reads never pause, step through the words one per cycle, and every read
   // is written back three cycles later, so each queue is refilled every 128
   // cycles.
-  refill_continuous : assert property (@(posedge clk) disable iff (rst)
+  refill_continuous : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $past(reading) |-> reading);
-  refill_period : assert property (@(posedge clk) disable iff (rst)
+  refill_period : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     reading && $past(reading) |-> address == $past(address) + 7'd1);
-  refill_write : assert property (@(posedge clk) disable iff (rst)
+  refill_write : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     reading && s3_valid |-> write_en && write_addr == address - 7'd3);
 
-  one_port_per_word : assert property (@(posedge clk) disable iff (rst)
+  one_port_per_word : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(reading && write_en && write_addr == address));
-  take_with_allowance : assert property (@(posedge clk) disable iff (rst)
+  take_with_allowance : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (take & ~allowance_nz) == '0);
-  take_one_queue : assert property (@(posedge clk) disable iff (rst)
+  take_one_queue : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $onehot0(take));
-  credits_within_loaded : assert property (@(posedge clk) disable iff (rst)
+  credits_within_loaded : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     s2_valid |-> s2_left <= loaded);
-  tokens_cover_credits : assert property (@(posedge clk) disable iff (rst)
+  tokens_cover_credits : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     s2_valid |-> tokens >= {12'd0, picked, 9'd0});
-  single_pick_in_read : assert property (@(posedge clk) disable iff (rst)
+  single_pick_in_read : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     s1_valid && s1_took |-> s1_left != 3'd0);
 
 endmodule

@@ -2,6 +2,7 @@
 module ecs_credit_out (
   input  logic            clk,
   input  logic            rst,
+  input  logic            run,
 
   input  logic [1:0]      credit_valid,
   input  logic [1:0][7:0] credit_q,
@@ -114,7 +115,7 @@ module ecs_credit_out (
 
   // CRD REGISTER
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || !run) begin
       crd_valid <= 1'b0;
     end else if (free) begin
       crd_valid <= answer_held || queue_any || incoming_valid;
@@ -161,7 +162,7 @@ module ecs_credit_out (
   end
 
   // CHECKS
-  one_credit_per_cycle: assert property (@(posedge clk) disable iff (rst) !(credit_valid[0] && credit_valid[1]));
-  queue_never_overflows: assert property (@(posedge clk) disable iff (rst) push |-> !queue_full);
+  one_credit_per_cycle: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(credit_valid[0] && credit_valid[1]));
+  queue_never_overflows: assert property (@(posedge clk) disable iff (rst !== 1'b0) push |-> !queue_full);
 
 endmodule

@@ -118,7 +118,7 @@ module ecs_ingest (
   end
 
   // CHECKS
-  ack_only_when_active: assert property (@(posedge clk) disable iff (rst) cfg_ack |-> op_active);
-  no_packet_while_busy: assert property (@(posedge clk) disable iff (rst) transfer |-> !op_active && !answer_valid);
+  ack_only_when_active: assert property (@(posedge clk) disable iff (rst !== 1'b0) cfg_ack |-> op_active);
+  no_packet_while_busy: assert property (@(posedge clk) disable iff (rst !== 1'b0) transfer |-> !op_active && !answer_valid);
 
 endmodule

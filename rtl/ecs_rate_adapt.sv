@@ -137,6 +137,6 @@ module ecs_rate_adapt #(
   end
 
   // CHECKS
-  one_source_per_cycle: assert property (@(posedge clk) disable iff (rst) !(report_valid && state_op));
+  one_source_per_cycle: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(report_valid && state_op));
 
 endmodule

@@ -19,6 +19,7 @@ module ecs_reset (
   logic rst_pin;
   logic any_reset;
   logic all_done;
+  logic run_q;
 
   // PIN REGISTER
   always_ff @(posedge clk) begin
@@ -47,7 +48,11 @@ module ecs_reset (
   end
 
   always_ff @(posedge clk) begin
-    run <= !any_reset && all_done;
+    run_q <= !any_reset && all_done;
   end
+
+  // The raw pin joins run so that every ready and crd_valid register clears at
+  // the first edge that samples rst_n low, before the unit resets have acted.
+  assign run = run_q && rst_n;
 
 endmodule

@@ -297,14 +297,14 @@ module ecs_shaper #(
   end
 
   // CHECKS
-  pick_eligible : assert property (@(posedge clk) disable iff (rst)
+  pick_eligible : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     go |-> (take & (in_flight | stop | ~demand_any | ~allowance_nz)) == '0);
-  release_in_flight : assert property (@(posedge clk) disable iff (rst)
+  release_in_flight : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (release_hit & ~in_flight) == '0);
-  slot_bounds : assert property (@(posedge clk) disable iff (rst)
+  slot_bounds : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     slots_free <= 3'(SLOTS) && !(slot_release && slots_free == 3'(SLOTS) && !go));
   for (genvar m = 0; m < 16; m++) begin : g_bank_check
-    bank_bounds : assert property (@(posedge clk) disable iff (rst)
+    bank_bounds : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       bank_used[m] <= 3'(BANK_ENTRIES) && !(bank_return[m] && bank_used[m] == 3'd0));
   end
 

@@ -44,9 +44,9 @@ module ecs_shaper_port_bucket (
   // CHECKS
   // A port is debited only while positive, so it never falls below minus one credit.
   for (genvar p = 0; p < 32; p++) begin : g_check
-    debit_when_positive : assert property (@(posedge clk) disable iff (rst)
+    debit_when_positive : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       take[p] |-> positive[p]);
-    level_floor : assert property (@(posedge clk) disable iff (rst)
+    level_floor : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       level[p] >= -CREDIT);
   end
 

@@ -66,7 +66,7 @@ module ecs_shaper_port_pick (
     pick_port <= port_of(int'(position));
   end
 
-  grant_onehot : assert property (@(posedge clk) disable iff (rst)
+  grant_onehot : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $onehot0(grant) && (grant != '0) == (request != '0));
 
 endmodule
