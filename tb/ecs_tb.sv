@@ -1,0 +1,1804 @@
+`timescale 1ns/1ps
+
+module ecs_tb;
+
+  import ecs_model_pkg::*;
+
+  // CLOCK AND PORTS
+  real period_ns = 1.066667;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        depth_valid = 1'b0;
+  logic        depth_ready;
+  logic [63:0] depth_data = 64'd0;
+  logic        req0_valid = 1'b0;
+  logic        req0_ready;
+  logic [47:0] req0_data = 48'd0;
+  logic        req1_valid = 1'b0;
+  logic        req1_ready;
+  logic [47:0] req1_data = 48'd0;
+  logic        crd_valid;
+  logic        crd_ready = 1'b0;
+  logic [47:0] crd_data;
+  logic        scan_en = 1'b0;
+  logic [15:0] scan_in = 16'd0;
+  logic [15:0] scan_out;
+
+  ecs dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .depth_valid (depth_valid),
+    .depth_ready (depth_ready),
+    .depth_data  (depth_data),
+    .req0_valid  (req0_valid),
+    .req0_ready  (req0_ready),
+    .req0_data   (req0_data),
+    .req1_valid  (req1_valid),
+    .req1_ready  (req1_ready),
+    .req1_data   (req1_data),
+    .crd_valid   (crd_valid),
+    .crd_ready   (crd_ready),
+    .crd_data    (crd_data),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.066667;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // BENCH STATE
+  typedef struct {
+    bit [63:0] data;
+    longint    at;
+    bit        exact;
+  } depth_item_t;
+
+  typedef struct {
+    bit [47:0] data;
+    longint    at;
+    bit        exact;
+  } request_item_t;
+
+  localparam int GEN_NONE = 0;
+  localparam int GEN_WORKLOAD = 1;
+  localparam int GEN_SINGLE = 2;
+  localparam int GEN_RANDOM = 3;
+  localparam int GEN_FIXED = 4;
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW = 2;
+  localparam int READY_SPELLS = 3;
+
+  ecs_model model = new();
+
+  longint cycle = 0;
+  longint watchdog_limit = 200000;
+  string  test_name = "workload";
+  int     seed = 1;
+  longint unsigned random_state = 64'h2545_f491_4f6c_dd1d;
+
+  depth_item_t   depth_fifo [$];
+  request_item_t lane0_fifo [$];
+  request_item_t lane1_fifo [$];
+  depth_item_t   depth_item = '{default: 0};
+  request_item_t lane_item [2] = '{default: '{default: 0}};
+  bit            depth_busy = 0;
+  bit            lane_busy [2] = '{0, 0};
+  bit            config_open = 0;
+  bit [11:0]     next_tag = 12'h5a0;
+
+  // reset and sweep
+  int     reset_hold = 6;
+  bit     reset_acted = 0;
+  bit     previous_rst_n = 1;
+  longint release_cycle = -1;
+  bit     risen [3] = '{0, 0, 0};
+  longint rise_cycle [3] = '{0, 0, 0};
+  longint resets_seen = 0;
+
+  // sampled outputs
+  bit seen_depth_ready = 0;
+  bit seen_lane_ready [2] = '{0, 0};
+
+  // output policy
+  int     ready_mode = READY_HIGH;
+  int     ready_percent = 100;
+  int     spell_low_min = 1;
+  int     spell_low_max = 4;
+  int     spell_high_min = 1;
+  int     spell_high_max = 20;
+  int     spell_left = 0;
+  bit     spell_state = 1;
+
+  // generators
+  int     generator = GEN_NONE;
+  int     active_queues [$];
+  int     generator_index = 0;
+  longint generator_threshold = 6144;
+  int     generator_min_bytes = 512;
+  int     generator_max_bytes = 8192;
+  longint inflight_bytes [QUEUES] = '{default: 0};
+  bit     inflight_pair [QUEUES*SOURCES] = '{default: 0};
+  bit [47:0] fixed_word [2] = '{0, 0};
+  bit     fixed_on [2] = '{0, 0};
+  int     lane_gap_percent = 0;
+  int     spill_percent = 20;
+  int     large_percent = 5;
+  int     depth_gap_percent = 0;
+
+  // counters and logs
+  longint accepted_requests [2] = '{0, 0};
+  longint lane_offered [2] = '{0, 0};
+  longint credit_count = 0;
+  int     queue_credits [QUEUES] = '{default: 0};
+  longint last_queue_credit [QUEUES] = '{default: -1};
+  longint credit_log_cycle [$];
+  int     credit_log_queue [$];
+  int     credit_log_source [$];
+  bit     credit_logging = 0;
+  longint last_depth_accept = -1;
+  longint last_lane_accept [2] = '{-1, -1};
+  longint answer_count = 0;
+  longint lane_ready_cycles [2] = '{0, 0};
+
+  // order check
+  bit     order_check = 0;
+  int     order_last_port = -1;
+  int     order_last_class [PORTS] = '{default: -1};
+  longint window_start = 0;
+  longint window_credits = 0;
+  bit     window_on = 0;
+
+  // RANDOM NUMBERS
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[63:32];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low) return low;
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return (random32() % 100) < percent;
+  endfunction
+
+  function automatic void fail(string message);
+    model.now = cycle;
+    model.fail(message);
+  endfunction
+
+  // PACKETS
+  function automatic bit [63:0] random64();
+    return {random32(), random32()};
+  endfunction
+
+  function automatic bit [63:0] write_packet(int space, int address, bit [31:0] data);
+    bit [63:0] packet = random64();
+    packet[63:62] = 2'd1;
+    packet[61:59] = space;
+    packet[58:46] = address;
+    packet[31:0] = data;
+    return packet;
+  endfunction
+
+  function automatic bit [63:0] read_packet(int space, int address);
+    bit [63:0] packet = random64();
+    packet[63:62] = 2'd2;
+    packet[61:59] = space;
+    packet[58:46] = address;
+    packet[43:32] = next_tag;
+    next_tag = next_tag + 12'd1;
+    return packet;
+  endfunction
+
+  function automatic bit [63:0] report_packet(int q, int depth);
+    bit [63:0] packet = random64();
+    packet[63:62] = 2'd0;
+    packet[39:32] = q;
+    packet[23:0] = depth;
+    return packet;
+  endfunction
+
+  function automatic bit [47:0] request_word(int q, int s, int bytes);
+    bit [47:0] word = random64();
+    word[44:40] = s;
+    word[39:32] = q;
+    word[15:0] = bytes;
+    return word;
+  endfunction
+
+  function automatic void send_depth(bit [63:0] packet);
+    depth_fifo.push_back('{data: packet, at: 0, exact: 0});
+  endfunction
+
+  function automatic void send_depth_at(bit [63:0] packet, longint at);
+    depth_fifo.push_back('{data: packet, at: at, exact: 1});
+  endfunction
+
+  // Select registers are changed field by field, so the bench keeps the
+  // values it has sent: the model only sees them once they are accepted.
+  bit [31:0] select_sent [16] = '{default: 0};
+
+  function automatic void write_config(int space, int address, bit [31:0] data);
+    if (space == 0 && address >= 'h0A0 && address < 'h0B0) select_sent[address - 'h0A0] = data;
+    send_depth(write_packet(space, address, data));
+  endfunction
+
+  function automatic void read_config(int space, int address);
+    send_depth(read_packet(space, address));
+  endfunction
+
+  function automatic void send_report(int q, int depth);
+    send_depth(report_packet(q, depth));
+  endfunction
+
+  function automatic void send_request(int lane, int q, int s, int bytes);
+    request_item_t item = '{data: request_word(q, s, bytes), at: 0, exact: 0};
+    if (lane == 0) lane0_fifo.push_back(item);
+    else lane1_fifo.push_back(item);
+  endfunction
+
+  function automatic void send_request_at(int lane, int q, int s, int bytes, longint at);
+    request_item_t item = '{data: request_word(q, s, bytes), at: at, exact: 1};
+    if (lane == 0) lane0_fifo.push_back(item);
+    else lane1_fifo.push_back(item);
+  endfunction
+
+  // REQUEST GENERATORS
+  function automatic int source_of(int q, int j);
+    return (q * 5 + q / 8 + 8 * j) % SOURCES;
+  endfunction
+
+  function automatic bit generate_request(int lane, output bit [47:0] word);
+    word = 0;
+    if (generator == GEN_FIXED) begin
+      if (!fixed_on[lane]) return 0;
+      word = fixed_word[lane];
+      word[47:45] = random32();
+      word[31:16] = random32();
+      return 1;
+    end
+    if (active_queues.size() == 0 || chance(lane_gap_percent)) return 0;
+    for (int tries = 0; tries < 8; tries++) begin
+      int q = active_queues[generator_index];
+      generator_index = (generator_index + 1) % active_queues.size();
+      case (generator)
+        GEN_WORKLOAD: begin
+          if (model.queue_total(q) + inflight_bytes[q] < generator_threshold) begin
+            int best = source_of(q, 0);
+            for (int j = 1; j < 4; j++) begin
+              if (model.balance[q * SOURCES + source_of(q, j)] < model.balance[q * SOURCES + best]) best = source_of(q, j);
+            end
+            word = request_word(q, best, random_range(generator_min_bytes, generator_max_bytes));
+            return 1;
+          end
+        end
+        GEN_SINGLE: begin
+          for (int j = 0; j < 4; j++) begin
+            int s = source_of(q, (j + tries) % 4);
+            if (model.balance[q * SOURCES + s] == 0 && !inflight_pair[q * SOURCES + s]) begin
+              word = request_word(q, s, CREDIT_BYTES);
+              return 1;
+            end
+          end
+        end
+        GEN_RANDOM: begin
+          int s = random_range(0, SOURCES - 1);
+          if (chance(spill_percent)) q = random_range(0, QUEUES - 1);
+          if (model.queue_total(q) + inflight_bytes[q] < generator_threshold) begin
+            int bytes = chance(large_percent) ? random_range(1, 65535) : random_range(generator_min_bytes, generator_max_bytes);
+            word = request_word(q, s, bytes);
+            return 1;
+          end
+        end
+        default: return 0;
+      endcase
+    end
+    return 0;
+  endfunction
+
+  // OUTPUT READY POLICY
+  function automatic bit ready_policy();
+    case (ready_mode)
+      READY_HIGH: return 1;
+      READY_LOW: return 0;
+      READY_RANDOM: return chance(ready_percent);
+      READY_SPELLS: begin
+        if (spell_left == 0) begin
+          spell_state = !spell_state;
+          spell_left = spell_state ? random_range(spell_high_min, spell_high_max) : random_range(spell_low_min, spell_low_max);
+        end
+        spell_left--;
+        return spell_state;
+      end
+      default: return 1;
+    endcase
+  endfunction
+
+  function automatic int next_port(int p);
+    int position = 2 * (p % 16) + p / 16;
+    position = (position + 1) % PORTS;
+    return position / 2 + 16 * (position % 2);
+  endfunction
+
+  // CYCLE LOOP
+  // Inputs change and outputs are sampled at the falling edge, half a cycle
+  // away from the edge at which the design samples, to avoid races with gated clocks.
+  always @(negedge clk) begin
+    bit answer_taken;
+    bit transfer;
+    bit [47:0] word;
+
+    cycle++;
+    answer_taken = 0;
+
+    // reset pin
+    rst_n = (reset_hold > 0) ? 1'b0 : 1'b1;
+    if (reset_hold > 0) reset_hold--;
+    if (!rst_n && !previous_rst_n) reset_acted = 1;
+    if (rst_n && !previous_rst_n) begin
+      release_cycle = cycle;
+      risen = '{0, 0, 0};
+    end
+    if (reset_acted) model.begin_cycle(cycle);
+
+    // sample outputs
+    seen_depth_ready = (depth_ready === 1'b1);
+    seen_lane_ready[0] = (req0_ready === 1'b1);
+    seen_lane_ready[1] = (req1_ready === 1'b1);
+
+    // reset and sweep rules
+    if (reset_acted) begin
+      if ($isunknown({depth_ready, req0_ready, req1_ready, crd_valid})) begin
+        fail($sformatf("unknown value on a ready or crd_valid (depth %b, req0 %b, req1 %b, crd_valid %b)",
+                       depth_ready, req0_ready, req1_ready, crd_valid));
+      end else if (crd_valid && $isunknown(crd_data)) begin
+        fail("unknown value on crd_data while crd_valid is high");
+      end
+      if ((!rst_n && !previous_rst_n) || (rst_n && release_cycle >= 0 && cycle < release_cycle + 256)) begin
+        if (seen_depth_ready || seen_lane_ready[0] || seen_lane_ready[1] || crd_valid === 1'b1) begin
+          fail($sformatf("%s: depth_ready %b req0_ready %b req1_ready %b crd_valid %b, all must be low",
+                         !rst_n ? "during reset" : $sformatf("cycle %0d of the sweep", cycle - release_cycle),
+                         depth_ready, req0_ready, req1_ready, crd_valid));
+        end
+      end
+      if (rst_n && release_cycle >= 0) begin
+        if (cycle >= release_cycle + 256) begin
+          if (seen_depth_ready && !risen[0]) begin risen[0] = 1; rise_cycle[0] = cycle; end
+          if (seen_lane_ready[0] && !risen[1]) begin risen[1] = 1; rise_cycle[1] = cycle; end
+          if (seen_lane_ready[1] && !risen[2]) begin risen[2] = 1; rise_cycle[2] = cycle; end
+        end
+        if (cycle == release_cycle + 270 && !(risen[0] && risen[1] && risen[2])) begin
+          fail($sformatf("readies not up 270 cycles after reset (depth %b req0 %b req1 %b)", risen[0], risen[1], risen[2]));
+        end
+      end
+    end
+
+    // credit channel
+    crd_ready = ready_policy();
+    // a message taken while reset has already acted is reported above and not judged further
+    transfer = reset_acted && crd_valid === 1'b1 && crd_ready && (rst_n || previous_rst_n);
+    if (transfer) begin
+      if (crd_data[47]) begin
+        answer_taken = 1;
+        answer_count++;
+        model.answer(crd_data, cycle);
+      end else begin
+        int q;
+        int p;
+        q = crd_data[39:32];
+        p = q / CLASSES;
+        model.credit(crd_data, cycle);
+        credit_count++;
+        queue_credits[q]++;
+        last_queue_credit[q] = cycle;
+        if (credit_logging) begin
+          credit_log_cycle.push_back(cycle);
+          credit_log_queue.push_back(q);
+          credit_log_source.push_back(crd_data[44:40]);
+        end
+        if (window_on) window_credits++;
+        if (order_check) begin
+          if (order_last_port >= 0 && p != next_port(order_last_port)) begin
+            fail($sformatf("credit of port %0d follows port %0d, round-robin order expects port %0d",
+                           p, order_last_port, next_port(order_last_port)));
+          end
+          if (order_last_class[p] >= 0 && q % CLASSES != (order_last_class[p] + 1) % CLASSES) begin
+            fail($sformatf("credit of port %0d class %0d follows class %0d, round-robin order expects class %0d",
+                           p, q % CLASSES, order_last_class[p], (order_last_class[p] + 1) % CLASSES));
+          end
+          order_last_port = p;
+          order_last_class[p] = q % CLASSES;
+        end
+      end
+    end
+
+    // depth channel
+    if (config_open && seen_depth_ready) begin
+      config_open = 0;
+      if (reset_acted) model.config_finished(cycle);
+    end
+    if (!depth_busy && depth_fifo.size() > 0 && depth_fifo[0].at <= cycle && !chance(depth_gap_percent)) begin
+      depth_item = depth_fifo.pop_front();
+      depth_busy = 1;
+    end
+    if (depth_busy && depth_item.exact && cycle > depth_item.at) begin
+      fail($sformatf("packet 0x%016h planned for cycle %0d was not accepted then", depth_item.data, depth_item.at));
+      depth_item.exact = 0;
+    end
+    depth_valid = depth_busy;
+    depth_data = depth_busy ? depth_item.data : random64();
+    if (depth_busy && seen_depth_ready && reset_acted) begin
+      depth_busy = 0;
+      last_depth_accept = cycle;
+      model.depth_packet(depth_item.data, cycle);
+      if (depth_item.data[63:62] == 2'd1 || depth_item.data[63:62] == 2'd2) config_open = 1;
+    end
+
+    // request lanes
+    for (int lane = 0; lane < 2; lane++) begin
+      if (!lane_busy[lane]) begin
+        if (lane == 0 && lane0_fifo.size() > 0 && lane0_fifo[0].at <= cycle) begin
+          lane_item[0] = lane0_fifo.pop_front();
+          lane_busy[0] = 1;
+        end else if (lane == 1 && lane1_fifo.size() > 0 && lane1_fifo[0].at <= cycle) begin
+          lane_item[1] = lane1_fifo.pop_front();
+          lane_busy[1] = 1;
+        end else if (generator != GEN_NONE && reset_acted && generate_request(lane, word)) begin
+          lane_item[lane] = '{data: word, at: 0, exact: 0};
+          lane_busy[lane] = 1;
+          inflight_bytes[word[39:32]] += word[15:0];
+          inflight_pair[word[39:32] * SOURCES + word[44:40]] = 1;
+        end
+      end
+      if (lane_busy[lane] && lane_item[lane].exact && cycle > lane_item[lane].at) begin
+        fail($sformatf("request 0x%012h planned for cycle %0d on lane %0d was not accepted then",
+                       lane_item[lane].data, lane_item[lane].at, lane));
+        lane_item[lane].exact = 0;
+      end
+      if (lane_busy[lane]) lane_offered[lane]++;
+      if (seen_lane_ready[lane]) lane_ready_cycles[lane]++;
+    end
+    req0_valid = lane_busy[0];
+    req0_data = lane_busy[0] ? lane_item[0].data : random64();
+    req1_valid = lane_busy[1];
+    req1_data = lane_busy[1] ? lane_item[1].data : random64();
+    for (int lane = 0; lane < 2; lane++) begin
+      if (lane_busy[lane] && seen_lane_ready[lane] && reset_acted) begin
+        bit [47:0] data;
+        data = lane_item[lane].data;
+        lane_busy[lane] = 0;
+        last_lane_accept[lane] = cycle;
+        accepted_requests[lane]++;
+        inflight_bytes[data[39:32]] = (inflight_bytes[data[39:32]] > data[15:0]) ? inflight_bytes[data[39:32]] - data[15:0] : 0;
+        inflight_pair[data[39:32] * SOURCES + data[44:40]] = 0;
+        model.request(data, cycle);
+      end
+    end
+
+    if (reset_acted) model.end_cycle(crd_valid === 1'b1, crd_ready, answer_taken);
+
+    // reset clears the design at the coming edge
+    if (!rst_n) begin
+      model.reset(cycle);
+      config_open = 0;
+      for (int k = 0; k < 16; k++) select_sent[k] = 0;
+      for (int q = 0; q < QUEUES; q++) inflight_bytes[q] = 0;
+      for (int i = 0; i < QUEUES * SOURCES; i++) inflight_pair[i] = 0;
+      order_last_port = -1;
+      for (int p = 0; p < PORTS; p++) order_last_class[p] = -1;
+    end
+    previous_rst_n = rst_n;
+
+    // watchdog
+    if (cycle >= watchdog_limit) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
+      finish_run();
+    end
+    if (model.errors > 200) finish_run();
+  end
+
+  // TEST HELPERS
+  task automatic step(int n = 1);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_until(longint target);
+    while (cycle < target) @(posedge clk);
+  endtask
+
+  task automatic wait_depth_idle();
+    while (depth_fifo.size() > 0 || depth_busy || config_open || model.reads_pending() > 0) @(posedge clk);
+  endtask
+
+  task automatic wait_lanes_idle();
+    while (lane0_fifo.size() > 0 || lane1_fifo.size() > 0 || lane_busy[0] || lane_busy[1]) @(posedge clk);
+  endtask
+
+  task automatic wait_ready_after_reset();
+    while (!(risen[0] && risen[1] && risen[2])) @(posedge clk);
+  endtask
+
+  task automatic apply_reset(int length);
+    reset_hold = length;
+    step(length + 1);
+    wait_ready_after_reset();
+    resets_seen++;
+  endtask
+
+  function automatic void clear_log();
+    credit_log_cycle.delete();
+    credit_log_queue.delete();
+    credit_log_source.delete();
+  endfunction
+
+  function automatic void clear_counts();
+    for (int q = 0; q < QUEUES; q++) queue_credits[q] = 0;
+  endfunction
+
+  function automatic int logged_credits(int q, longint from, longint to_cycle);
+    int count = 0;
+    foreach (credit_log_cycle[i]) begin
+      if (credit_log_queue[i] == q && credit_log_cycle[i] >= from && credit_log_cycle[i] <= to_cycle) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic longint first_credit(int q, longint from);
+    foreach (credit_log_cycle[i]) begin
+      if (credit_log_queue[i] == q && credit_log_cycle[i] >= from) return credit_log_cycle[i];
+    end
+    return -1;
+  endfunction
+
+  function automatic longint last_credit_before(int q, longint to_cycle);
+    longint found = -1;
+    foreach (credit_log_cycle[i]) begin
+      if (credit_log_queue[i] == q && credit_log_cycle[i] <= to_cycle) found = credit_log_cycle[i];
+    end
+    return found;
+  endfunction
+
+  // CONFIGURATION HELPERS
+  function automatic void write_port(int p, int rate, int depth);
+    write_config(0, 'h000 + p, {depth[15:0], rate[15:0]});
+  endfunction
+
+  function automatic void write_bucket(int q, int base, int depth);
+    write_config(1, 'h100 | q, {depth[15:0], base[15:0]});
+  endfunction
+
+  function automatic void write_tokens(int q, int tokens);
+    write_config(1, q, {random32() & 32'hff00_0000} | tokens[23:0]);
+  endfunction
+
+  function automatic void write_state(int q, int band, bit stopped);
+    write_config(4, q, (random32() & 32'hffff_ffe0) | {27'd0, stopped, band[3:0]});
+  endfunction
+
+  function automatic void write_weights_uniform(int weight);
+    for (int k = 0; k < 4; k++) write_config(0, 'h020 + k, {8{weight[3:0]}});
+  endfunction
+
+  function automatic void write_weights_random(int largest);
+    for (int k = 0; k < 4; k++) begin
+      bit [31:0] value = 0;
+      for (int j = 0; j < 8; j++) value[4 * j +: 4] = random_range(0, largest);
+      write_config(0, 'h020 + k, value);
+    end
+  endfunction
+
+  // Profile p, band b: threshold b * step bytes, scale in 1/16.
+  function automatic void write_profile(int p, int step_bytes, int scale);
+    for (int b = 0; b < BANDS; b++) begin
+      write_config(0, 'h040 + p * BANDS + b, {scale[7:0], 24'(b * step_bytes)});
+    end
+  endfunction
+
+  function automatic void write_stop_threshold(int p, int threshold);
+    write_config(0, 'h080 + p, (random32() & 32'hff00_0000) | threshold[23:0]);
+  endfunction
+
+  function automatic void write_selects_uniform(int p);
+    for (int k = 0; k < 16; k++) write_config(0, 'h0A0 + k, {16{p[1:0]}});
+  endfunction
+
+  // Ports, profiles and stop thresholds that let every configured queue run.
+  // Every queue then gets a report, so that its band and scale come from the
+  // table as written whether the scale is looked up at the refill or at the report.
+  task automatic setup_open(int port_rate, int port_depth, int weight);
+    for (int p = 0; p < PORTS; p++) write_port(p, port_rate, port_depth);
+    if (weight < 0) write_weights_random(-weight);
+    else write_weights_uniform(weight);
+    for (int p = 0; p < PROFILES; p++) begin
+      write_profile(p, 4096, 16);
+      write_stop_threshold(p, 24'hffffff);
+    end
+    write_selects_uniform(0);
+    for (int q = 0; q < QUEUES; q++) send_report(q, 0);
+  endtask
+
+  // A bucket write finishes at its queue's next refill. The writes are sent in
+  // steps of bucket_stride queues so that, where refill slots follow queue
+  // numbers, each one finds its slot soon after the one before has finished.
+  int bucket_stride = 9;
+
+  task automatic setup_buckets(int queue_list [$], int base, int depth);
+    longint start;
+    bit listed [QUEUES];
+    foreach (listed[q]) listed[q] = 0;
+    foreach (queue_list[i]) listed[queue_list[i]] = 1;
+    wait_depth_idle();
+    start = cycle;
+    for (int half = 0; half < 2; half++) begin
+      for (int k = 0; k < QUEUES / 2; k++) begin
+        int q = (k * bucket_stride) % (QUEUES / 2) + half * (QUEUES / 2);
+        if (listed[q]) write_bucket(q, base, depth);
+      end
+    end
+    wait_depth_idle();
+    $display("bucket setup: %0d writes in %0d cycles", queue_list.size(), cycle - start);
+  endtask
+
+  function automatic void all_queues(ref int queue_list [$]);
+    queue_list.delete();
+    for (int q = 0; q < QUEUES; q++) queue_list.push_back(q);
+  endfunction
+
+  // FINAL STATE
+  // Stops every queue that still has demand, waits until nothing moves, and
+  // reads balances, demand words and queue states back against the model.
+  task automatic quiesce_and_check(int pair_limit, int queue_limit);
+    int pairs [$];
+    int queue_list [$];
+    int exact_before;
+    int skipped_before;
+    int issued = 0;
+
+    generator = GEN_NONE;
+    fixed_on = '{0, 0};
+    wait_lanes_idle();
+    wait_depth_idle();
+    for (int q = 0; q < QUEUES; q++) begin
+      if (model.queue_has_demand(q) && !model.stop[q]) write_state(q, model.band[q], 1);
+    end
+    wait_depth_idle();
+    step(QUIET_REQUEST + 16);
+
+    // balances with demand first, then other touched pairs, then a few untouched
+    for (int i = 0; i < QUEUES * SOURCES && pairs.size() < pair_limit; i++) begin
+      if (model.touched[i] && model.balance[i] != 0) pairs.push_back(i);
+    end
+    for (int i = 0; i < QUEUES * SOURCES && pairs.size() < pair_limit; i++) begin
+      if (model.touched[i] && model.balance[i] == 0) pairs.push_back(i);
+    end
+    for (int n = 0; n < 4; n++) pairs.push_back(random_range(0, QUEUES * SOURCES - 1));
+    for (int q = 0; q < QUEUES && queue_list.size() < queue_limit; q++) begin
+      if (model.queue_has_demand(q) || model.queue_out[q] > 0) queue_list.push_back(q);
+    end
+    queue_list.push_back(random_range(0, QUEUES - 1));
+
+    exact_before = model.exact_reads;
+    skipped_before = model.skipped_reads;
+    foreach (pairs[i]) begin
+      read_config(3, pairs[i]);
+      issued++;
+    end
+    foreach (queue_list[i]) begin
+      read_config(2, queue_list[i]);
+      read_config(2, 'h100 | queue_list[i]);
+      read_config(4, queue_list[i]);
+      issued += 3;
+    end
+    wait_depth_idle();
+    if (model.skipped_reads != skipped_before) begin
+      fail($sformatf("%0d final reads could not be judged because traffic had not stopped", model.skipped_reads - skipped_before));
+    end
+    if (model.exact_reads - exact_before != issued) begin
+      fail($sformatf("final readback judged %0d of %0d reads", model.exact_reads - exact_before, issued));
+    end
+    $display("readback: %0d balances, %0d demand words and queue states checked", pairs.size(), queue_list.size());
+  endtask
+
+  // Every listed queue must run out of demand. A queue with demand that gets no
+  // credit for starve_limit cycles fails at once, and draining must end within timeout.
+  int starve_limit = 2000;
+
+  task automatic expect_drained(int queue_list [$], int timeout, string what);
+    longint start = cycle;
+    bit busy = 1;
+    bit starved = 0;
+    while (busy && !starved && cycle < start + timeout) begin
+      step(16);
+      busy = 0;
+      foreach (queue_list[i]) begin
+        int q = queue_list[i];
+        if (model.queue_has_demand(q)) begin
+          busy = 1;
+          if (cycle - ((model.last_credit[q] > start) ? model.last_credit[q] : start) > starve_limit) starved = 1;
+        end
+      end
+    end
+    foreach (queue_list[i]) begin
+      int q = queue_list[i];
+      if (model.queue_has_demand(q)) begin
+        for (int s = 0; s < SOURCES; s++) begin
+          if (model.balance[q * SOURCES + s] > 0) begin
+            fail($sformatf("%s: queue %0d source %0d still has balance %0d %0d cycles after the requests stopped, last credit of the queue in cycle %0d",
+                           what, q, s, model.balance[q * SOURCES + s], cycle - start, model.last_credit[q]));
+          end
+        end
+      end
+    end
+  endtask
+
+  // RUN END
+  function automatic void finish_run();
+    if (model.pending.size() > 0) begin
+      fail($sformatf("%0d configuration reads never answered", model.pending.size()));
+    end
+    $display("summary: test %s seed %0d, %0d cycles, %0d credits, %0d requests, %0d reports, %0d read answers (%0d judged exactly, %0d in range)",
+             test_name, seed, cycle, model.credits, model.requests, model.reports, model.answers, model.exact_reads, model.skipped_reads);
+    $display("request lanes: ready in %0d and %0d cycles, valid in %0d and %0d cycles",
+             lane_ready_cycles[0], lane_ready_cycles[1], lane_offered[0], lane_offered[1]);
+    if (model.errors > 0) begin
+      $display("%0d errors", model.errors);
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endfunction
+
+  // COMMON CHECKS
+  function automatic void expect_count(string what, int seen, int low, int high);
+    if (seen < low || seen > high) fail($sformatf("%s: %0d credits, expected %0d to %0d", what, seen, low, high));
+  endfunction
+
+  // Credits of a backlogged queue over a window of refill periods at a given
+  // refill amount. The window may hold one refill more or less, and a token
+  // remainder below one credit is left at either end.
+  function automatic void expect_rate(string what, int seen, int periods, longint rate);
+    longint middle = (longint'(periods) * rate) / CREDIT_BYTES;
+    longint margin = rate / CREDIT_BYTES + 2;
+    expect_count(what, seen, int'(middle - margin), int'(middle + margin));
+  endfunction
+
+  function automatic void select_profile(int q, int p);
+    bit [31:0] value = select_sent[q / 16];
+    value[2 * (q % 16) +: 2] = p;
+    write_config(0, 'h0A0 + q / 16, value);
+  endfunction
+
+  function automatic void write_entry(int e, int threshold, int scale);
+    write_config(0, 'h040 + e, {scale[7:0], threshold[23:0]});
+  endfunction
+
+  // WORKLOAD
+  task automatic test_workload();
+    int queue_list [$];
+    longint window = 4096;
+    real rate;
+
+    watchdog_limit = 40000;
+    all_queues(queue_list);
+    setup_open(512, 8192, -3);
+    setup_buckets(queue_list, 4096, 16384);
+    active_queues = queue_list;
+    generator_threshold = 6144;
+    generator_min_bytes = 512;
+    generator_max_bytes = 8192;
+    generator = GEN_WORKLOAD;
+    begin
+      longint start = cycle;
+      int busy = 0;
+      while (busy < QUEUES && cycle < start + 8000) begin
+        step(64);
+        busy = 0;
+        foreach (queue_list[i]) if (model.queue_has_demand(queue_list[i])) busy++;
+      end
+      step(800);
+      busy = 0;
+      foreach (queue_list[i]) if (model.queue_has_demand(queue_list[i])) busy++;
+      $display("workload: %0d of %0d queues have demand as the window opens, %0d cycles after the requests started", busy, QUEUES, cycle - start);
+    end
+
+    // measured window with every queue backlogged
+    window_credits = 0;
+    order_last_port = -1;
+    for (int p = 0; p < PORTS; p++) order_last_class[p] = -1;
+    order_check = 1;
+    window_on = 1;
+    window_start = cycle;
+    step(int'(window));
+    window_on = 0;
+    order_check = 0;
+    rate = real'(window_credits) / real'(window);
+    $display("FIGURE credits_per_cycle %0.4f", rate);
+    if (window_credits < window) begin
+      fail($sformatf("throughput: %0d credits in %0d cycles with crd_ready high, one per cycle is required", window_credits, window));
+    end
+
+    quiesce_and_check(1100, QUEUES);
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // ONE CREDIT PER REQUEST
+  task automatic test_single();
+    int queue_list [$];
+    longint window = 4096;
+    real rate;
+
+    watchdog_limit = 40000;
+    all_queues(queue_list);
+    setup_open(512, 8192, 0);
+    setup_buckets(queue_list, 4096, 16384);
+    active_queues = queue_list;
+    generator = GEN_SINGLE;
+    step(800);
+
+    window_credits = 0;
+    window_on = 1;
+    step(int'(window));
+    window_on = 0;
+    rate = real'(window_credits) / real'(window);
+    $display("FIGURE credits_per_cycle_single %0.4f", rate);
+    if (window_credits == 0) fail("no credits in the measured window");
+
+    quiesce_and_check(96, 24);
+  endtask
+
+  // STOP, UN-STOP AND PICK LATENCIES
+  // A stopped queue earns nothing, so the trials below run from the tokens
+  // on hand. An un-stopped stretch of two refill periods fills the bucket again.
+  task automatic recharge(int q, int stop_depth);
+    send_report(q, 0);
+    step(2 * REFILL_CYCLES);
+    send_report(q, stop_depth);
+    wait_depth_idle();
+    step(REFILL_CYCLES + 20);
+  endtask
+
+  task automatic test_stop_latency();
+    int q0 = 43;
+    int s0 = 9;
+    int stop_depth = 60000;
+    int hits;
+    int exact;
+    int queue_list [$];
+    int source_list [$];
+    int bytes_list [$];
+
+    watchdog_limit = 60000;
+    setup_open(16'hffff, 16'hffff, 0);
+    write_stop_threshold(0, 50000);
+    write_bucket(q0, 16'hffff, 16'hffff);
+    wait_depth_idle();
+    step(300);
+    send_report(q0, stop_depth);
+    wait_depth_idle();
+    for (int i = 0; i < 8; i++) send_request(i % 2, q0, s0, 65535);
+    wait_lanes_idle();
+    step(20);
+    credit_logging = 1;
+
+    // stop report swept across the pick cycle
+    // The queue is alone in its port, so after an un-stop in cycle u it is
+    // first picked in u+5 and credited in u+9, or up to six cycles later when
+    // its own four-cycle refill falls in that window and the port pick then
+    // needs its two registered stages again. The sweep runs twice, the second
+    // pass shifted against the refill period, so every offset meets a free pick.
+    hits = 0;
+    exact = 0;
+    for (int k = 0; k < 48; k++) begin
+      longint u;
+      longint a;
+      longint first;
+      if (k % 6 == 5) recharge(q0, stop_depth);
+      u = cycle + 2;
+      a = u + 7 + (k % 24);
+      clear_log();
+      send_depth_at(report_packet(q0, 0), u);
+      send_depth_at(report_packet(q0, stop_depth), a);
+      wait_until(a + 48);
+      first = first_credit(q0, u + 1);
+      if (first < u + 9 || first > u + 9 + REFILL_HOLD + 2) begin
+        fail($sformatf("un-stop accepted in cycle %0d: first credit in cycle %0d, expected %0d to %0d", u, first, u + 9, u + 11 + REFILL_HOLD));
+      end
+      if (first == u + 9) exact++;
+      if (logged_credits(q0, a + 7, a + 48) > 0) begin
+        fail($sformatf("stop accepted in cycle %0d: credit in cycle %0d, none may follow cycle %0d",
+                       a, first_credit(q0, a + 7), a + 6));
+      end
+      if (logged_credits(q0, a + 6, a + 6) > 0) hits++;
+      wait_until(u + ((k == 23) ? 177 : 140));
+    end
+    $display("stop sweep: %0d of 48 trials had their last credit in cycle a+6, %0d un-stops credited in u+9", hits, exact);
+    if (hits == 0) fail("no trial had a credit in cycle a+6 after a stop in cycle a");
+    if (exact == 0) fail("no un-stop of a queue alone in its port was credited in cycle u+9");
+
+    // stop and un-stop back to back
+    hits = 0;
+    for (int k = 0; k < 24; k++) begin
+      longint u;
+      longint a;
+      if (k % 6 == 5) recharge(q0, stop_depth);
+      u = cycle + 2;
+      a = u + 7 + k;
+      clear_log();
+      send_depth_at(report_packet(q0, 0), u);
+      send_depth_at(report_packet(q0, stop_depth), a);
+      send_depth_at(report_packet(q0, 0), a + 1);
+      wait_until(a + 40);
+      if (first_credit(q0, u + 1) < u + 9 || first_credit(q0, u + 1) > u + 9 + REFILL_HOLD + 2) begin
+        fail($sformatf("un-stop accepted in cycle %0d: first credit in cycle %0d, expected %0d to %0d", u, first_credit(q0, u + 1), u + 9, u + 11 + REFILL_HOLD));
+      end
+      if (logged_credits(q0, a + 7, a + 7) > 0) begin
+        fail($sformatf("stop in cycle %0d and un-stop in cycle %0d: credit in cycle %0d means a pick in cycle %0d", a, a + 1, a + 7, a + 3));
+      end
+      if (logged_credits(q0, a + 8, a + 8) > 0) hits++;
+      send_report(q0, stop_depth);
+      wait_until(u + 140);
+    end
+    $display("stop then un-stop: %0d of 24 trials picked in cycle a+4", hits);
+    if (hits == 0) fail("after a stop in cycle a and an un-stop in cycle a+1 the queue was never picked in cycle a+4");
+
+    // un-stop and stop back to back: the stop closes picks from u+4, and a
+    // queue alone in its port is picked no earlier than u+5, so no credit
+    recharge(q0, stop_depth);
+    for (int n = 0; n < 6; n++) begin
+      longint u = cycle + 2;
+      clear_log();
+      send_depth_at(report_packet(q0, 0), u);
+      send_depth_at(report_packet(q0, stop_depth), u + 1);
+      wait_until(u + 64);
+      if (logged_credits(q0, u + 1, u + 64) != 0) begin
+        fail($sformatf("un-stop in cycle %0d and stop in cycle %0d: %0d credits, first in cycle %0d, expected none",
+                       u, u + 1, logged_credits(q0, u + 1, u + 64), first_credit(q0, u + 1)));
+      end
+      wait_until(u + 140);
+    end
+
+    // request to credit on an idle block
+    queue_list = '{26, 100, 201, 130, 15, 255, 0, 77};
+    source_list = '{4, 31, 0, 17, 9, 30, 1, 22};
+    bytes_list = '{512, 1, 300, 512, 65, 512, 511, 2};
+    foreach (queue_list[i]) write_bucket(queue_list[i], 16'hffff, 16'hffff);
+    wait_depth_idle();
+    step(300);
+    foreach (queue_list[i]) begin
+      longint a = cycle + 2;
+      longint c;
+      clear_log();
+      send_request_at(i % 2, queue_list[i], source_list[i], bytes_list[i], a);
+      wait_until(a + 48);
+      c = first_credit(queue_list[i], a);
+      if (c < 0 || c > a + 24) begin
+        fail($sformatf("request accepted in cycle %0d for idle queue %0d: credit in cycle %0d, expected by cycle %0d", a, queue_list[i], c, a + 24));
+      end else begin
+        $display("request to credit: queue %0d lane %0d, %0d cycles", queue_list[i], i % 2, c - a);
+      end
+      if (logged_credits(queue_list[i], a, a + 48) != 1) begin
+        fail($sformatf("request of %0d bytes to queue %0d gave %0d credits, expected one", bytes_list[i], queue_list[i],
+                       logged_credits(queue_list[i], a, a + 48)));
+      end
+      step(8);
+    end
+
+    quiesce_and_check(16, 12);
+  endtask
+
+  // CONFIGURATION SPACE
+  task automatic test_config();
+    int listed [$];
+    int unlisted [$];
+    int probe [$];
+    int bucket_queues [$];
+    int state_queues [$];
+    int depths [$];
+    bit [31:0] value;
+    int reads_before;
+
+    watchdog_limit = 60000;
+    for (int p = 0; p < PORTS; p++) listed.push_back('h000 + p);
+    for (int k = 0; k < 4; k++) listed.push_back('h020 + k);
+    for (int e = 0; e < PROFILE_ENTRIES; e++) listed.push_back('h040 + e);
+    for (int p = 0; p < PROFILES; p++) listed.push_back('h080 + p);
+    for (int k = 0; k < 16; k++) listed.push_back('h0A0 + k);
+    unlisted = '{'h024, 'h03f, 'h060, 'h07f, 'h084, 'h09f, 'h0b0, 'h0ff, 'h100, 'h1fff,
+                 'h1000, 'h1020, 'h1040, 'h1080, 'h10a0, 'h0800, 'h0400, 'h0200, 'h0120, 'h0c0};
+
+    // reset values
+    foreach (listed[i]) read_config(0, listed[i]);
+    foreach (unlisted[i]) read_config(0, unlisted[i]);
+    probe = '{0, 1, 128, 255, 99};
+    foreach (probe[i]) begin
+      read_config(1, probe[i]);
+      read_config(1, 'h100 | probe[i]);
+      read_config(2, probe[i]);
+      read_config(2, 'h100 | probe[i]);
+      read_config(3, probe[i] * SOURCES + probe[i] % SOURCES);
+      read_config(4, probe[i]);
+    end
+    wait_depth_idle();
+
+    // every register with 32 random bits
+    foreach (listed[i]) write_config(0, listed[i], random32());
+    foreach (listed[i]) read_config(0, listed[i]);
+    wait_depth_idle();
+
+    // unlisted registers and spaces 5 to 7 hold nothing and alias nothing
+    foreach (unlisted[i]) write_config(0, unlisted[i], random32());
+    foreach (unlisted[i]) read_config(0, unlisted[i]);
+    for (int space = 5; space < 8; space++) begin
+      int addresses [$] = '{'h000, 'h020, 'h040, 'h0a0, 'h100, 'h1ff, 'h005, 'h1fff};
+      foreach (addresses[i]) write_config(space, addresses[i], random32());
+      foreach (addresses[i]) read_config(space, addresses[i]);
+    end
+    foreach (listed[i]) read_config(0, listed[i]);
+    wait_depth_idle();
+
+    // queue state
+    state_queues = '{0, 5, 100, 255, 17, 128};
+    foreach (state_queues[i]) write_state(state_queues[i], random_range(0, BANDS - 1), random32() % 2);
+    foreach (state_queues[i]) read_config(4, state_queues[i]);
+    write_config(4, 'h100 | 5, random32());
+    write_config(4, 'h1fff, random32());
+    read_config(4, 'h100 | 5);
+    read_config(4, 'h1fff);
+    read_config(4, 5);
+    read_config(4, 255);
+    wait_depth_idle();
+
+    // class bucket words, both halves
+    bucket_queues = '{0, 1, 127, 128, 255, 77};
+    foreach (bucket_queues[i]) begin
+      write_bucket(bucket_queues[i], random32() % 65536, random32() % 65536);
+      write_config(1, bucket_queues[i], random32());
+      read_config(1, bucket_queues[i]);
+      read_config(1, 'h100 | bucket_queues[i]);
+    end
+    wait_depth_idle();
+    foreach (bucket_queues[i]) read_config(1, bucket_queues[i]);
+    write_config(1, 'h200 | bucket_queues[0], random32());
+    write_config(1, 'h300 | bucket_queues[1], random32());
+    write_config(1, 'h1fff, random32());
+    read_config(1, 'h200 | bucket_queues[0]);
+    read_config(1, 'h300 | bucket_queues[1]);
+    read_config(1, 'h1fff);
+    read_config(1, 'h100 | bucket_queues[1]);
+    read_config(1, 'h100 | bucket_queues[4]);
+    wait_depth_idle();
+
+    // depth reports against a known profile
+    write_profile(2, 1000, 16);
+    write_stop_threshold(2, 5000);
+    select_profile(37, 2);
+    wait_depth_idle();
+    depths = '{0, 999, 1000, 3500, 4999, 5000, 7000, 16777215, 2500};
+    foreach (depths[i]) begin
+      send_report(37, depths[i]);
+      read_config(4, 37);
+    end
+    wait_depth_idle();
+
+    // accepted and dropped packets change nothing
+    value = random32();
+    begin
+      bit [63:0] packet = write_packet(0, 'h020, value);
+      packet[63:62] = 2'd3;
+      send_depth(packet);
+      packet = report_packet(37, 9000);
+      packet[63:62] = 2'd3;
+      send_depth(packet);
+      packet = write_packet(4, 37, 32'h1f);
+      packet[63:62] = 2'd3;
+      send_depth(packet);
+    end
+    read_config(0, 'h020);
+    read_config(4, 37);
+    wait_depth_idle();
+
+    // demand words and balances are read-only
+    write_state(10, 0, 1);
+    wait_depth_idle();
+    send_request(0, 10, 3, 1000);
+    send_request(1, 10, 4, 65535);
+    send_request(0, 10, 31, 7);
+    send_request(1, 10, 4, 65535);
+    wait_lanes_idle();
+    step(QUIET_REQUEST + 8);
+    reads_before = model.exact_reads;
+    read_config(3, 10 * SOURCES + 3);
+    read_config(3, 10 * SOURCES + 4);
+    read_config(3, 10 * SOURCES + 31);
+    read_config(3, 10 * SOURCES + 0);
+    read_config(2, 10);
+    read_config(2, 'h100 | 10);
+    write_config(2, 10, random32());
+    write_config(2, 'h100 | 10, random32());
+    write_config(3, 10 * SOURCES + 3, random32());
+    write_config(3, 10 * SOURCES + 5, random32());
+    read_config(3, 10 * SOURCES + 3);
+    read_config(3, 10 * SOURCES + 5);
+    read_config(2, 10);
+    read_config(2, 'h100 | 10);
+    read_config(2, 'h200 | 10);
+    read_config(2, 'h1fff);
+    wait_depth_idle();
+    if (model.exact_reads - reads_before != 12) begin
+      fail($sformatf("only %0d of 12 balance and demand reads were judged", model.exact_reads - reads_before));
+    end
+
+    // registers once more after all of the above
+    foreach (listed[i]) read_config(0, listed[i]);
+    wait_depth_idle();
+  endtask
+
+  // RESET
+  // Queues 0 to 63 run random traffic. Queues 64 to 79 get a band and a stop
+  // bit, so that a register left out of reset shows in the readback.
+  task automatic start_reset_traffic(int queue_list [$]);
+    setup_open(2048, 16384, -2);
+    setup_buckets(queue_list, 4096, 16384);
+    for (int q = 64; q < 80; q++) write_state(q, 1 + q % 7, q % 2);
+    clear_counts();
+    active_queues = queue_list;
+    generator_threshold = 8192;
+    generator_min_bytes = 256;
+    generator_max_bytes = 4096;
+    spill_percent = 0;
+    generator = GEN_RANDOM;
+  endtask
+
+  // After a reset every word that was in use before must read zero.
+  task automatic check_cleared();
+    int listed [$] = '{'h000, 'h007, 'h01f, 'h020, 'h023, 'h040, 'h040 + PROFILE_ENTRIES - 1, 'h080, 'h083, 'h0a0, 'h0af};
+    int read_queues = 0;
+    foreach (listed[i]) read_config(0, listed[i]);
+    for (int q = 64; q < 80; q += 3) read_config(4, q);
+    for (int q = 0; q < 64 && read_queues < 6; q++) begin
+      if (queue_credits[q] > 0) begin
+        read_config(1, q);
+        read_config(1, 'h100 | q);
+        read_config(2, q);
+        read_config(2, 'h100 | q);
+        read_config(4, q);
+        read_queues++;
+      end
+    end
+    wait_depth_idle();
+    if (read_queues == 0) fail("bench: no queue had credits before the reset");
+  endtask
+
+  task automatic test_reset();
+    int queue_list [$];
+    bit [31:0] value;
+
+    watchdog_limit = 60000;
+    for (int q = 0; q < 64; q++) queue_list.push_back(q);
+
+    // packets and requests waiting through reset are taken in the first ready cycle
+    reset_hold = 6;
+    step(2);
+    value = random32();
+    write_config(0, 'h021, value);
+    read_config(0, 'h021);
+    send_request(0, 3, 4, 700);
+    send_request(1, 3, 5, 900);
+    step(6);
+    wait_ready_after_reset();
+    wait_lanes_idle();
+    if (last_lane_accept[0] != rise_cycle[1] || last_lane_accept[1] != rise_cycle[2]) begin
+      fail($sformatf("requests waiting through reset accepted in cycles %0d and %0d, readies rose in cycles %0d and %0d",
+                     last_lane_accept[0], last_lane_accept[1], rise_cycle[1], rise_cycle[2]));
+    end
+    wait_depth_idle();
+    step(QUIET_REQUEST + 8);
+    read_config(3, 3 * SOURCES + 4);
+    read_config(3, 3 * SOURCES + 5);
+    read_config(2, 3);
+    wait_depth_idle();
+
+    // reset of minimum length in mid-traffic, with reads in flight
+    start_reset_traffic(queue_list);
+    ready_mode = READY_RANDOM;
+    ready_percent = 90;
+    step(700);
+    read_config(1, 'h100 | 3);
+    read_config(0, 'h020);
+    step(random_range(1, 6));
+    generator = GEN_NONE;
+    send_request(0, 9, 1, 4000);
+    send_request(1, 10, 2, 4000);
+    apply_reset(4);
+    ready_mode = READY_HIGH;
+    step(QUIET_REQUEST + 8);
+    check_cleared();
+    quiesce_and_check(64, 16);
+
+    // reset while the output is stalled and full
+    start_reset_traffic(queue_list);
+    step(300);
+    ready_mode = READY_LOW;
+    step(200);
+    generator = GEN_NONE;
+    apply_reset(5);
+    ready_mode = READY_HIGH;
+    step(QUIET_REQUEST + 8);
+    check_cleared();
+    quiesce_and_check(64, 16);
+
+    // resets of random length at random points
+    for (int n = 0; n < 2; n++) begin
+      start_reset_traffic(queue_list);
+      ready_mode = READY_SPELLS;
+      step(random_range(200, 800));
+      if (chance(50)) write_bucket(random_range(0, 63), 1024, 8192);
+      step(random_range(0, 3));
+      generator = GEN_NONE;
+      apply_reset(random_range(4, 9));
+      ready_mode = READY_HIGH;
+      step(QUIET_REQUEST + 8);
+      check_cleared();
+      quiesce_and_check(48, 8);
+    end
+  endtask
+
+  // OUTPUT STALLS
+  task automatic test_output_stall();
+    int queue_list [$];
+    longint spell_end;
+
+    watchdog_limit = 40000;
+    for (int q = 0; q < 64; q++) queue_list.push_back(q);
+    setup_open(4096, 16384, -3);
+    setup_buckets(queue_list, 4096, 16384);
+    active_queues = queue_list;
+    generator_threshold = 8192;
+    generator = GEN_WORKLOAD;
+
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    step(1200);
+
+    // long spell with reads in it
+    ready_mode = READY_LOW;
+    step(100);
+    read_config(0, 'h021);
+    read_config(3, 5 * SOURCES + source_of(5, 0));
+    step(400);
+    ready_mode = READY_HIGH;
+    spell_end = cycle;
+    wait_depth_idle();
+    $display("long spell: read answers done %0d cycles after crd_ready rose", cycle - spell_end);
+
+    // short spells
+    ready_mode = READY_SPELLS;
+    spell_low_min = 1;
+    spell_low_max = 5;
+    spell_high_min = 1;
+    spell_high_max = 20;
+    for (int n = 0; n < 16; n++) begin
+      step(120);
+      read_config(0, 'h040 + n);
+      read_config(2, 'h100 | (n * 3));
+    end
+
+    // spell longer than the read limit
+    ready_mode = READY_LOW;
+    step(50);
+    read_config(4, 7);
+    read_config(0, 'h000);
+    step(1100);
+    ready_mode = READY_HIGH;
+    wait_depth_idle();
+
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    step(800);
+    ready_mode = READY_HIGH;
+    quiesce_and_check(64, 16);
+  endtask
+
+  // ONE BALANCE BANK
+  task automatic test_one_bank();
+    int queue_list [$];
+    int bank = (seed * 5) % 16;
+
+    watchdog_limit = 40000;
+    for (int q = 16 * bank; q < 16 * bank + 16; q++) queue_list.push_back(q);
+    $display("one bank: queues %0d to %0d, ports %0d and %0d", 16 * bank, 16 * bank + 15, 2 * bank, 2 * bank + 1);
+    setup_open(16'hffff, 16'hffff, -2);
+    setup_buckets(queue_list, 16'hffff, 16'hffff);
+    active_queues = queue_list;
+    generator_threshold = 6144;
+    generator_min_bytes = 512;
+    generator_max_bytes = 1536;
+    spill_percent = 0;
+    large_percent = 0;
+    generator = GEN_RANDOM;
+    step(3000);
+    generator = GEN_NONE;
+    wait_lanes_idle();
+    begin
+      longint total = 0;
+      longint credits_before = model.credits;
+      longint start = cycle;
+      foreach (queue_list[i]) total += model.queue_total(queue_list[i]);
+      expect_drained(queue_list, 20000, "one bank");
+      $display("one bank: %0d bytes of demand drained in %0d cycles, %0.3f credits per cycle",
+               total, cycle - start, real'(model.credits - credits_before) / real'(cycle - start + 1));
+    end
+    quiesce_and_check(QUEUES * 2, 16);
+  endtask
+
+  // ONE BALANCE WORD
+  task automatic test_same_word();
+    int q = 200;
+    int s = 6;
+    longint start;
+    longint accepted [2];
+    real rate [2];
+
+    watchdog_limit = 120000;
+    setup_open(16'hffff, 16'hffff, 0);
+    write_bucket(q, 16'hffff, 16'hffff);
+    write_state(q, 0, 1);
+    wait_depth_idle();
+
+    // one lane on one balance, valid held high: a request a cycle
+    fixed_word[0] = request_word(q, s, 65535);
+    fixed_word[1] = request_word(q, s, 65535);
+    fixed_on = '{1, 0};
+    generator = GEN_FIXED;
+    step(20);
+    start = cycle;
+    accepted = accepted_requests;
+    step(1000);
+    rate[0] = real'(accepted_requests[0] - accepted[0]) / real'(cycle - start);
+    $display("one balance word, one lane: %0.3f requests per cycle", rate[0]);
+    if (rate[0] < 0.9) begin
+      fail($sformatf("requests of one lane to one balance word are serialised: %0.3f per cycle, about one expected", rate[0]));
+    end
+
+    // both lanes on one balance: the bank takes one a cycle, shared
+    fixed_on = '{1, 1};
+    step(20);
+    start = cycle;
+    accepted = accepted_requests;
+    step(2000);
+    for (int lane = 0; lane < 2; lane++) begin
+      rate[lane] = real'(accepted_requests[lane] - accepted[lane]) / real'(cycle - start);
+    end
+    $display("one balance word: lane 0 takes %0.3f, lane 1 takes %0.3f requests per cycle", rate[0], rate[1]);
+    if (rate[0] + rate[1] < 0.9 || rate[0] < 0.4 || rate[1] < 0.4) begin
+      fail($sformatf("requests of both lanes to one balance word: %0.3f and %0.3f per cycle, about one in all and half each expected", rate[0], rate[1]));
+    end
+
+    // neighbour in the same word on the other lane
+    fixed_word[1] = request_word(q, s ^ 1, 65535);
+    step(1000);
+
+    // saturate
+    fixed_word[1] = request_word(q, s, 65535);
+    while (model.balance[q * SOURCES + s] < BALANCE_LIMIT) step(64);
+    step(100);
+    fixed_on = '{0, 0};
+    generator = GEN_NONE;
+    wait_lanes_idle();
+    step(QUIET_REQUEST + 8);
+    read_config(3, q * SOURCES + s);
+    read_config(3, q * SOURCES + (s ^ 1));
+    read_config(2, q);
+    wait_depth_idle();
+
+    // debits from the limit
+    write_state(q, 0, 0);
+    step(600);
+    write_state(q, 0, 1);
+    wait_depth_idle();
+    step(QUIET_REQUEST + 8);
+    $display("one balance word: %0d credits taken from the limit", model.queue_out[q]);
+    if (model.queue_out[q] == 0) fail("no credits for the saturated queue once it ran");
+    read_config(3, q * SOURCES + s);
+    read_config(3, q * SOURCES + (s ^ 1));
+    read_config(2, 'h100 | q);
+    wait_depth_idle();
+
+    // saturate again from below the limit
+    send_request(0, q, s, 65535);
+    send_request(1, q, s ^ 1, 65535);
+    send_request(1, q, s, 65535);
+    wait_lanes_idle();
+    step(QUIET_REQUEST + 8);
+    read_config(3, q * SOURCES + s);
+    read_config(3, q * SOURCES + (s ^ 1));
+    wait_depth_idle();
+    if (model.balance[q * SOURCES + s] != BALANCE_LIMIT) fail("bench: balance not at the limit");
+    quiesce_and_check(8, 4);
+  endtask
+
+  // ORDER OF EVENTS ON ONE WORD
+  task automatic test_order();
+    int queue_list [$];
+    int north [$];
+    longint latency;
+
+    watchdog_limit = 60000;
+    all_queues(queue_list);
+    setup_open(16'hffff, 16'hffff, 0);
+    setup_buckets(queue_list, 16'hffff, 16'hffff);
+    credit_logging = 1;
+    step(200);
+
+    // request to credit on an idle queue
+    latency = 0;
+    for (int n = 0; n < 4; n++) begin
+      longint a = cycle + 2;
+      longint c;
+      clear_log();
+      send_request_at(n % 2, 17, 4, 512, a);
+      wait_until(a + 48);
+      c = first_credit(17, a);
+      if (c < 0 || c > a + 24) fail($sformatf("request in cycle %0d to idle queue 17: credit in cycle %0d, expected by %0d", a, c, a + 24));
+      else latency = c - a;
+    end
+
+    // set and clear of one demand bit in both orders
+    for (int d = -10; d <= 14; d++) begin
+      longint a = cycle + 16;
+      longint b = a + latency + d;
+      send_request_at(0, 17, 4, 512, a);
+      send_request_at((d % 2 == 0 && b > a) ? 0 : 1, 17, 4, random_range(1, 600), b);
+      wait_until(b + 80);
+      if (model.balance[17 * SOURCES + 4] > 0) begin
+        fail($sformatf("set %0d cycles after the credit of the clearing debit: balance %0d left without credit",
+                       d, model.balance[17 * SOURCES + 4]));
+      end
+    end
+
+    // a pending set while its demand word is read
+    for (int d = -6; d <= 10; d++) begin
+      longint a = cycle + 8;
+      send_request_at(d % 2 == 0 ? 1 : 0, 66, 12, 512, a);
+      send_depth_at(read_packet(2, (d % 2 == 0) ? 66 : ('h100 | 66)), a + d);
+      wait_until(a + 220);
+      wait_depth_idle();
+      if (model.balance[66 * SOURCES + 12] > 0) fail($sformatf("read of the demand word %0d cycles after a request lost its set", d));
+    end
+
+    // first demand for every queue at once
+    for (int round = 1; round <= 2; round++) begin
+      for (int q = 0; q < QUEUES; q++) send_request(q % 2, q, source_of(q, round), CREDIT_BYTES * round);
+      wait_lanes_idle();
+      expect_drained(queue_list, 20000, $sformatf("first demand for every queue, round %0d", round));
+    end
+
+    // a request next to a source being debited
+    send_request(0, 33, 10, 65535);
+    wait_lanes_idle();
+    step(40);
+    for (int n = 0; n < 24; n++) begin
+      int s = (n % 2 == 0) ? 11 : 9;
+      send_request_at(n % 2, 33, s, 512, cycle + 2 + random_range(0, 13));
+      step(2 * REFILL_CYCLES + 32);
+      if (model.balance[33 * SOURCES + s] > 0) fail($sformatf("request to queue 33 source %0d beside a debited source lost its demand", s));
+    end
+
+    // completions piling up after an idle period with full port buckets
+    write_state(33, 0, 1);
+    for (int p = 0; p < 16; p++) write_port(p, 256, 8192);
+    wait_depth_idle();
+    step(1200);
+    for (int q = 0; q < 128; q++) begin
+      if (q == 33) continue;
+      north.push_back(q);
+      send_request(q % 2, q, source_of(q, 3), random_range(512, 2048));
+    end
+    wait_lanes_idle();
+    expect_drained(north, 20000, "north ports after idle");
+
+    quiesce_and_check(128, 32);
+  endtask
+
+  // SHAPING
+  task automatic test_shaping();
+    int queue_list [$];
+    int port_queues [$];
+    int burst_queues [$];
+    int running [$];
+    int q_low = 50;
+    int q_mid = 58;
+    int q_high = 66;
+    int q_resume = 100;
+    int q_merge = 120;
+    int counts [QUEUES];
+    longint port_start;
+    longint resume_stopped;
+    longint start;
+    int port_credits;
+
+    watchdog_limit = 60000;
+    credit_logging = 1;
+    setup_open(16'hffff, 16'hffff, 0);
+
+    // port buckets: a slow port, and a port that sits idle with a full bucket
+    write_port(20, 819, 2048);
+    write_port(21, 16, 4096);
+    for (int q = 160; q < 176; q++) write_bucket(q, 16'hffff, 16'hffff);
+    wait_depth_idle();
+    for (int q = 160; q < 168; q++) begin
+      port_queues.push_back(q);
+      for (int n = 0; n < 3; n++) send_request(n % 2, q, (q + 3) % SOURCES, 65535);
+    end
+    for (int q = 168; q < 176; q++) burst_queues.push_back(q);
+    wait_lanes_idle();
+    step(2 * REFILL_CYCLES);
+    port_credits = 0;
+    for (int q = 160; q < 168; q++) port_credits += model.queue_out[q];
+    port_start = cycle;
+
+    // every bucket refilled within 128 cycles: one credit per four refills
+    for (int q = 0; q < QUEUES; q++) begin
+      if (q < 160 || q >= 176) queue_list.push_back(q);
+    end
+    setup_buckets(queue_list, 128, 512);
+    foreach (queue_list[i]) send_request(i % 2, queue_list[i], queue_list[i] % SOURCES, 65535);
+    wait_lanes_idle();
+    step(6 * REFILL_CYCLES);
+    clear_counts();
+    step(24 * REFILL_CYCLES);
+    foreach (queue_list[i]) begin
+      expect_count($sformatf("queue %0d in 24 refill periods at 128 bytes a refill", queue_list[i]), queue_credits[queue_list[i]], 5, 7);
+    end
+    foreach (queue_list[i]) send_report(queue_list[i], 24'hffffff);
+    wait_depth_idle();
+    step(64);
+
+    // bands and scales of profile 1 and 2
+    for (int b = 0; b < BANDS; b++) write_entry(1 * BANDS + b, 1000 * b, 8 * (b + 1));
+    for (int b = 0; b < BANDS; b++) write_entry(2 * BANDS + b, 1000 * b, 4 + 8 * b);
+    write_stop_threshold(1, 100000);
+    write_stop_threshold(2, 100000);
+    select_profile(q_low, 1);
+    select_profile(q_mid, 1);
+    select_profile(q_high, 2);
+    write_bucket(q_low, 512, 4096);
+    write_bucket(q_mid, 512, 4096);
+    write_bucket(q_high, 512, 4096);
+    write_bucket(q_resume, 512, 16'hffff);
+    write_bucket(q_merge, 512, 16'hffff);
+    send_report(q_low, 500);
+    send_report(q_mid, 2500);
+    send_report(q_high, 3500);
+    send_report(q_resume, 0);
+    send_report(q_merge, 0);
+    wait_depth_idle();
+    running = '{q_low, q_mid, q_high, q_resume, q_merge};
+    foreach (running[i]) begin
+      for (int n = 0; n < 4; n++) send_request(n % 2, running[i], (running[i] + n) % SOURCES, 65535);
+    end
+    wait_lanes_idle();
+    step(2 * REFILL_CYCLES);
+    read_config(4, q_low);
+    read_config(4, q_mid);
+    read_config(4, q_high);
+    wait_depth_idle();
+    for (int q = 0; q < QUEUES; q++) counts[q] = model.queue_out[q];
+    step(12 * REFILL_CYCLES);
+    expect_rate("queue in band 0 at scale 8/16", int'(model.queue_out[q_low]) - counts[q_low], 12, 256);
+    expect_rate("queue in band 2 at scale 24/16", int'(model.queue_out[q_mid]) - counts[q_mid], 12, 768);
+    expect_rate("queue in band 3 at scale 28/16", int'(model.queue_out[q_high]) - counts[q_high], 12, 896);
+    expect_rate("queue at 512 bytes a refill", int'(model.queue_out[q_resume]) - counts[q_resume], 12, 512);
+
+    // stop q_resume for many refill periods
+    send_report(q_resume, 24'hffffff);
+    resume_stopped = cycle;
+
+    // table writes act at the next report
+    write_entry(1 * BANDS + 2, 2000, 40);
+    write_entry(1 * BANDS + 3, 2600, 40);
+    select_profile(q_high, 1);
+    wait_depth_idle();
+    send_report(q_low, 2500);
+    send_report(q_mid, 2700);
+    send_report(q_high, 500);
+    read_config(4, q_low);
+    read_config(4, q_mid);
+    read_config(4, q_high);
+    wait_depth_idle();
+    step(2 * REFILL_CYCLES);
+    for (int q = 0; q < QUEUES; q++) counts[q] = model.queue_out[q];
+    step(12 * REFILL_CYCLES);
+    expect_rate("queue after a scale write and a report (band 2, scale 40/16)", int'(model.queue_out[q_low]) - counts[q_low], 12, 1280);
+    expect_rate("queue after a threshold write and a report (band 3, scale 40/16)", int'(model.queue_out[q_mid]) - counts[q_mid], 12, 1280);
+    expect_rate("queue after a profile select write and a report (band 0, scale 8/16)", int'(model.queue_out[q_high]) - counts[q_high], 12, 256);
+
+    // stop by threshold and by a queue-state write
+    write_stop_threshold(1, 2600);
+    wait_depth_idle();
+    send_report(q_low, 2700);
+    write_state(q_mid, 3, 1);
+    wait_depth_idle();
+    step(16);
+    for (int q = 0; q < QUEUES; q++) counts[q] = model.queue_out[q];
+    step(4 * REFILL_CYCLES);
+    expect_count("queue stopped by a report over a new stop threshold", int'(model.queue_out[q_low]) - counts[q_low], 0, 0);
+    expect_count("queue stopped by a queue-state write", int'(model.queue_out[q_mid]) - counts[q_mid], 0, 0);
+    write_state(q_mid, 3, 0);
+    wait_depth_idle();
+    step(2 * REFILL_CYCLES);
+    if (model.queue_out[q_mid] == counts[q_mid]) fail("queue un-stopped by a queue-state write took no credit");
+
+    // class bucket write merged with refill: 512 to 1536 bytes a refill
+    write_bucket(q_merge, 1536, 16'hffff);
+    read_config(1, 'h100 | q_merge);
+    wait_depth_idle();
+    step(2 * REFILL_CYCLES);
+    for (int q = 0; q < QUEUES; q++) counts[q] = model.queue_out[q];
+    step(12 * REFILL_CYCLES);
+    expect_rate("queue after a base rate write while running", int'(model.queue_out[q_merge]) - counts[q_merge], 12, 1536);
+
+    // resume after more than twenty refill periods stopped
+    if (cycle - resume_stopped < 20 * REFILL_CYCLES) fail($sformatf("bench: queue %0d stopped for only %0d cycles", q_resume, cycle - resume_stopped));
+    start = cycle + 2;
+    clear_log();
+    send_depth_at(report_packet(q_resume, 0), start);
+    step(4 * REFILL_CYCLES + 16);
+    expect_count("queue in its first four refill periods after a long stop", logged_credits(q_resume, start, start + 4 * REFILL_CYCLES + 7), 2, 6);
+
+    // allowance taken from the tokens as written
+    write_bucket(q_merge, 0, 16'hffff);
+    wait_depth_idle();
+    start = cycle;
+    while (cycle < start + 3000 && (cycle - last_queue_credit[q_merge]) < 2 * REFILL_CYCLES) step(16);
+    clear_log();
+    write_tokens(q_merge, 6000);
+    read_config(1, q_merge);
+    wait_depth_idle();
+    start = cycle;
+    step(4 * REFILL_CYCLES);
+    begin
+      longint first = first_credit(q_merge, 0);
+      expect_count("credits from 6000 written tokens", logged_credits(q_merge, 0, cycle), 11, 11);
+      if (first >= 0) expect_count("credits of the first refill after 6000 written tokens", logged_credits(q_merge, first, first + 120), 7, 7);
+    end
+    clear_log();
+    write_tokens(q_merge, 1124);
+    wait_depth_idle();
+    step(3 * REFILL_CYCLES);
+    expect_count("credits from 1124 written tokens", logged_credits(q_merge, 0, cycle), 2, 2);
+
+    // slow port over the whole run so far
+    port_credits = 0 - port_credits;
+    for (int q = 160; q < 168; q++) port_credits += model.queue_out[q];
+    begin
+      longint expected = ((cycle - port_start) * 819) / (16 * CREDIT_BYTES);
+      expect_count($sformatf("port 20 at 819/16 bytes a cycle over %0d cycles", cycle - port_start),
+                   port_credits, int'(expected) - 8, int'(expected) + 7);
+    end
+
+    // idle port with a full bucket of 4096 bytes
+    clear_log();
+    start = cycle + 1;
+    foreach (burst_queues[i]) send_request(i % 2, burst_queues[i], 7, 65535);
+    wait_lanes_idle();
+    wait_until(start + 150);
+    begin
+      int burst = 0;
+      foreach (burst_queues[i]) burst += logged_credits(burst_queues[i], start, start + 150);
+      expect_count("port 21 after idling with a full 4096-byte bucket", burst, 8, 10);
+    end
+
+    quiesce_and_check(64, 32);
+  endtask
+
+  // RANDOM TRAFFIC
+  task automatic random_config_action();
+    int q = random_range(0, QUEUES - 1);
+    case (random_range(0, 15))
+      0, 1, 2, 3: send_report(q, chance(15) ? random_range(150000, 16777215) : random_range(0, 60000));
+      4: write_port(random_range(0, PORTS - 1), random_range(64, 8192), random_range(1024, 65535));
+      5: write_config(0, random_range(0, 'h0c0), random32());
+      6: write_bucket(q, random_range(0, 8192), random_range(0, 32768));
+      7: write_tokens(q, random_range(0, 20000));
+      8: write_state(q, random_range(0, BANDS - 1), chance(30));
+      9: write_config(random_range(2, 3), random_range(0, 'h1fff), random32());
+      10: write_config(random_range(5, 7), random_range(0, 'h1fff), random32());
+      11: read_config(random_range(0, 7), random_range(0, 'h1fff));
+      12: read_config(0, random_range(0, 'h0c0));
+      13: read_config(3, q * SOURCES + random_range(0, SOURCES - 1));
+      14: read_config(2, random_range(0, 'h1ff));
+      default: begin
+        bit [63:0] packet = random64();
+        packet[63:62] = 2'd3;
+        send_depth(packet);
+      end
+    endcase
+  endtask
+
+  task automatic test_random();
+    int queue_list [$];
+    longint stop_at;
+
+    watchdog_limit = 60000;
+    for (int p = 0; p < PORTS; p++) begin
+      write_port(p, chance(30) ? random_range(64, 512) : random_range(1024, 8192), random_range(1024, 65535));
+    end
+    write_weights_random(7);
+    for (int p = 0; p < PROFILES; p++) begin
+      int threshold = 0;
+      for (int b = 0; b < BANDS; b++) begin
+        write_entry(p * BANDS + b, threshold, chance(10) ? 0 : random_range(4, 64));
+        threshold += random_range(500, 8000);
+      end
+      write_stop_threshold(p, random_range(40000, 120000));
+    end
+    for (int k = 0; k < 16; k++) write_config(0, 'h0A0 + k, random32());
+    for (int n = 0; n < 96; n++) queue_list.push_back(random_range(0, QUEUES - 1));
+    foreach (queue_list[i]) write_bucket(queue_list[i], random_range(256, 8192), random_range(1024, 32768));
+    wait_depth_idle();
+
+    active_queues = queue_list;
+    generator_threshold = 16384;
+    generator_min_bytes = 64;
+    generator_max_bytes = 4096;
+    lane_gap_percent = 20;
+    generator = GEN_RANDOM;
+
+    stop_at = cycle + 10000;
+    while (cycle < stop_at) begin
+      case (((stop_at - cycle) / 1500) % 3)
+        0: ready_mode = READY_HIGH;
+        1: begin ready_mode = READY_RANDOM; ready_percent = 80; end
+        default: ready_mode = READY_SPELLS;
+      endcase
+      if (depth_fifo.size() < 2) random_config_action();
+      step(random_range(4, 30));
+    end
+    ready_mode = READY_HIGH;
+    lane_gap_percent = 0;
+    quiesce_and_check(400, 96);
+  endtask
+
+  // TEST SELECTION
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("stride=%d", bucket_stride));
+    random_state = 64'h2545_f491_4f6c_dd1d ^ (longint'(seed) * 64'h9e37_79b9_7f4a_7c15);
+    for (int i = 0; i < 4; i++) void'(random32());
+    $display("test %s seed %0d period %0.6f ns", test_name, seed, period_ns);
+
+    step(reset_hold + 1);
+    wait_ready_after_reset();
+
+    case (test_name)
+      "workload":      test_workload();
+      "single":        test_single();
+      "stop_latency":  test_stop_latency();
+      "config":        test_config();
+      "reset":         test_reset();
+      "output_stall":  test_output_stall();
+      "one_bank":      test_one_bank();
+      "same_word":     test_same_word();
+      "order":         test_order();
+      "shaping":       test_shaping();
+      "random":        test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    finish_run();
+  end
+
+endmodule
