@@ -1,0 +1,92 @@
+GATESYN := gatesyn
+LAYPNR  := laypnr -exit -no_splash -no_init
+EQCHECK := eqcheck
+
+TOOL_VERSIONS := $(shell $(GATESYN) --version; $(firstword $(LAYPNR)) --version; $(EQCHECK) --version)
+
+SYNTH_VT  := LVT RVT
+LAYOUT_VT := LVT RVT SLVT
+LIB_DIR   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+slow_libs = $(foreach vt,$(1),$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+  AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+  SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz)) \
+  $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
+
+# SYNTHESIS
+$(BUILD_DIR)/synth/inputs.sha: FORCE
+	$(call hash_inputs,$(RTL) $(FUNC_SDC) tools/synth.tcl,$(TOOL_VERSIONS) $(THREADS) $(SYNTH_VT))
+
+$(SYNTH_NETLIST): $(BUILD_DIR)/synth/inputs.sha
+	rm -rf $(@D)/stages
+	$(GATESYN) tools/synth.tcl $(@D) $(THREADS) "$(SYNTH_VT)" $(FUNC_SDC) $(RTL) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	grep 'FLOW-040' $(@D)/synth.log
+
+# LAYOUT STAGES
+# Each stage reads the database of the one before and writes its own.
+$(BUILD_DIR)/floorplan/inputs.sha: $(SYNTH_NETLIST) FORCE
+	$(call hash_inputs,$(SYNTH_NETLIST) flow/floorplan.tcl $(SETTINGS),$(TOOL_VERSIONS) $(THREADS))
+
+$(FLOORPLAN_DB) $(FLOORPLAN_DEF) &: $(BUILD_DIR)/floorplan/inputs.sha
+	$(LAYPNR) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
+
+$(BUILD_DIR)/scan/inputs.sha: $(FLOORPLAN_DB) FORCE
+	$(call hash_inputs,$(FLOORPLAN_DB) flow/scan_swap.tcl $(SETTINGS),$(TOOL_VERSIONS) $(THREADS))
+
+$(SCAN_DB): $(BUILD_DIR)/scan/inputs.sha
+	$(LAYPNR) flow/scan_swap.tcl > $(@D)/scan_swap.log 2>&1 || { tail -20 $(@D)/scan_swap.log; exit 1; }
+
+$(BUILD_DIR)/pdn/inputs.sha: $(SCAN_DB) FORCE
+	$(call hash_inputs,$(SCAN_DB) flow/pdn.tcl $(SETTINGS),$(TOOL_VERSIONS) $(THREADS))
+
+$(PDN_DB): $(BUILD_DIR)/pdn/inputs.sha
+	$(LAYPNR) flow/pdn.tcl > $(@D)/pdn.log 2>&1 || { tail -20 $(@D)/pdn.log; exit 1; }
+
+$(BUILD_DIR)/place/inputs.sha: $(PDN_DB) FORCE
+	$(call hash_inputs,$(PDN_DB) flow/place.tcl flow/scan_stitch.tcl flow/place_checks.tcl $(FLOW_SDC) $(SETTINGS),$(TOOL_VERSIONS) $(THREADS))
+
+$(PLACED_DB) $(PLACED_DEF) $(PLACED_NETLIST) &: $(BUILD_DIR)/place/inputs.sha
+	$(LAYPNR) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
+	$(LAYPNR) flow/place_checks.tcl > $(@D)/place_checks.log 2>&1 || { grep -A3 'FAULT\|ERROR' $(@D)/place_checks.log; exit 1; }
+	cat $(@D)/reports/summary.txt
+
+# EQUIVALENCE
+# The checker refuses inputs reached through a link or lying in its own
+# folder, so the job runs in the real folder with its inputs one below.
+EQCHECK_DIR := $(shell mkdir -p $(BUILD_DIR)/eqcheck && realpath $(BUILD_DIR)/eqcheck)
+
+$(BUILD_DIR)/eqcheck/inputs.sha: $(PLACED_NETLIST) $(SYNTH_NETLIST) FORCE
+	$(call hash_inputs,$(PLACED_NETLIST) $(RTL) $(BUILD_DIR)/synth/stages/ladder.txt tools/eqcheck_job.py,$(TOOL_VERSIONS) $(THREADS))
+
+$(EQUIVALENCE): $(BUILD_DIR)/eqcheck/inputs.sha
+	rm -rf $(EQCHECK_DIR)/in && mkdir -p $(EQCHECK_DIR)/in
+	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(call slow_libs,$(LAYOUT_VT))) --remove-port scan_out \
+	  --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(RTL) > $(EQCHECK_DIR)/ref.log 2>&1
+	python3 tools/eqcheck_job.py --top $(DESIGN) --netlist $(PLACED_NETLIST) --stages $(BUILD_DIR)/synth/stages \
+	  --findings $(EQCHECK_DIR)/in/ref.findings --job $(EQCHECK_DIR)/job.yaml --remove-port scan_out \
+	  --constant scan_en=0 --clock clk $(addprefix --lib ,$(call slow_libs,$(LAYOUT_VT))) --threads $(THREADS)
+	cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	tail -3 $(EQCHECK_DIR)/run.log
+	mkdir -p $(@D)
+	touch $@
+
+# FOUR-STATE RESET SIMULATION
+XRESET_FILES := $(RTL) $(sort $(wildcard sim/*.v)) tb/ecs_xreset_tb.sv
+
+$(BUILD_DIR)/xreset/passed: $(XRESET_FILES)
+	mkdir -p $(@D)
+	printf '%s\n' $(abspath $(XRESET_FILES)) > $(@D)/files.f
+	poppy sim -f $(@D)/files.f --top ecs_xreset_tb --seed 1 > $(@D)/run.log 2>&1 || { tail -5 $(@D)/run.log; exit 1; }
+	grep '^XRESET PASS' $(@D)/run.log
+	touch $@
+
+# Without any reset the check must report unknown control outputs.
+reset-x-bad: $(XRESET_FILES)
+	mkdir -p $(BUILD_DIR)/xreset
+	printf '%s\n' $(abspath $(XRESET_FILES)) > $(BUILD_DIR)/xreset/files.f
+	@if poppy sim -f $(BUILD_DIR)/xreset/files.f --top ecs_xreset_tb --seed 1 +reset_cycles=0 \
+	    > $(BUILD_DIR)/xreset/bad.log 2>&1; then \
+	  echo "the reset check passed a design that was never reset"; exit 1; \
+	fi
+	@grep -m1 'XRESET unknown control output' $(BUILD_DIR)/xreset/bad.log
+	@echo "the reset check refused the unreset design, as it must"
