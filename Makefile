@@ -1,0 +1,95 @@
+DESIGN    := ecs
+BUILD_DIR := build/$(DESIGN)
+THREADS   := 4
+export BUILD_DIR THREADS
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+RTL       := $(sort $(wildcard rtl/*.sv))
+SETTINGS  := flow/settings.tcl
+FUNC_SDC  := constraints/ecs_func.sdc
+FLOW_SDC  := constraints/ecs_flow.sdc $(FUNC_SDC)
+
+SYNTH_NETLIST  := $(BUILD_DIR)/synth/$(DESIGN)_synth.v
+FLOORPLAN_DB   := $(BUILD_DIR)/floorplan/$(DESIGN)_floorplan.odb
+FLOORPLAN_DEF  := $(BUILD_DIR)/floorplan/$(DESIGN)_floorplan.def
+SCAN_DB        := $(BUILD_DIR)/scan/$(DESIGN)_scan.odb
+PDN_DB         := $(BUILD_DIR)/pdn/$(DESIGN)_pdn.odb
+PLACED_DB      := $(BUILD_DIR)/place/$(DESIGN)_place.odb
+PLACED_DEF     := $(BUILD_DIR)/place/$(DESIGN)_placed.def
+PLACED_NETLIST := $(BUILD_DIR)/place/$(DESIGN)_placed.v
+EQUIVALENCE    := $(BUILD_DIR)/equivalence/passed
+
+.PHONY: all synth floorplan place early check-floorplan check-floorplan-bad picture clean FORCE equivalence reset-x reset-x-bad ci function
+
+all: place check-floorplan
+
+reset-x: $(BUILD_DIR)/xreset/passed
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(PDN_DB)
+place: $(PLACED_DEF)
+equivalence: $(EQUIVALENCE)
+
+# CONTENT STAMPS
+# A stage's stamp holds one hash over its inputs and settings. It is only
+# rewritten when that hash changes, so a stage reruns on content, not dates.
+define hash_inputs
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+include tools/tools.mk
+
+# CHECKS
+early: $(PLACED_DEF)
+	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
+
+CHECK_FLOORPLAN = openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
+
+check-floorplan: $(FLOORPLAN_DEF) $(PLACED_DEF)
+	FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(PLACED_DEF) $(CHECK_FLOORPLAN)
+
+# The check must refuse a placement whose pin sits on the wrong edge.
+check-floorplan-bad: $(FLOORPLAN_DEF) $(PLACED_DEF)
+	@if FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(PLACED_DEF) CHECK_CASE=tests/cases/pin_wrong_side.def \
+	    $(CHECK_FLOORPLAN) > $(BUILD_DIR)/check_bad.log 2>&1; then \
+	  echo "check_floorplan passed a pin on the wrong side"; exit 1; \
+	fi
+	@grep '^FAULT' $(BUILD_DIR)/check_bad.log
+	@echo "check_floorplan refused the bad case, as it must"
+
+# PICTURE
+# Cells under a pixel are not drawn, so the layout is drawn large and then
+# scaled down.
+picture: $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$(BUILD_DIR)/place/layout_large.png \
+	  PICTURE_WIDTH=2400 openroad -exit -no_splash -no_init scripts/layout_picture.tcl
+	klayout -zz -rd source=$(BUILD_DIR)/place/layout_large.png -rd target=doc/layout_placed.png -rd width=640 \
+	  -r scripts/shrink_png.py
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+# CONTINUOUS INTEGRATION
+# Each step runs even when an earlier one failed, so one run shows every miss.
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
+
+function:
+	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_FUNCTION) --out build/signoff/function
+
+CI_STEPS := function place equivalence early check-floorplan check-floorplan-bad reset-x reset-x-bad
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "CI step $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

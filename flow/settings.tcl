@@ -1,0 +1,87 @@
+# DESIGN
+set design ecs
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/ecs"}]
+set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# KIT
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set site asap7sc7p5t
+set vt_list {LVT RVT SLVT}
+set macro_masters {fakeram_256x64 fakeregfile_128x64}
+
+set cell_lefs {}
+set slow_libs {}
+foreach vt $vt_list {
+  set tag [string map {VT {}} $vt]
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  foreach name [list AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \
+                     OA_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib \
+                     SIMPLE_${vt}_SS_nldm_211120.lib.gz] {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_$name
+  }
+}
+# The memories' Liberty is in ns, so it must come after a cell library.
+foreach master $macro_masters {
+  lappend cell_lefs $platform_dir/lef/$master.lef
+  lappend slow_libs $platform_dir/lib/NLDM/$master.lib
+}
+
+# Small cells crowd the pins; repair adds no plain flops, latches or gates
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDFL* ICG*}
+set slvt_share_max 0.35
+
+# STAGE DATABASES
+foreach stage {floorplan scan pdn place} {
+  set db($stage) $build_dir/$stage/${design}_$stage.odb
+}
+set netlist(synth) $build_dir/synth/${design}_synth.v
+set def(floorplan) $build_dir/floorplan/${design}_floorplan.def
+set def(place) $build_dir/place/${design}_placed.def
+set netlist(place) $build_dir/place/${design}_placed.v
+set sdc(flow) constraints/ecs_flow.sdc
+set sdc(func) constraints/ecs_func.sdc
+
+# FLOORPLAN
+set floorplan(utilization) 0.52
+set floorplan(aspect_min) 1.0                 ;# core width over height
+set floorplan(aspect_max) 1.6
+set floorplan(grid) 2.16                      ;# rows, sites and M4 tracks all repeat here
+set floorplan(core_margin) 2.16
+set floorplan(bank_channel) 14.0              ;# between the pin edges of a bank pair
+set floorplan(pair_gap) 5.04                  ;# between neighbouring bank pairs
+set floorplan(centre_gap) 20.0                ;# south row, for clock, reset and scan pins
+set floorplan(regfile_offset) 24.0            ;# register file edge from the centre line
+set floorplan(bucket_orient) MY               ;# pins east, towards the pick
+set floorplan(demand_orient) R0               ;# pins west, towards the pick
+set floorplan(halo) 1.08
+set floorplan(tap_cell) TAPCELL_ASAP7_75t_L
+set floorplan(tap_distance) 25
+
+# PINS
+set pins(signal_layers) {M2 M3 M4 M5 M6 M7}
+set pins(hor_layers) {M4 M6}
+set pins(ver_layers) {M5 M7}
+set pins(west) {depth_*}
+set pins(east) {req0_* req1_* crd_*}
+set pins(south) {clk rst_n scan_*}
+set pins(clock) clk
+
+# POWER GRID
+set pdn(pin_layer) M9
+set pdn(rail_width) 0.018
+set pdn(m5) {0.12 0.072 5.4 0.300}            ;# width spacing pitch offset
+set pdn(m6) {0.288 0.096 5.4 0.513}
+set pdn(m7) {0.544 0.256 10.8 1.0}
+set pdn(m8) {1.6 1.6 21.6 2.0}
+set pdn(m9) {1.6 1.6 21.6 2.0}
+set pdn(macro_m5) {0.12 0.072 2.16 0.5}
+set pdn(cut_pitch_m6_m7) 0.078
+set pdn(cut_pitch_m8_m9) 0.114
+
+# PLACEMENT
+set place(density) 0.62
+set place(pad_sites) 1
+set place(scan_chains) 16
+set place(signal_layers) M2-M7
+set place(setup_margin) 0
