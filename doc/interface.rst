@@ -184,8 +184,9 @@ Shaping
     Every queue is refilled once every 128 cycles. A refill adds
     base rate × scale / 16 bytes (rounded down) to the tokens, where scale is
     the scale of the queue's band in its profile, or 0 while the queue is
-    stopped or its band (as written in space 4) is B or more. It takes 512 bytes for each credit issued since the last refill,
-    and caps the tokens at the bucket depth. After the refill the queue may
+    stopped or its band (as written in space 4) is B or more. It takes 512
+    bytes for each credit issued since the last refill, and caps the tokens
+    at the bucket depth. After the refill the queue may
     take up to min(7, tokens / 512) credits before its next refill. A port's
     bucket gains its rate every cycle, is capped at its depth, loses 512 bytes
     for each credit of the port, and lets the port take credits only while it

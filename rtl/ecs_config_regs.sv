@@ -187,8 +187,10 @@ module ecs_config_regs #(
     if (hit_weight) begin
       read_word = weight[8*index[1:0] +: 8];
     end
-    if (hit_entry) begin
-      read_word = {entry_scale[cfg_addr[5:0]], entry_threshold[cfg_addr[5:0]]};
+    for (int e = 0; e < PROFILE_ENTRIES; e++) begin
+      if (hit_entry && cfg_addr[5:0] == 6'(e)) begin
+        read_word = {entry_scale[e], entry_threshold[e]};
+      end
     end
     if (hit_stop) begin
       read_word = {8'd0, stop_threshold[index[1:0]]};
