@@ -1,0 +1,60 @@
+# Pinega-ECS
+
+Pinega-ECS is the egress credit scheduler of a 12.8 Tb/s VOQ chassis switch.
+It issues 512-byte credits for the 256 egress queues of one egress core
+(32 ports by 8 classes) to up to 32 fabric-attached sources, one credit per
+cycle, through a two-level token-bucket shaper and a weighted round-robin over
+the sources. It is one flat ASAP7 block, `ecs`, at 937.5 MHz, with twenty SRAM
+macros.
+
+![placed layout](doc/layout_placed.png)
+
+## Targets and results
+
+Figures come from the runs named in the table, at the commit given under
+Status. SRAM figures rest on the macros' typical-only views and are estimates.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Clock (SS, 0.63 V, 100 C) | 937.5 MHz | not yet measured | |
+| Setup / hold uncertainty | 32 / 8 ps | in the SDC | |
+| Sustained credits per cycle | 1.0 | not yet measured | |
+| Insertion delay | 350 ps or less | not built yet (no clock tree) | |
+| Skew, macros included | 80 ps or less | not built yet | |
+| Hold buffers | under 10% of cell area | not built yet | |
+| SLVT cells | 35% or less | not yet measured | |
+| Static IR drop | 3% per rail | not built yet | |
+
+## Status
+
+Open. The design is not signed off. See `signoff/pending` for every open item.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface, microarchitecture, design review |
+| `rtl/` | the design, one module per file |
+| `model/`, `tb/` | reference model and self-checking testbench |
+| `sim/` | simulation models of the SRAM macros and the clock gate |
+| `constraints/` | SDC for the modes `func` and `shift` |
+| `flow/` | floorplan, power grid, scan, placement scripts (OpenROAD Tcl) |
+| `tools/` | synthesis script, tool invocation and tool versions |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `runs/` | table and records of the runs |
+
+## Tools
+
+The project needs the sign-off command `signoff` (only SIGNOFF PASS signs the
+design off), OpenROAD, Verilator and the tools listed in `tools/README.rst`,
+which names the tool that runs each step.
+
+## Test command
+
+    make ci
+
+It runs the lock, design and testbench checks of the sign-off command, the
+flow through placement with its own checks, the equivalence proof of the
+placed netlist against the RTL, the early sign-off on the placed database and
+the floorplan and scan check.
