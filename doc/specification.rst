@@ -52,9 +52,29 @@ Sizing
 ------
 
 ``PROFILE_ENTRIES`` sets the size of the profile table (16 to 48 entries, 4
-profiles). It is the only parameter that moves the logic size, by about 120
-cells an entry. It is set from the first synthesis to come nearest 49,000
-cells.
+profiles). It is the only parameter that moves the logic size. The plan
+estimated 49,000 cells and 8,800 flops. The first synthesis, at 32 entries,
+gave 83,996 cells with 18,985 flops, and the parameter was set to 16, the
+value nearest the plan, which gives 82,249 cells with 18,473 flops (runs 1
+and 3 in runs/). The planned size is therefore corrected to about 82,000
+cells. The flops sit mostly in the balance banks (8,464, in their queues,
+forwarding registers and event queues), the configuration registers (2,818)
+and the shaper (2,398).
+
+====================================== ============ ============
+Unit                                   Cells (est.) Flops
+====================================== ============ ============
+balance banks (16)                     38,000       8,464
+shaper, refill engines, port buckets   18,700       2,398
+source round-robin (2 halves)          15,000       2,968
+configuration registers                7,900        2,818
+rate adaptation                        7,100        1,376
+request dispatch and lanes             2,000        575
+ingest, output, reset                  1,100        323
+====================================== ============ ============
+
+The unit figures come from synthesis of each unit alone and add up to more
+than the flat netlist, where synthesis shares logic across units.
 
 Timing budget
 -------------
@@ -128,4 +148,7 @@ Floorplan
   and the static drop must stay within 3% of the supply on each rail.
 
 The outline comes from 52% utilization of the synthesized cells plus the
-macros, as a rectangle of aspect ratio 1:1 to 1.6:1.
+macros, as a rectangle of aspect ratio 1:1 to 1.6:1. With 11,747 um² of
+cells and 12,359 um² of macros, the core is 220.32 × 213.84 um (aspect
+1.03) at 51.7% (run 4 in runs/). The larger logic makes the core taller than
+the plan's 171 um; the width stays set by the bank rows.
