@@ -11,23 +11,34 @@ macros.
 
 ## Targets and results
 
-Figures come from the runs named in the table, at the commit given under
-Status. SRAM figures rest on the macros' typical-only views and are estimates.
+Figures come from the runs named in the table (records in `runs/`). The
+placement figures are from the CI run of commit `e5a7c85`. SRAM figures rest
+on the macros' typical-only views and are estimates. Clocks are still
+ideal: the tree, routing and the whole sign-off are the next step.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock (SS, 0.63 V, 100 C) | 937.5 MHz | not yet measured | |
-| Setup / hold uncertainty | 32 / 8 ps | in the SDC | |
-| Sustained credits per cycle | 1.0 | not yet measured | |
+| Clock (SS, 0.63 V, 100 C, 5% OCV) | 937.5 MHz | WNS +21.8 ps, TNS 0 at placement, ideal clock | CI placement |
+| Hold (ideal clock, SS) | 8 ps uncertainty | +5.9 ps at placement | CI placement |
+| Sustained credits per cycle | 1.0 | 1.0000 | bench `workload` |
+| One credit per request | reported as a limit | 0.2322 credits per cycle | bench `single` |
 | Insertion delay | 350 ps or less | not built yet (no clock tree) | |
 | Skew, macros included | 80 ps or less | not built yet | |
 | Hold buffers | under 10% of cell area | not built yet | |
-| SLVT cells | 35% or less | not yet measured | |
-| Static IR drop | 3% per rail | not built yet | |
+| SLVT cells | 35% or less | 8.8% at placement | run 4 |
+| Static IR drop | 3% per rail | not measured yet | |
+| Utilization at floorplan | 52% | 51.7% | run 4 |
+| Cells | about 49,000 planned | 82,249 (plan corrected) | run 3 |
 
 ## Status
 
-Open. The design is not signed off. See `signoff/pending` for every open item.
+Open, not signed off. Closed: specification, reference model, RTL at full
+size, self-checking testbench (12 runs pass, coverage 99.8% of lines and
+99.1% of branches, 90% of mutants caught), constraints of both modes, and
+the flow through placement with equivalence to the RTL, the early sign-off
+and the floorplan, scan and four-state reset checks in CI. Open: clock
+tree, routing, GDS, the whole sign-off and RTL freeze, and the items in
+`signoff/pending`.
 
 ## Layout of the repository
 
