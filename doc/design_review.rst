@@ -155,8 +155,10 @@ Second review
        two writes a cycle on two ports.
      - serious
      - Pending buffers deepened to 16 entries a half, so sets combine with
-       each other and with completions. The one-credit-per-request rate is
-       measured; the sustained requirement is met with larger requests.
+       each other and with completions. With 512-byte requests spread over
+       the banks the design sustains 1.0 credit per cycle, and the sign-off
+       goal now requires it. A bank takes requests for different words about
+       one in six cycles, which the specification states.
      - ``single`` (FIGURE credits_per_cycle_single)
    * - R2-4
      - A configuration write to a demand or balance word hangs a queue or
@@ -169,4 +171,4 @@ Second review
      - serious
      - A bank's debit reservation is returned only at the completion write,
        so at most 4 completions a bank wait, held in the bank.
-     - ``order`` (north ports only)
+     - ``order`` (north and south ports)

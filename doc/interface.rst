@@ -272,9 +272,14 @@ A request and a debit on one balance word      Both apply. The demand bit of
                                                each source ends set exactly
                                                when its balance is positive.
 Both lanes on one bank                         Both are taken; the bank takes
-                                               one a cycle. Within a lane,
-                                               requests act in their order.
-                                               Between lanes the order is free.
+                                               at most one a cycle, and one a
+                                               cycle while they go to one
+                                               balance word. Requests to
+                                               other words of the bank are
+                                               taken about one in six cycles.
+                                               Within a lane, requests act in
+                                               their order. Between lanes the
+                                               order is free.
 Both lanes on one balance word                 The byte counts add. Saturation
                                                at 2^31 - 1 makes the order
                                                matter only when a debit lies

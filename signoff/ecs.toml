@@ -2,6 +2,10 @@ include = "signoff/ecs.limits.toml"
 design = "design.json"
 patience = 3
 
+[[goal]]
+figure = "bench_credits_per_cycle_single"
+min = 1.0
+
 [files]
 synth = "build/ecs/synth/ecs_synth.v"
 def = "build/ecs/final/ecs_final.def"

@@ -842,7 +842,11 @@ module ecs_tb;
     all_queues(queue_list);
     setup_open(512, 8192, 0);
     setup_buckets(queue_list, 4096, 16384);
-    active_queues = queue_list;
+
+    // Queues are visited one bank after another, so that both lanes do not
+    // wait behind the requests of one bank.
+    active_queues.delete();
+    for (int i = 0; i < QUEUES; i++) active_queues.push_back(16 * (i % 16) + i / 16);
     generator = GEN_SINGLE;
     step(800);
 
@@ -1432,6 +1436,7 @@ module ecs_tb;
   task automatic test_order();
     int queue_list [$];
     int north [$];
+    int south [$];
     longint latency;
 
     watchdog_limit = 60000;
@@ -1497,7 +1502,7 @@ module ecs_tb;
 
     // completions piling up after an idle period with full port buckets
     write_state(33, 0, 1);
-    for (int p = 0; p < 16; p++) write_port(p, 256, 8192);
+    for (int p = 0; p < PORTS; p++) write_port(p, 256, 8192);
     wait_depth_idle();
     step(1200);
     for (int q = 0; q < 128; q++) begin
@@ -1507,6 +1512,16 @@ module ecs_tb;
     end
     wait_lanes_idle();
     expect_drained(north, 20000, "north ports after idle");
+
+    // the same for the south ports, with the requests sent to the eight banks
+    // of the half in turn
+    for (int i = 0; i < 128; i++) begin
+      int q = 128 + 16 * (i % 8) + i / 8;
+      south.push_back(q);
+      send_request(i % 2, q, source_of(q, 3), random_range(512, 2048));
+    end
+    wait_lanes_idle();
+    expect_drained(south, 20000, "south ports after idle");
 
     quiesce_and_check(128, 32);
   endtask
@@ -1523,34 +1538,41 @@ module ecs_tb;
     int q_resume = 100;
     int q_merge = 120;
     int counts [QUEUES];
+    int slow_port [2] = '{20, 24};
+    int slow_rate [2] = '{819, 1229};
+    longint port_credits [2];
     longint port_start;
     longint resume_stopped;
     longint start;
-    int port_credits;
 
     watchdog_limit = 60000;
     credit_logging = 1;
     setup_open(16'hffff, 16'hffff, 0);
 
-    // port buckets: a slow port, and a port that sits idle with a full bucket
-    write_port(20, 819, 2048);
+    // port buckets: two slow ports of their own rates, and a port that sits
+    // idle with a full bucket
+    foreach (slow_port[k]) write_port(slow_port[k], slow_rate[k], 2048);
     write_port(21, 16, 4096);
-    for (int q = 160; q < 176; q++) write_bucket(q, 16'hffff, 16'hffff);
-    wait_depth_idle();
-    for (int q = 160; q < 168; q++) begin
-      port_queues.push_back(q);
-      for (int n = 0; n < 3; n++) send_request(n % 2, q, (q + 3) % SOURCES, 65535);
+    for (int q = 0; q < QUEUES; q++) begin
+      int p = q / CLASSES;
+      if (p == slow_port[0] || p == slow_port[1]) port_queues.push_back(q);
+      if (p == 21) burst_queues.push_back(q);
     end
-    for (int q = 168; q < 176; q++) burst_queues.push_back(q);
+    foreach (port_queues[i]) write_bucket(port_queues[i], 16'hffff, 16'hffff);
+    foreach (burst_queues[i]) write_bucket(burst_queues[i], 16'hffff, 16'hffff);
+    wait_depth_idle();
+    foreach (port_queues[i]) begin
+      for (int n = 0; n < 4; n++) send_request(n % 2, port_queues[i], (port_queues[i] + 3) % SOURCES, 65535);
+    end
     wait_lanes_idle();
     step(2 * REFILL_CYCLES);
-    port_credits = 0;
-    for (int q = 160; q < 168; q++) port_credits += model.queue_out[q];
+    foreach (slow_port[k]) port_credits[k] = model.port_out[slow_port[k]];
     port_start = cycle;
 
     // every bucket refilled within 128 cycles: one credit per four refills
     for (int q = 0; q < QUEUES; q++) begin
-      if (q < 160 || q >= 176) queue_list.push_back(q);
+      int p = q / CLASSES;
+      if (p != slow_port[0] && p != slow_port[1] && p != 21) queue_list.push_back(q);
     end
     setup_buckets(queue_list, 128, 512);
     foreach (queue_list[i]) send_request(i % 2, queue_list[i], queue_list[i] % SOURCES, 65535);
@@ -1679,13 +1701,11 @@ module ecs_tb;
     step(3 * REFILL_CYCLES);
     expect_count("credits from 1124 written tokens", logged_credits(q_merge, 0, cycle), 2, 2);
 
-    // slow port over the whole run so far
-    port_credits = 0 - port_credits;
-    for (int q = 160; q < 168; q++) port_credits += model.queue_out[q];
-    begin
-      longint expected = ((cycle - port_start) * 819) / (16 * CREDIT_BYTES);
-      expect_count($sformatf("port 20 at 819/16 bytes a cycle over %0d cycles", cycle - port_start),
-                   port_credits, int'(expected) - 8, int'(expected) + 7);
+    // slow ports over the whole run so far
+    foreach (slow_port[k]) begin
+      longint expected = ((cycle - port_start) * slow_rate[k]) / (16 * CREDIT_BYTES);
+      expect_count($sformatf("port %0d at %0d/16 bytes a cycle over %0d cycles", slow_port[k], slow_rate[k], cycle - port_start),
+                   int'(model.port_out[slow_port[k]] - port_credits[k]), int'(expected) - 8, int'(expected) + 7);
     end
 
     // idle port with a full bucket of 4096 bytes

@@ -21,7 +21,7 @@ ideal: the tree, routing and the whole sign-off are the next step.
 | Clock (SS, 0.63 V, 100 C, 5% OCV) | 937.5 MHz | WNS +21.8 ps, TNS 0 at placement, ideal clock | CI placement |
 | Hold (ideal clock, SS) | 8 ps uncertainty | +5.9 ps at placement | CI placement |
 | Sustained credits per cycle | 1.0 | 1.0000 | bench `workload` |
-| One credit per request | reported as a limit | 0.2322 credits per cycle | bench `single` |
+| One credit per request (512 B, spread over the banks) | 1.0 (own goal) | 1.0000 | bench `single` |
 | Insertion delay | 350 ps or less | not built yet (no clock tree) | |
 | Skew, macros included | 80 ps or less | not built yet | |
 | Hold buffers | under 10% of cell area | not built yet | |
