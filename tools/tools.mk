@@ -50,6 +50,29 @@ $(PLACED_DB) $(PLACED_DEF) $(PLACED_NETLIST) &: $(BUILD_DIR)/place/inputs.sha
 	$(LAYPNR) flow/place_checks.tcl > $(@D)/place_checks.log 2>&1 || { grep -A3 'FAULT\|ERROR' $(@D)/place_checks.log; exit 1; }
 	cat $(@D)/reports/summary.txt
 
+# CLOCK TREE, ROUTING AND FINAL VIEWS
+# Not part of CI: these run by hand once the placement is current.
+$(BUILD_DIR)/cts/inputs.sha: $(PLACED_DB) FORCE
+	$(call hash_inputs,$(PLACED_DB) flow/cts.tcl flow/clock_procs.tcl $(FLOW_SDC) $(SETTINGS),$(TOOL_VERSIONS) $(THREADS))
+
+$(CTS_DB): $(BUILD_DIR)/cts/inputs.sha
+	$(LAYPNR) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
+	cat $(@D)/reports/latency.rpt $(@D)/reports/summary.txt
+
+$(BUILD_DIR)/route/inputs.sha: $(CTS_DB) FORCE
+	$(call hash_inputs,$(CTS_DB) flow/route.tcl flow/clock_procs.tcl $(FLOW_SDC) $(SETTINGS),$(TOOL_VERSIONS) $(THREADS))
+
+$(ROUTED_DB): $(BUILD_DIR)/route/inputs.sha
+	$(LAYPNR) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
+	cat $(@D)/reports/summary_global_route.txt $(@D)/reports/summary.txt
+
+$(BUILD_DIR)/final/inputs.sha: $(ROUTED_DB) FORCE
+	$(call hash_inputs,$(ROUTED_DB) flow/final.tcl flow/clock_procs.tcl $(FUNC_SDC) $(SETTINGS),$(TOOL_VERSIONS) $(THREADS))
+
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(BUILD_DIR)/final/inputs.sha
+	$(LAYPNR) flow/final.tcl > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }
+	cat $(@D)/reports/latency.rpt $(@D)/reports/summary.txt
+
 # EQUIVALENCE
 # The checker refuses inputs reached through a link or lying in its own
 # folder, so the job runs in the real folder with its inputs one below.
