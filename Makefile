@@ -20,9 +20,16 @@ PDN_DB         := $(BUILD_DIR)/pdn/$(DESIGN)_pdn.odb
 PLACED_DB      := $(BUILD_DIR)/place/$(DESIGN)_place.odb
 PLACED_DEF     := $(BUILD_DIR)/place/$(DESIGN)_placed.def
 PLACED_NETLIST := $(BUILD_DIR)/place/$(DESIGN)_placed.v
+CTS_DB         := $(BUILD_DIR)/cts/$(DESIGN)_cts.odb
+ROUTED_DB      := $(BUILD_DIR)/route/$(DESIGN)_route.odb
+FINAL_DB       := $(BUILD_DIR)/final/$(DESIGN)_final.odb
+FINAL_DEF      := $(BUILD_DIR)/final/$(DESIGN)_final.def
+FINAL_NETLIST  := $(BUILD_DIR)/final/$(DESIGN)_final.v
+FINAL_GDS      := $(BUILD_DIR)/final/$(DESIGN)_final.gds
 EQUIVALENCE    := $(BUILD_DIR)/equivalence/passed
 
-.PHONY: all synth floorplan place early check-floorplan check-floorplan-bad picture clean FORCE equivalence reset-x reset-x-bad ci function
+.PHONY: all synth floorplan place cts route final gds early check-floorplan check-floorplan-bad picture picture-routed \
+  clean FORCE equivalence reset-x reset-x-bad ci function
 
 all: place check-floorplan
 
@@ -31,6 +38,10 @@ reset-x: $(BUILD_DIR)/xreset/passed
 synth: $(SYNTH_NETLIST)
 floorplan: $(PDN_DB)
 place: $(PLACED_DEF)
+cts: $(CTS_DB)
+route: $(ROUTED_DB)
+final: $(FINAL_DEF) $(FINAL_GDS)
+gds: $(FINAL_GDS)
 equivalence: $(EQUIVALENCE)
 
 # CONTENT STAMPS
@@ -64,13 +75,35 @@ check-floorplan-bad: $(FLOORPLAN_DEF) $(PLACED_DEF)
 	@grep '^FAULT' $(BUILD_DIR)/check_bad.log
 	@echo "check_floorplan refused the bad case, as it must"
 
-# PICTURE
+# GDS
+# The cells' layouts come from the kit. The memories have none, so they stay
+# empty boxes, which the deck checks take as black boxes.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+STREAM_VT    := L R SL
+STREAM_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(STREAM_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+STREAM_GDS   := $(foreach vt,$(STREAM_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
+	klayout -zz -rd design=$(DESIGN) -rd def_file=$(FINAL_DEF) -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lef_files="$(STREAM_LEFS)" -rd gds_files="$(STREAM_GDS)" -rd allow_empty='fake.*' -rd target=$@ \
+	  -r flow/merge_gds.py > $(@D)/merge_gds.log 2>&1 || { tail -20 $(@D)/merge_gds.log; exit 1; }
+	tail -3 $(@D)/merge_gds.log
+
+# PICTURES
 # Cells under a pixel are not drawn, so the layout is drawn large and then
 # scaled down.
 picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$(BUILD_DIR)/place/layout_large.png \
 	  PICTURE_WIDTH=2400 openroad -exit -no_splash -no_init scripts/layout_picture.tcl
 	klayout -zz -rd source=$(BUILD_DIR)/place/layout_large.png -rd target=doc/layout_placed.png -rd width=640 \
+	  -r scripts/shrink_png.py
+
+picture-routed: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(BUILD_DIR)/final/layout_large.png \
+	  PICTURE_WIDTH=2400 openroad -exit -no_splash -no_init scripts/layout_picture.tcl
+	klayout -zz -rd source=$(BUILD_DIR)/final/layout_large.png -rd target=doc/layout_routed.png -rd width=640 \
 	  -r scripts/shrink_png.py
 
 clean:

@@ -12,6 +12,7 @@ set macro_masters {fakeram_256x64 fakeregfile_128x64}
 
 set cell_lefs {}
 set slow_libs {}
+set fast_libs {}
 foreach vt $vt_list {
   set tag [string map {VT {}} $vt]
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
@@ -19,12 +20,15 @@ foreach vt $vt_list {
                      OA_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib \
                      SIMPLE_${vt}_SS_nldm_211120.lib.gz] {
     lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_$name
+    lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_[string map {_SS_ _FF_} $name]
   }
 }
-# The memories' Liberty is in ns, so it must come after a cell library.
+# The memories' Liberty is in ns, so it must come after a cell library. It
+# has a typical view only, which serves both corners.
 foreach master $macro_masters {
   lappend cell_lefs $platform_dir/lef/$master.lef
   lappend slow_libs $platform_dir/lib/NLDM/$master.lib
+  lappend fast_libs $platform_dir/lib/NLDM/$master.lib
 }
 
 # Small cells crowd the pins; repair adds no plain flops, latches or gates
@@ -32,13 +36,15 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDFL* ICG*}
 set slvt_share_max 0.35
 
 # STAGE DATABASES
-foreach stage {floorplan scan pdn place} {
+foreach stage {floorplan scan pdn place cts route final} {
   set db($stage) $build_dir/$stage/${design}_$stage.odb
 }
 set netlist(synth) $build_dir/synth/${design}_synth.v
 set def(floorplan) $build_dir/floorplan/${design}_floorplan.def
 set def(place) $build_dir/place/${design}_placed.def
 set netlist(place) $build_dir/place/${design}_placed.v
+set def(final) $build_dir/final/${design}_final.def
+set netlist(final) $build_dir/final/${design}_final.v
 set sdc(flow) constraints/ecs_flow.sdc
 set sdc(func) constraints/ecs_func.sdc
 
@@ -85,3 +91,33 @@ set place(pad_sites) 1
 set place(scan_chains) 16
 set place(signal_layers) M2-M7
 set place(setup_margin) 0
+
+# CLOCK TREE
+set cts(buffers) {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set cts(root_buffer) BUFx24_ASAP7_75t_SL
+set cts(wire_layer) M5                        ;# clock wires are estimated at its values
+set cts(layers) M5-M6
+set cts(ndr_layers) M5:M6
+set cts(ndr_spacing) *2
+set cts(max_skew) 50                          ;# ps, registers only
+set cts(macro_lead) 30                        ;# ps, SRAM clock ahead of the register mean
+set cts(macro_reach) 110                      ;# um, farthest tap for an SRAM clock pin
+set cts(setup_margin) 0
+set cts(hold_margin) 5
+set cts(hold_area_max) 0.10                   ;# of standard-cell area
+set cts(tap_buffer) BUFx8_ASAP7_75t_SL
+set cts(tap_delay) 50                         ;# ps, first guess for the SRAM tap buffer and its wire
+set cts(tap_trials) 8                         ;# tree nets timed for each SRAM tap
+
+# ROUTING
+set route(signal_layers) M2-M7
+set route(bottom_layer) M2
+set route(top_layer) M7
+set route(setup_margin) 0
+set route(hold_margin) 3
+set route(setup_floor) -11                    ;# ps, worst setup on global routes that detailed routing may start from
+set route(time_limit) 3600                    ;# s, detailed routing
+set route(fillers) {}
+foreach tag {L R SL} {
+  lappend route(fillers) FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}

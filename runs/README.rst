@@ -7,17 +7,25 @@ memories, 32 ps setup and 8 ps hold uncertainty. Clocks are ideal until the
 tree is built, so hold figures before that are indicative only. Runs that
 decided something have a note of their own.
 
-===  =========  =========  ========  =========  ========  =====  ==========  ====================
-Run  Stage      WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)  Note
-===  =========  =========  ========  =========  ========  =====  ==========  ====================
-1    synthesis  +2 (est.)  0         n/a        n/a       n/a    24,460      ``01_synthesis.rst``
-2    placement  +19.7      0         +5.5       0         n/a    26,825
-3    synthesis  +2 (est.)  0         n/a        n/a       n/a    24,106      ``01_synthesis.rst``
-4    placement  +21.0      0         +5.8       0         n/a    26,472      ``04_placement.rst``
-===  =========  =========  ========  =========  ========  =====  ==========  ====================
+===  ==========  =========  ========  =========  ========  =====  ==========  ====================
+Run  Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)  Note
+===  ==========  =========  ========  =========  ========  =====  ==========  ====================
+1    synthesis   +2 (est.)  0         n/a        n/a       n/a    24,460      ``01_synthesis.rst``
+2    placement   +19.7      0         +5.5       0         n/a    26,825
+3    synthesis   +2 (est.)  0         n/a        n/a       n/a    24,106      ``01_synthesis.rst``
+4    placement   +21.0      0         +5.8       0         n/a    26,472      ``04_placement.rst``
+5    placement   +21.8      0         +5.9       0         n/a    26,490
+6    clock tree  +34.5      0         +7.7 FF    n/a       n/a    26,769      ``06_cts.rst``
+7    routing     +46.5      0         +9.5 FF    0         0      26,857      ``07_route.rst``
+===  ==========  =========  ========  =========  ========  =====  ==========  ====================
 
 Runs 1 and 2 used the units before they were committed, with
-``PROFILE_ENTRIES`` at 32. Runs 3 and 4 used commit ``c06dcf2``, with 16.
+``PROFILE_ENTRIES`` at 32. Runs 3 and 4 used commit ``c06dcf2``, with 16,
+and runs 5 to 7 commit ``8562f27``, whose register read no longer indexes
+past the profile table. From run 6 on, the clock is propagated and SS and
+FF are timed together. Hold is given at FF, the worse corner there (SS is
++15.5 ps after the tree and +21.3 ps after routing). Run 7 is timed on
+extracted wires.
 Areas include the 12,359 um2 of macros. Run 1 has 83,996 cells, of which
 18,985 are registers, and run 3 has 82,249 cells with 18,473 registers.
 Overflow is that of a global route of the placement, and DRC is counted from
