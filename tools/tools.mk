@@ -113,3 +113,13 @@ reset-x-bad: $(XRESET_FILES)
 	fi
 	@grep -m1 'XRESET unknown control output' $(BUILD_DIR)/xreset/bad.log
 	@echo "the reset check refused the unreset design, as it must"
+
+# HAND-OFF VIEWS
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+
+$(HANDOFF_DIR)/ecs_%.lib $(HANDOFF_DIR)/ecs_%.spef: $(FINAL_DB) flow/handoff.tcl $(FUNC_SDC)
+	mkdir -p $(HANDOFF_DIR)
+	HANDOFF_CORNER=$* $(LAYPNR) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/handoff_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/ecs.lef: $(HANDOFF_DIR)/ecs_slow.lib
