@@ -28,7 +28,7 @@ FINAL_NETLIST  := $(BUILD_DIR)/final/$(DESIGN)_final.v
 FINAL_GDS      := $(BUILD_DIR)/final/$(DESIGN)_final.gds
 EQUIVALENCE    := $(BUILD_DIR)/equivalence/passed
 
-.PHONY: all synth floorplan place cts route final gds early check-floorplan check-floorplan-bad picture picture-routed \
+.PHONY: handoff signoff all synth floorplan place cts route final gds early check-floorplan check-floorplan-bad picture picture-routed \
   clean FORCE equivalence reset-x reset-x-bad ci function
 
 all: place check-floorplan
@@ -126,3 +126,19 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# HAND-OFF
+HANDOFF_VIEWS := $(foreach corner,slow typical fast,$(BUILD_DIR)/handoff/ecs_$(corner).lib $(BUILD_DIR)/handoff/ecs_$(corner).spef) \
+  $(BUILD_DIR)/handoff/ecs.lef
+
+handoff: $(HANDOFF_VIEWS) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DEF)
+	cp $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_DB) constraints/ecs_func.sdc constraints/ecs_shift.sdc $(BUILD_DIR)/handoff/
+	ls $(BUILD_DIR)/handoff
+
+# SIGN-OFF
+# The command judges the layout; the project's own checks measure the rest.
+signoff: handoff
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) --no-print-directory project-checks || status=1; \
+	exit $$status

@@ -27,6 +27,11 @@ model = ["sim/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
 
+[[allow]]
+what = "unread_input"
+names = ["depth_data[44]", "depth_data[45]", "req0_data[16]", "req0_data[17]", "req0_data[18]", "req0_data[19]", "req0_data[20]", "req0_data[21]", "req0_data[22]", "req0_data[23]", "req0_data[24]", "req0_data[25]", "req0_data[26]", "req0_data[27]", "req0_data[28]", "req0_data[29]", "req0_data[30]", "req0_data[31]", "req0_data[45]", "req0_data[46]", "req0_data[47]", "req1_data[16]", "req1_data[17]", "req1_data[18]", "req1_data[19]", "req1_data[20]", "req1_data[21]", "req1_data[22]", "req1_data[23]", "req1_data[24]", "req1_data[25]", "req1_data[26]", "req1_data[27]", "req1_data[28]", "req1_data[29]", "req1_data[30]", "req1_data[31]", "req1_data[45]", "req1_data[46]", "req1_data[47]"]
+reason = "bits that the depth packet and credit request formats leave unused; the specification says they are ignored"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

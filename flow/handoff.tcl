@@ -1,0 +1,43 @@
+source flow/settings.tcl
+set_thread_count $thread_count
+set corner $::env(HANDOFF_CORNER)
+set out_dir $build_dir/handoff
+file mkdir $out_dir
+
+# LIBRARIES OF ONE CORNER
+# Each corner is written in a session of its own: with several corners
+# loaded, the fast view would get the slow clock-to-output.
+switch $corner {
+  slow    { set libs $slow_libs }
+  fast    { set libs $fast_libs }
+  typical { set libs [string map {_SS_ _TT_} $slow_libs] }
+  default { error "unknown corner $corner" }
+}
+foreach lib $libs {
+  read_liberty $lib
+}
+read_db $db(final)
+
+# CONSTRAINTS FOR THE VIEWS
+# The timing model would count the inputs' driving cell into every arc, so
+# the views are written from the functional SDC without its driver line.
+set view_sdc $out_dir/ecs_view_$corner.sdc
+set source_channel [open $sdc(func) r]
+set view_channel [open $view_sdc w]
+foreach line [split [read $source_channel] "\n"] {
+  if {[string match "set_driving_cell*" $line]} continue
+  puts $view_channel $line
+}
+close $source_channel
+close $view_channel
+set ::clock_tree_built 1
+read_sdc $view_sdc
+
+# PARASITICS AND VIEWS
+source $platform_dir/setRC.tcl
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/ecs_$corner.spef
+write_timing_model -library_name ecs_$corner $out_dir/ecs_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out_dir/ecs.lef
+}
