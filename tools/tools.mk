@@ -114,6 +114,11 @@ reset-x-bad: $(XRESET_FILES)
 	@grep -m1 'XRESET unknown control output' $(BUILD_DIR)/xreset/bad.log
 	@echo "the reset check refused the unreset design, as it must"
 
+# SCAN SHIFT SIMULATION
+# $(1) is the folder with files.f and chains.hex, and takes the log.
+simulate_scan = poppy sim -f $(1)/files.f --top ecs_scan_tb --seed 1 --threads $(THREADS) \
+  +chains=$(abspath $(1)/chains.hex) > $(1)/run.log 2>&1
+
 # HAND-OFF VIEWS
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 
