@@ -109,6 +109,93 @@ picture-routed: $(FINAL_DEF)
 clean:
 	rm -rf $(BUILD_DIR)
 
+# PROJECT CHECKS
+# Figures that sign-off does not judge, on the final layout by default. Each
+# check has a -bad twin that plants a fault in a scratch copy and must fail.
+.PHONY: project-checks clock-report clock-report-bad cell-report cell-report-bad scan-shift scan-shift-bad
+
+CHECKS_DIR   := $(BUILD_DIR)/checks
+CHECK_DEF    ?= $(FINAL_DEF)
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+CHECK_TCL    := openroad -exit -no_splash -no_init
+REPORT_LINES := grep -v '^\['
+SCAN_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_SOURCES := $(sort $(wildcard $(SCAN_MODELS)/asap7sc7p5t_*.v)) \
+  $(abspath sim/fakeram_256x64.v sim/fakeregfile_128x64.v tb/ecs_scan_tb.sv)
+
+clock-report: $(CHECK_DEF)
+	mkdir -p $(CHECKS_DIR)
+	CLOCK_DEF=$(CHECK_DEF) CLOCK_OUT=$(CHECKS_DIR)/clock $(CHECK_TCL) scripts/clock_report.tcl \
+	  > $(CHECKS_DIR)/clock_report.log 2>&1 || { $(REPORT_LINES) $(CHECKS_DIR)/clock_report.log; exit 1; }
+	$(REPORT_LINES) $(CHECKS_DIR)/clock_report.log
+
+# A tree of RVT buffers in place of SLVT ones must miss the insertion delay.
+clock-report-bad: $(CHECK_DEF)
+	mkdir -p $(CHECKS_DIR)/bad
+	sed -E '/^COMPONENTS/,/^END COMPONENTS/ { /^ *- (clkbuf_|[^ ]*_clock_buffer )/ s/_ASAP7_75t_SL /_ASAP7_75t_R / }' \
+	  $(CHECK_DEF) > $(CHECKS_DIR)/bad/clock_rvt.def
+	@if cmp -s $(CHECK_DEF) $(CHECKS_DIR)/bad/clock_rvt.def; then echo "no SLVT clock buffer to swap"; exit 1; fi
+	@if CLOCK_DEF=$(CHECKS_DIR)/bad/clock_rvt.def CLOCK_OUT=$(CHECKS_DIR)/bad/clock $(CHECK_TCL) scripts/clock_report.tcl \
+	    > $(CHECKS_DIR)/bad/clock_report.log 2>&1; then \
+	  echo "the clock report passed a tree of RVT buffers"; exit 1; \
+	fi
+	@grep '^FAULT' $(CHECKS_DIR)/bad/clock_report.log
+	@echo "the clock report refused the RVT tree, as it must"
+
+cell-report: $(CHECK_DEF)
+	mkdir -p $(CHECKS_DIR)
+	CELL_DEF=$(CHECK_DEF) $(CHECK_TCL) scripts/cell_report.tcl > $(CHECKS_DIR)/cell_report.log 2>&1 \
+	  || { $(REPORT_LINES) $(CHECKS_DIR)/cell_report.log; exit 1; }
+	$(REPORT_LINES) $(CHECKS_DIR)/cell_report.log
+
+# With every RVT cell made SLVT the share must exceed its limit.
+cell-report-bad: $(CHECK_DEF)
+	mkdir -p $(CHECKS_DIR)/bad
+	sed -E '/^COMPONENTS/,/^END COMPONENTS/ s/_ASAP7_75t_R /_ASAP7_75t_SL /' $(CHECK_DEF) > $(CHECKS_DIR)/bad/cells_slvt.def
+	@if CELL_DEF=$(CHECKS_DIR)/bad/cells_slvt.def $(CHECK_TCL) scripts/cell_report.tcl \
+	    > $(CHECKS_DIR)/bad/cell_report.log 2>&1; then \
+	  echo "the cell report passed a layout of SLVT cells"; exit 1; \
+	fi
+	@grep '^FAULT' $(CHECKS_DIR)/bad/cell_report.log
+	@echo "the cell report refused the SLVT layout, as it must"
+
+# The chains are traced in the netlist, and the simulator then shifts a
+# pattern through each of them.
+define scan_inputs
+mkdir -p $(2)
+python3 scripts/scan_chains.py --netlist $(1) --models $(SCAN_MODELS) --out $(2)
+printf '%s\n' $(SCAN_SOURCES) $(abspath $(2)/vt_cells.v $(1)) > $(2)/files.f
+endef
+
+scan-shift: $(SCAN_NETLIST)
+	$(call scan_inputs,$(SCAN_NETLIST),$(CHECKS_DIR)/scan)
+	$(call simulate_scan,$(CHECKS_DIR)/scan) || { tail -20 $(CHECKS_DIR)/scan/run.log; exit 1; }
+	grep '^SCAN' $(CHECKS_DIR)/scan/run.log
+	grep -q '^SCAN PASS' $(CHECKS_DIR)/scan/run.log
+
+# A scan flop whose enable is tied low takes its functional input, so its
+# chain must fail.
+scan-shift-bad: $(SCAN_NETLIST)
+	mkdir -p $(CHECKS_DIR)/bad/scan
+	awk -f tests/cases/scan_enable_low.awk $(SCAN_NETLIST) > $(CHECKS_DIR)/bad/scan/netlist.v
+	$(call scan_inputs,$(CHECKS_DIR)/bad/scan/netlist.v,$(CHECKS_DIR)/bad/scan)
+	@if $(call simulate_scan,$(CHECKS_DIR)/bad/scan); then \
+	  echo "the scan shift passed a flop whose scan enable is tied low"; exit 1; \
+	fi
+	@grep 'SCAN' $(CHECKS_DIR)/bad/scan/run.log | grep -v 'bits shifted through'
+	@echo "the scan shift refused the flop that does not shift, as it must"
+
+PROJECT_CHECKS := clock-report clock-report-bad cell-report cell-report-bad scan-shift scan-shift-bad
+
+project-checks:
+	@passed=0; failed=0; \
+	for check in $(PROJECT_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "check $$check failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, so one run shows every miss.
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
