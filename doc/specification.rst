@@ -152,3 +152,22 @@ macros, as a rectangle of aspect ratio 1:1 to 1.6:1. With 11,747 um² of
 cells and 12,359 um² of macros, the core is 220.32 × 213.84 um (aspect
 1.03) at 51.7% (run 4 in runs/). The larger logic makes the core taller than
 the plan's 171 um; the width stays set by the bank rows.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``8562f27``, the last commit that changed
+``rtl/``. The runs of the whole flow and the sign-off after it called for no
+RTL change. The outline is frozen with it:
+
+==================== ======================
+Item                 Value
+==================== ======================
+die                  224.64 × 218.16 um
+core                 220.32 × 213.84 um
+utilization          51.7% at the floorplan, 57.0% routed
+``PROFILE_ENTRIES``  16
+==================== ======================
+
+From here on an RTL change needs a reason from a report, a review or a
+failing test.
