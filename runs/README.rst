@@ -17,6 +17,8 @@ Run  Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)  No
 5    placement   +21.8      0         +5.9       0         n/a    26,490
 6    clock tree  +34.5      0         +7.7 FF    n/a       n/a    26,769      ``06_cts.rst``
 7    routing     +46.5      0         +9.5 FF    0         0      26,857      ``07_route.rst``
+8    sign-off    +53.4      0         +9.1 FF    0         0      26,615      ``08_signoff.rst``
+9    sign-off    +53.4      0         +9.1 FF    0         0      26,615      ``08_signoff.rst``
 ===  ==========  =========  ========  =========  ========  =====  ==========  ====================
 
 Runs 1 and 2 used the units before they were committed, with
@@ -25,7 +27,8 @@ and runs 5 to 7 commit ``8562f27``, whose register read no longer indexes
 past the profile table. From run 6 on, the clock is propagated and SS and
 FF are timed together. Hold is given at FF, the worse corner there (SS is
 +15.5 ps after the tree and +21.3 ps after routing). Run 7 is timed on
-extracted wires.
+extracted wires. Runs 8 and 9 are whole runs of the sign-off command on the
+layout of run 7; their area is the command's cell area plus the macros.
 Areas include the 12,359 um2 of macros. Run 1 has 83,996 cells, of which
 18,985 are registers, and run 3 has 82,249 cells with 18,473 registers.
 Overflow is that of a global route of the placement, and DRC is counted from
