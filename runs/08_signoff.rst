@@ -31,19 +31,19 @@ Run 9, with the list and ``--record``, passed:
   PASS  clocks       10 of 10 items passed, 1382 s
   SIGNOFF PASS ecs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-================================  ==========  ==========
-Figure                            Run 9       Limit
-================================  ==========  ==========
-setup slack, SS / TT / FF (ps)    +53.4 / +227.9 / +294.4  0
-hold slack, SS / TT / FF (ps)     +21.2 / +15.1 / +9.1     0
-clock latency, mean (ps)          246.8       350
-clock skew at registers (ps)      27.3
-port skew (ps)                    9.1         5% or 30
-clock slew (ps)                   28.5        60
-static IR drop                    1.57%       3%
-power (mW)                        106.8
-router markers                    0           0
-================================  ==========  ==========
+==============================  =======================  =====
+Figure                          Run 9                    Limit
+==============================  =======================  =====
+setup slack, SS / TT / FF (ps)  +53.4 / +227.9 / +294.4  0
+hold slack, SS / TT / FF (ps)   +21.2 / +15.1 / +9.1     0
+clock latency, mean (ps)        246.8                    350
+clock skew at registers (ps)    27.3
+port skew (ps)                  9.1                      30
+clock slew (ps)                 28.5                     60
+static IR drop                  1.57%                    3%
+power (mW)                      106.8
+router markers                  0                        0
+==============================  =======================  =====
 
 The sign-off command's skew counts the registers only. The project's clock
 report, with the SRAM clock pins included, gives 59.1 ps at SS. The macro
