@@ -7,38 +7,46 @@ cycle, through a two-level token-bucket shaper and a weighted round-robin over
 the sources. It is one flat ASAP7 block, `ecs`, at 937.5 MHz, with twenty SRAM
 macros.
 
-![placed layout](doc/layout_placed.png)
+![routed layout](doc/layout_routed.png)
 
 ## Targets and results
 
-Figures come from the runs named in the table (records in `runs/`). The
-placement figures are from the CI run of commit `e5a7c85`. SRAM figures rest
-on the macros' typical-only views and are estimates. Clocks are still
-ideal: the tree, routing and the whole sign-off are the next step.
+The figures come from `make signoff` on a clean checkout of commit
+`e299a13` (RTL frozen at `8562f27`): the sign-off command gave SIGNOFF PASS
+with all 29 checks, its figures equal to `runs/signoff.csv`, and the
+project's checks passed. The same figures were recorded in run 9
+(`runs/08_signoff.rst`). SRAM
+figures rest on the macros' typical-only views and are estimates.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock (SS, 0.63 V, 100 C, 5% OCV) | 937.5 MHz | WNS +21.8 ps, TNS 0 at placement, ideal clock | CI placement |
-| Hold (ideal clock, SS) | 8 ps uncertainty | +5.9 ps at placement | CI placement |
+| Clock at SS (0.63 V, 100 C, 5% OCV) | 937.5 MHz | setup slack +53.4 ps, TNS 0 | sign-off, run 9 |
+| Hold, SS and FF | 0 ps, 8 ps uncertainty | +21.2 ps at SS, +9.1 ps at FF | sign-off, run 9 |
+| Input and output budgets | 425 / 530 ps | met (in the setup and hold slack) | sign-off, run 9 |
+| Insertion delay, every flop and SRAM clock pin | 350 ps or less | 264.9 ps latest flop, 236.0 ps latest SRAM (SS) | `make clock-report` |
+| Skew, macros included | 80 ps or less | 59.1 ps (SS) | `make clock-report` |
+| Hold buffers | under 10% of cell area | 0.99% | `make clock-report` |
+| SLVT cells | 35% or less | 5.8% | `make cell-report` |
+| Static IR drop | 3% per rail | 1.57% | sign-off, run 9 |
 | Sustained credits per cycle | 1.0 | 1.0000 | bench `workload` |
-| One credit per request (512 B, spread over the banks) | 1.0 (own goal) | 1.0000 | bench `single` |
-| Insertion delay | 350 ps or less | not built yet (no clock tree) | |
-| Skew, macros included | 80 ps or less | not built yet | |
-| Hold buffers | under 10% of cell area | not built yet | |
-| SLVT cells | 35% or less | 8.8% at placement | run 4 |
-| Static IR drop | 3% per rail | not measured yet | |
-| Utilization at floorplan | 52% | 51.7% | run 4 |
-| Cells | about 49,000 planned | 82,249 (plan corrected) | run 3 |
+| One credit per request | 1.0 (own goal) | 1.0000 | bench `single` |
+| Utilization | 52% at the floorplan | 51.7% (57.0% routed) | run 4, run 9 |
+| Scan shift, 16 chains at 100 MHz | every chain | 16 of 16 pass | `make scan-shift` |
+| Cells | about 49,000 planned | 82,820 synthesized (plan corrected) | sign-off, run 9 |
 
 ## Status
 
-Open, not signed off. Closed: specification, reference model, RTL at full
-size, self-checking testbench (12 runs pass, coverage 99.8% of lines and
-99.1% of branches, 90% of mutants caught), constraints of both modes, and
-the flow through placement with equivalence to the RTL, the early sign-off
-and the floorplan, scan and four-state reset checks in CI. Open: clock
-tree, routing, GDS, the whole sign-off and RTL freeze, and the items in
-`signoff/pending`.
+Signed off: the whole sign-off run gives SIGNOFF PASS, and the project's
+checks (`make project-checks`) pass. The RTL is frozen at commit `8562f27`.
+The one open item in `signoff/pending` is a project row: the locked planned
+size of 98,000 cells differs from the requirements' estimate of about 49,000,
+and the design's own size is about 82,000 cells.
+
+`make signoff` rebuilds the block from a clean checkout to GDS, writes the
+hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) into
+`build/ecs/handoff/`, runs the sign-off command and then the project's
+checks. The clock latency at each port register is listed in
+`doc/integration.rst`.
 
 ## Layout of the repository
 
