@@ -109,8 +109,13 @@ Clock, reset and test
 
 - ``clk`` enters mid-south. A root buffer at the pin drives a trunk to the
   core centre and balanced branches to the four quadrants, on M5 and M6 at
-  double width and spacing. The SRAM clock pins hang on the register tree,
-  tapped early to close their 50 ps input hold with few buffers.
+  double spacing. The plan asked for double width too, but the kit allows
+  only one or five times the minimum width on these layers, and a
+  double-width rule made the router fall back to minimum width and spacing.
+  The SRAM clock pins hang on the register tree, each through a buffer of its
+  own, tapped about 30 ps ahead of the flop mean to close their 50 ps input
+  hold with few buffers. The tree buffers are SLVT, which keeps the latest
+  flop at 265 ps at SS against 345 ps with LVT buffers.
 - ``rst_n`` is synchronous. It is registered at the pin and fanned out
   through a register for each unit.
 - Every flop is a scan flop, on 16 chains balanced to one flop and stitched
