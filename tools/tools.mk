@@ -128,3 +128,7 @@ $(HANDOFF_DIR)/ecs_%.lib $(HANDOFF_DIR)/ecs_%.spef: $(FINAL_DB) flow/handoff.tcl
 	  || { tail -20 $(HANDOFF_DIR)/handoff_$*.log; exit 1; }
 
 $(HANDOFF_DIR)/ecs.lef: $(HANDOFF_DIR)/ecs_slow.lib
+
+# FOUR-STATE RESET SIMULATION OF A NETLIST
+# $(1) is the folder with files.f; $(2) holds extra plusargs.
+simulate_xreset = poppy sim -f $(1)/files.f --top ecs_xreset_tb --seed 1 --threads $(THREADS) $(2)
