@@ -112,7 +112,8 @@ clean:
 # PROJECT CHECKS
 # Figures that sign-off does not judge, on the final layout by default. Each
 # check has a -bad twin that plants a fault in a scratch copy and must fail.
-.PHONY: project-checks clock-report clock-report-bad cell-report cell-report-bad scan-shift scan-shift-bad
+.PHONY: project-checks clock-report clock-report-bad cell-report cell-report-bad scan-shift scan-shift-bad \
+  reset-x-netlist reset-x-netlist-bad
 
 CHECKS_DIR   := $(BUILD_DIR)/checks
 CHECK_DEF    ?= $(FINAL_DEF)
@@ -185,7 +186,29 @@ scan-shift-bad: $(SCAN_NETLIST)
 	@grep 'SCAN' $(CHECKS_DIR)/bad/scan/run.log | grep -v 'bits shifted through'
 	@echo "the scan shift refused the flop that does not shift, as it must"
 
-PROJECT_CHECKS := clock-report clock-report-bad cell-report cell-report-bad scan-shift scan-shift-bad
+# The reset check of the RTL runs again on the final netlist, whose flops
+# start unknown; the chain tracer also writes the LVT and SLVT cell models.
+XRESET_DIR := $(CHECKS_DIR)/xreset
+
+reset-x-netlist: $(SCAN_NETLIST)
+	mkdir -p $(XRESET_DIR)
+	python3 scripts/scan_chains.py --netlist $(SCAN_NETLIST) --models $(SCAN_MODELS) --out $(XRESET_DIR) > $(XRESET_DIR)/chains.log
+	printf '%s\n' $(sort $(wildcard $(SCAN_MODELS)/asap7sc7p5t_*.v)) \
+	  $(abspath sim/fakeram_256x64.v sim/fakeregfile_128x64.v $(XRESET_DIR)/vt_cells.v $(SCAN_NETLIST) tb/ecs_xreset_tb.sv) \
+	  > $(XRESET_DIR)/files.f
+	$(call simulate_xreset,$(XRESET_DIR)) > $(XRESET_DIR)/run.log 2>&1 || { tail -5 $(XRESET_DIR)/run.log; exit 1; }
+	grep '^XRESET PASS' $(XRESET_DIR)/run.log
+
+# Without any reset the netlist's control outputs stay unknown.
+reset-x-netlist-bad: reset-x-netlist
+	@if $(call simulate_xreset,$(XRESET_DIR),+reset_cycles=0) > $(XRESET_DIR)/bad.log 2>&1; then \
+	  echo "the reset check passed a netlist that was never reset"; exit 1; \
+	fi
+	@grep -m1 'XRESET unknown control output' $(XRESET_DIR)/bad.log
+	@echo "the reset check refused the unreset netlist, as it must"
+
+PROJECT_CHECKS := clock-report clock-report-bad cell-report cell-report-bad scan-shift scan-shift-bad \
+  reset-x-netlist reset-x-netlist-bad
 
 project-checks:
 	@passed=0; failed=0; \

@@ -75,7 +75,7 @@ module ecs_xreset_tb;
   // WATCHDOG
   always @(posedge clk) begin
     if (cycle == 5000) begin
-      $display("XRESET FAIL watchdog after %0d cycles, %0d errors", cycle, errors);
+      $error("XRESET FAIL watchdog after %0d cycles, %0d errors", cycle, errors);
       $finish;
     end
   end
@@ -158,7 +158,7 @@ module ecs_xreset_tb;
     if (errors == 0) begin
       $display("XRESET PASS %0d credits", credits);
     end else begin
-      $display("XRESET FAIL %0d errors", errors);
+      $error("XRESET FAIL %0d errors", errors);
     end
     $finish;
   end
