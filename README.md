@@ -32,6 +32,7 @@ figures rest on the macros' typical-only views and are estimates.
 | One credit per request | 1.0 (own goal) | 1.0000 | bench `single` |
 | Utilization | 52% at the floorplan | 51.7% (57.0% routed) | run 4, run 9 |
 | Scan shift, 16 chains at 100 MHz | every chain | 16 of 16 pass | `make scan-shift` |
+| Four-state reset, RTL and routed netlist | no unknown control output | pass | `make reset-x`, `make reset-x-netlist` (added after the clean run, on the same layout) |
 | Cells | about 49,000 planned | 82,820 synthesized (plan corrected) | sign-off, run 9 |
 
 ## Status
