@@ -71,3 +71,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_credits_per_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 49000.0
+max = 49010.0
