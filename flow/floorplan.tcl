@@ -54,12 +54,15 @@ set bank_width [microns [$bank_master getWidth]]
 set bank_height [microns [$bank_master getHeight]]
 set pair_width [expr {2 * $bank_width + $floorplan(bank_channel)}]
 set row_width [expr {4 * $pair_width + 2 * $floorplan(pair_gap) + $floorplan(centre_gap)}]
-set core_area [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
-set core_width [snap_up [expr {max($row_width, sqrt($core_area * $floorplan(aspect_min)))}] $floorplan(grid)]
-set core_height [snap_up [expr {$core_area / $core_width}] $floorplan(grid)]
+set core_width $floorplan(core_width)
+set core_height $floorplan(core_height)
+if {$core_width < $row_width} {
+  error "the bank rows need $row_width um, the frozen core is $core_width um wide"
+}
 set aspect [expr {$core_width / $core_height}]
-puts [format "Core %.2f x %.2f um, aspect %.3f, utilization %.3f" $core_width $core_height $aspect \
-  [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "Core %.2f x %.2f um (frozen), aspect %.3f, starting utilization %.3f" \
+  $core_width $core_height $aspect $utilization]
 if {$aspect < $floorplan(aspect_min) || $aspect > $floorplan(aspect_max)} {
   error "core aspect $aspect is outside $floorplan(aspect_min) to $floorplan(aspect_max)"
 }

@@ -49,11 +49,16 @@ set sdc(flow) constraints/ecs_flow.sdc
 set sdc(func) constraints/ecs_func.sdc
 
 # FLOORPLAN
+# The outline was frozen with the RTL. It came from 52% utilization of the
+# synthesized cells plus the macros; a new synthesis now only moves the
+# utilization, which the floorplan prints and the floorplan check judges.
+set floorplan(core_width) 220.32
+set floorplan(core_height) 213.84
+set floorplan(core_margin) 2.16               ;# die 224.64 x 218.16 um
 set floorplan(utilization) 0.52
 set floorplan(aspect_min) 1.0                 ;# core width over height
 set floorplan(aspect_max) 1.6
 set floorplan(grid) 2.16                      ;# rows, sites and M4 tracks all repeat here
-set floorplan(core_margin) 2.16
 set floorplan(bank_channel) 14.0              ;# between the pin edges of a bank pair
 set floorplan(pair_gap) 5.04                  ;# between neighbouring bank pairs
 set floorplan(centre_gap) 20.0                ;# south row, for clock, reset and scan pins

@@ -20,6 +20,19 @@ set core_ury [microns [$core yMax]]
 set centre_x [expr {($core_llx + $core_urx) / 2.0}]
 set tolerance 0.01
 
+# FROZEN OUTLINE
+if {abs($core_urx - $core_llx - $floorplan(core_width)) > $tolerance
+    || abs($core_ury - $core_lly - $floorplan(core_height)) > $tolerance} {
+  fault [format "core %.2f x %.2f um differs from the frozen %.2f x %.2f um" [expr {$core_urx - $core_llx}] \
+    [expr {$core_ury - $core_lly}] $floorplan(core_width) $floorplan(core_height)]
+}
+set die_width [expr {[microns [$die xMax]] - [microns [$die xMin]]}]
+set die_height [expr {[microns [$die yMax]] - [microns [$die yMin]]}]
+if {abs($die_width - $floorplan(core_width) - 2 * $floorplan(core_margin)) > $tolerance
+    || abs($die_height - $floorplan(core_height) - 2 * $floorplan(core_margin)) > $tolerance} {
+  fault [format "die %.2f x %.2f um does not leave the core margin of %.2f um" $die_width $die_height $floorplan(core_margin)]
+}
+
 # UTILIZATION AT THE FLOORPLAN
 # Standard cells as synthesized, taps left out, plus macros over the core.
 set channel [open $::env(FLOORPLAN_DEF)]
