@@ -57,7 +57,10 @@ estimated 49,000 cells and 8,800 flops. The first synthesis, at 32 entries,
 gave 83,996 cells with 18,985 flops, and the parameter was set to 16, the
 value nearest the plan, which gives 82,249 cells with 18,473 flops (runs 1
 and 3 in runs/). The planned size is therefore corrected to about 82,000
-cells. The flops sit mostly in the balance banks (8,464, in their queues,
+cells. The specification's cell limit is a planned size of 98,000 cells,
+twice the estimate, because synthesis settings alone move the count by
+about half, and the size check of the sign-off allows 1.5 times that figure.
+The corrected size lies well inside it. The flops sit mostly in the balance banks (8,464, in their queues,
 forwarding registers and event queues), the configuration registers (2,818)
 and the shaper (2,398).
 
@@ -156,7 +159,10 @@ The outline comes from 52% utilization of the synthesized cells plus the
 macros, as a rectangle of aspect ratio 1:1 to 1.6:1. With 11,747 um² of
 cells and 12,359 um² of macros, the core is 220.32 × 213.84 um (aspect
 1.03) at 51.7% (run 4 in runs/). The larger logic makes the core taller than
-the plan's 171 um; the width stays set by the bank rows.
+the plan's 171 um; the width stays set by the bank rows. Since the RTL
+freeze the core and die are fixed numbers in the flow's settings. A new
+synthesis moves only the starting utilization, which the floorplan prints
+and the floorplan check holds to 52% within two points.
 
 RTL freeze
 ----------
