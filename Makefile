@@ -241,9 +241,20 @@ ci:
 HANDOFF_VIEWS := $(foreach corner,slow typical fast,$(BUILD_DIR)/handoff/ecs_$(corner).lib $(BUILD_DIR)/handoff/ecs_$(corner).spef) \
   $(BUILD_DIR)/handoff/ecs.lef
 
-handoff: $(HANDOFF_VIEWS) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DEF)
+# The latency report is written even when a clock limit is missed, which
+# the clock-report check then fails on; any other failure stops here.
+LATENCY_DIR := $(CHECKS_DIR)/latency
+
+$(BUILD_DIR)/handoff/latency_report.txt $(BUILD_DIR)/handoff/port_registers.rst &: $(FINAL_DEF) scripts/clock_report.tcl
+	rm -rf $(LATENCY_DIR) && mkdir -p $(LATENCY_DIR) $(@D)
+	CLOCK_DEF=$(FINAL_DEF) CLOCK_OUT=$(LATENCY_DIR) $(CHECK_TCL) scripts/clock_report.tcl > $(LATENCY_DIR)/run.log 2>&1 \
+	  || grep -qx 'CLOCK REPORT FAIL' $(LATENCY_DIR)/run.log || { $(REPORT_LINES) $(LATENCY_DIR)/run.log; exit 1; }
+	cp $(LATENCY_DIR)/latency_report.txt $(LATENCY_DIR)/port_registers.rst $(@D)/
+	sed -n '/^Summary/,$$p' $(@D)/latency_report.txt
+
+handoff: $(HANDOFF_VIEWS) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DEF) $(BUILD_DIR)/handoff/latency_report.txt
 	cp $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_DB) constraints/ecs_func.sdc constraints/ecs_shift.sdc $(BUILD_DIR)/handoff/
-	ls $(BUILD_DIR)/handoff
+	ls -l $(BUILD_DIR)/handoff
 
 # SIGN-OFF
 # The command judges the layout; the project's own checks measure the rest.

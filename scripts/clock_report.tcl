@@ -227,6 +227,7 @@ proc figure {corner group name value {limit ""}} {
 }
 
 set sink_counts {}
+set arrivals {}
 set ports {}
 set port_latency {}
 foreach corner $corners {
@@ -245,7 +246,9 @@ foreach corner $corners {
         if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
           give_up "no clock reaches $pin at $corner"
         }
-        lappend values([expr {$kind eq "flop" ? "flops" : "srams"}]) $arrival
+        set group [expr {$kind eq "flop" ? "flops" : "srams"}]
+        lappend values($group) $arrival
+        dict set arrivals $group $pin $corner $arrival
       }
       port {
         lassign $fields kind bus direction bits registers low high
@@ -267,10 +270,65 @@ foreach corner $corners {
   set all [concat $values(flops) $values(srams)]
   figure $corner all skew [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}] \
     [expr {$corner eq "SS" ? $skew_max : ""}]
+  figure $corner flops skew [expr {[tcl::mathfunc::max {*}$values(flops)] - [tcl::mathfunc::min {*}$values(flops)]}]
 }
 dict for {group counts} $sink_counts {
   if {[llength [lsort -unique $counts]] != 1} { give_up "the corners found different $group: $counts" }
 }
+
+# LATENCY REPORT
+# A plain-text file for chip integration: every sink at the three corners,
+# the SRAM pins apart, then the extremes, the skews and the hold buffers.
+proc sink_table {channel title rows} {
+  set width [tcl::mathfunc::max 3 {*}[lmap row $rows { string length [lindex $row 0] }]]
+  puts $channel $title
+  puts $channel ""
+  puts $channel [format "%-*s  %8s  %8s  %8s" $width Pin "SS (ps)" "TT (ps)" "FF (ps)"]
+  foreach row $rows {
+    puts $channel [format "%-*s  %8.1f  %8.1f  %8.1f" $width {*}$row]
+  }
+  puts $channel ""
+}
+
+set report_file $out_dir/latency_report.txt
+set channel [open $report_file w]
+puts $channel "Clock latency of $design at every sink"
+puts $channel ""
+puts $channel "Layout: [file tail $def_file], parasitics: [expr {$parasitics eq "placement" ? "estimated from the placement" : [file tail $parasitics]}]"
+puts $channel "Arrival of the rising edge of $pins(clock) at each clock pin, late, without the derates of the timing checks."
+puts $channel "Corners SS (0.63 V, 100 C), TT and FF. The SRAMs have a typical view only, which serves every corner, so"
+puts $channel "their figures are estimates."
+puts $channel ""
+foreach group {flops srams} {
+  set sink_rows($group) {}
+  dict for {pin by_corner} [dict get $arrivals $group] {
+    foreach corner $corners {
+      if {![dict exists $by_corner $corner]} { give_up "$pin has no arrival at $corner" }
+    }
+    lappend sink_rows($group) [list $pin {*}[lmap corner $corners { dict get $by_corner $corner }]]
+  }
+  set sink_rows($group) [lsort -index 0 -dictionary $sink_rows($group)]
+}
+sink_table $channel "Flop clock pins ([llength $sink_rows(flops)])" $sink_rows(flops)
+sink_table $channel "SRAM clock pins ([llength $sink_rows(srams)])" $sink_rows(srams)
+puts $channel "Summary"
+puts $channel ""
+foreach corner $corners column {1 2 3} {
+  set all [concat $sink_rows(flops) $sink_rows(srams)]
+  set latest [lindex [lsort -real -decreasing -index $column $all] 0]
+  set earliest [lindex [lsort -real -increasing -index $column $all] 0]
+  set flop_values [lmap row $sink_rows(flops) { lindex $row $column }]
+  set flop_skew [expr {[tcl::mathfunc::max {*}$flop_values] - [tcl::mathfunc::min {*}$flop_values]}]
+  puts $channel [format "%s latest sink    %7.1f ps  %s" $corner [lindex $latest $column] [lindex $latest 0]]
+  puts $channel [format "%s earliest sink  %7.1f ps  %s" $corner [lindex $earliest $column] [lindex $earliest 0]]
+  puts $channel [format "%s skew           %7.1f ps with the SRAMs, %.1f ps flops only" $corner \
+    [expr {[lindex $latest $column] - [lindex $earliest $column]}] $flop_skew]
+}
+puts $channel ""
+puts $channel [format "Hold buffers: %d cells, %.1f of %.1f um2, %.2f%% of the standard-cell area" \
+  $hold_count $hold_area $cell_area [expr {100 * $hold_share}]]
+close $channel
+puts "Latency report written to $report_file"
 
 # PORT REGISTER TABLE
 set rst_file $out_dir/port_registers.rst
