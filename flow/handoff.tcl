@@ -2,7 +2,8 @@ source flow/settings.tcl
 set_thread_count $thread_count
 set corner $::env(HANDOFF_CORNER)
 set out_dir $build_dir/handoff
-file mkdir $out_dir
+set work_dir $build_dir/views
+file mkdir $out_dir $work_dir
 
 # LIBRARIES OF ONE CORNER
 # Each corner is written in a session of its own: with several corners
@@ -21,7 +22,7 @@ read_db $db(final)
 # CONSTRAINTS FOR THE VIEWS
 # The timing model would count the inputs' driving cell into every arc, so
 # the views are written from the functional SDC without its driver line.
-set view_sdc $out_dir/ecs_view_$corner.sdc
+set view_sdc $work_dir/ecs_view_$corner.sdc
 set source_channel [open $sdc(func) r]
 set view_channel [open $view_sdc w]
 foreach line [split [read $source_channel] "\n"] {
