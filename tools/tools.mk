@@ -123,9 +123,9 @@ simulate_scan = poppy sim -f $(1)/files.f --top ecs_scan_tb --seed 1 --threads $
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 
 $(HANDOFF_DIR)/ecs_%.lib $(HANDOFF_DIR)/ecs_%.spef: $(FINAL_DB) flow/handoff.tcl $(FUNC_SDC)
-	mkdir -p $(HANDOFF_DIR)
-	HANDOFF_CORNER=$* $(LAYPNR) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$*.log 2>&1 \
-	  || { tail -20 $(HANDOFF_DIR)/handoff_$*.log; exit 1; }
+	mkdir -p $(HANDOFF_DIR) $(BUILD_DIR)/views
+	HANDOFF_CORNER=$* $(LAYPNR) flow/handoff.tcl > $(BUILD_DIR)/views/handoff_$*.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/views/handoff_$*.log; exit 1; }
 
 $(HANDOFF_DIR)/ecs.lef: $(HANDOFF_DIR)/ecs_slow.lib
 
