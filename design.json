@@ -49,16 +49,16 @@
     "plusargs": [
       "+test=workload",
       "+test=single",
+      "+test=uniform",
       "+test=stop_latency",
       "+test=config",
       "+test=reset",
       "+test=output_stall",
-      "+test=one_bank",
-      "+test=same_word",
+      "+test=banks",
       "+test=order",
       "+test=shaping",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2 +reset_cycles=4 +random_start +verilator+rand+reset+2 +verilator+seed+2"
     ]
   },
   "spec": "doc/interface.rst",

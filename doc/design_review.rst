@@ -42,7 +42,7 @@ First review
      - serious
      - A debit entry is reserved at the pick and returned at the queue's
        release.
-     - ``one_bank``, overflow assertion in the bank
+     - ``banks``, overflow assertion in the bank
    * - DR-4
      - A 64-bit configuration write does not fit a 64-bit packet, nor its
        answer a 48-bit credit message.
@@ -86,7 +86,7 @@ First review
      - Requests to one balance word serialise three cycles apart.
      - serious
      - A request merges into a queued or in-flight update of its word.
-     - ``same_word``
+     - ``banks``
    * - DR-11
      - Refill arithmetic before the macro write does not fit a cycle.
      - serious
@@ -108,7 +108,7 @@ First review
      - A balance could wrap past 2^31 - 1.
      - minor
      - Balances saturate.
-     - ``same_word``
+     - ``banks``
    * - DR-15
      - Cell area and outline disagreed.
      - minor

@@ -6,6 +6,10 @@ patience = 3
 figure = "bench_credits_per_cycle_single"
 min = 1.0
 
+[[goal]]
+figure = "bench_credits_per_cycle_uniform"
+min = 1.0
+
 [files]
 synth = "build/ecs/synth/ecs_synth.v"
 def = "build/ecs/final/ecs_final.def"

@@ -68,6 +68,7 @@ module ecs_tb;
   localparam int GEN_SINGLE = 2;
   localparam int GEN_RANDOM = 3;
   localparam int GEN_FIXED = 4;
+  localparam int GEN_UNIFORM = 5;
 
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
@@ -93,7 +94,8 @@ module ecs_tb;
   bit [11:0]     next_tag = 12'h5a0;
 
   // reset and sweep
-  int     reset_hold = 6;
+  int     reset_cycles = 7;             // rising edges with rst_n low in the first reset
+  int     reset_hold = 0;
   bit     reset_acted = 0;
   bit     previous_rst_n = 1;
   longint release_cycle = -1;
@@ -265,6 +267,11 @@ module ecs_tb;
       word = fixed_word[lane];
       word[47:45] = random32();
       word[31:16] = random32();
+      return 1;
+    end
+    if (generator == GEN_UNIFORM) begin
+      int q = random_range(0, QUEUES - 1);
+      word = request_word(q, random_range(0, SOURCES - 1), CREDIT_BYTES);
       return 1;
     end
     if (active_queues.size() == 0 || chance(lane_gap_percent)) return 0;
@@ -861,6 +868,74 @@ module ecs_tb;
     quiesce_and_check(96, 24);
   endtask
 
+  // UNIFORM RANDOM REQUESTS
+  task automatic test_uniform();
+    int queue_list [$];
+    longint window = 4096;
+    longint start;
+    longint all_ports = -1;
+    longint credits_before;
+    longint requests_before;
+    longint offered_before [2];
+    bit port_busy [PORTS];
+    int busy;
+    string ramp = "";
+    real rate;
+
+    watchdog_limit = 60000;
+    all_queues(queue_list);
+    setup_open(512, 8192, 0);
+    setup_buckets(queue_list, 4096, 16384);
+    generator = GEN_UNIFORM;
+
+    // warm-up
+    // Demand builds up only from the excess of requests over credits, so the
+    // first few hundred cycles have few queues with demand. A queue takes a
+    // credit about every 12 cycles at best and a port one in 16 cycles, so one
+    // credit a cycle needs demand on at least 16 ports. Seeds 1 to 8 give about
+    // 236 credits in the first 256 cycles and 254 to 256 in every block after.
+    // The window opens 1024 cycles after every port has shown demand.
+    start = cycle;
+    credits_before = model.credits;
+    while (cycle < start + 8192 && (all_ports < 0 || cycle < all_ports + 1024)) begin
+      step(256);
+      ramp = {ramp, $sformatf(" %0d", model.credits - credits_before)};
+      credits_before = model.credits;
+      foreach (port_busy[p]) port_busy[p] = 0;
+      foreach (queue_list[i]) if (model.queue_has_demand(queue_list[i])) port_busy[queue_list[i] / CLASSES] = 1;
+      if (all_ports < 0 && port_busy.sum() with (int'(item)) == PORTS) all_ports = cycle;
+    end
+    busy = 0;
+    foreach (queue_list[i]) if (model.queue_has_demand(queue_list[i])) busy++;
+    $display("uniform: credits in each 256 cycles of the warm-up:%s", ramp);
+    $display("uniform: every port has demand %0d cycles after the requests started", (all_ports < 0) ? -1 : all_ports - start);
+    $display("uniform: %0d of %0d queues have demand as the window opens, %0d cycles after the requests started", busy, QUEUES, cycle - start);
+
+    // measured window
+    requests_before = accepted_requests[0] + accepted_requests[1];
+    offered_before = lane_offered;
+    window_credits = 0;
+    window_on = 1;
+    window_start = cycle;
+    step(int'(window));
+    window_on = 0;
+    rate = real'(window_credits) / real'(window);
+    $display("FIGURE credits_per_cycle_uniform %0.4f", rate);
+    $display("FIGURE requests_per_cycle_uniform %0.4f", real'(accepted_requests[0] + accepted_requests[1] - requests_before) / real'(window));
+    if (lane_offered[0] - offered_before[0] != window || lane_offered[1] - offered_before[1] != window) begin
+      fail($sformatf("bench: lanes offered requests in %0d and %0d of %0d cycles, both must be busy throughout",
+                     lane_offered[0] - offered_before[0], lane_offered[1] - offered_before[1], window));
+    end
+    if (window_credits < window) begin
+      fail($sformatf("throughput: %0d credits in %0d cycles with uniform random requests and crd_ready high, one per cycle is required",
+                     window_credits, window));
+    end
+
+    // Requests outpace credits, so the queues are stopped rather than drained.
+    // The stop writes and 1800 reads take about 13000 cycles.
+    quiesce_and_check(1024, QUEUES);
+  endtask
+
   // STOP, UN-STOP AND PICK LATENCIES
   // A stopped queue earns nothing, so the trials below run from the tokens
   // on hand. An un-stopped stretch of two refill periods fills the bucket again.
@@ -1352,6 +1427,7 @@ module ecs_tb;
     int s = 6;
     longint start;
     longint accepted [2];
+    longint taken_before = model.queue_out[q];
     real rate [2];
 
     watchdog_limit = 120000;
@@ -1412,8 +1488,8 @@ module ecs_tb;
     write_state(q, 0, 1);
     wait_depth_idle();
     step(QUIET_REQUEST + 8);
-    $display("one balance word: %0d credits taken from the limit", model.queue_out[q]);
-    if (model.queue_out[q] == 0) fail("no credits for the saturated queue once it ran");
+    $display("one balance word: %0d credits taken from the limit", model.queue_out[q] - taken_before);
+    if (model.queue_out[q] == taken_before) fail("no credits for the saturated queue once it ran");
     read_config(3, q * SOURCES + s);
     read_config(3, q * SOURCES + (s ^ 1));
     read_config(2, 'h100 | q);
@@ -1430,6 +1506,14 @@ module ecs_tb;
     wait_depth_idle();
     if (model.balance[q * SOURCES + s] != BALANCE_LIMIT) fail("bench: balance not at the limit");
     quiesce_and_check(8, 4);
+  endtask
+
+  // BALANCE BANKS
+  // The one-bank phase drains every queue it fills, so the one-word phase
+  // starts with no demand anywhere.
+  task automatic test_banks();
+    test_one_bank();
+    test_same_word();
   endtask
 
   // ORDER OF EVENTS ON ONE WORD
@@ -1800,18 +1884,45 @@ module ecs_tb;
     for (int i = 0; i < 4; i++) void'(random32());
     $display("test %s seed %0d period %0.6f ns", test_name, seed, period_ns);
 
+    // first reset
+    // rst_n is low from time 0, so the rising edge half a period in is the
+    // first reset cycle and the pin stays low for reset_cycles - 1 more.
+    void'($value$plusargs("reset_cycles=%d", reset_cycles));
+    if (reset_cycles < 4) begin
+      fail($sformatf("bench: +reset_cycles=%0d is shorter than the 4 cycles rst_n must be held low", reset_cycles));
+      finish_run();
+    end
+    reset_hold = reset_cycles - 1;
+
+    // start state
+    // Before the first rising edge every output still shows the state the
+    // simulator gave the flops. All zero there means they were not randomised.
+    // The design's assertions are held off until reset has acted, because
+    // they are gated by its internal reset register, which starts random too.
+    if ($test$plusargs("random_start")) begin
+      $assertoff;
+      #(period_ns / 4.0);
+      if ((|{crd_data, crd_valid, depth_ready, req0_ready, req1_ready, scan_out}) !== 1'b1) begin
+        fail("start state not random: crd_data, crd_valid, the readies and scan_out all read zero before the first clock edge, so the simulator did not randomise the flops");
+      end else begin
+        $display("random start: crd_data 0x%012h, crd_valid %b, readies %b%b%b, scan_out 0x%04h before the first clock edge",
+                 crd_data, crd_valid, depth_ready, req0_ready, req1_ready, scan_out);
+      end
+    end
+
     step(reset_hold + 1);
+    $asserton;
     wait_ready_after_reset();
 
     case (test_name)
       "workload":      test_workload();
       "single":        test_single();
+      "uniform":       test_uniform();
       "stop_latency":  test_stop_latency();
       "config":        test_config();
       "reset":         test_reset();
       "output_stall":  test_output_stall();
-      "one_bank":      test_one_bank();
-      "same_word":     test_same_word();
+      "banks":         test_banks();
       "order":         test_order();
       "shaping":       test_shaping();
       "random":        test_random();
