@@ -172,3 +172,55 @@ Second review
      - A bank's debit reservation is returned only at the completion write,
        so at most 4 completions a bank wait, held in the bank.
      - ``order`` (north and south ports)
+
+Third review
+------------
+
+The change that keeps the port pick from wasting turns on queues in their
+refill was reviewed the same way, against the requirements and the changed
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - 512-byte requests to random queues leave many ports with one or two
+       queues with demand. The port pick grants such a port from eligibility
+       two cycles old, its queues have entered their refill since, and the
+       class pick finds nothing: 0.9990 to 0.9998 credits per cycle.
+     - serious
+     - P0 counts a queue whose refill read is in this or the next cycle as
+       empty (``allowance_ahead``). 1.0000 over eight seeds.
+     - ``uniform`` (FIGURE credits_per_cycle_uniform, goal 1.0)
+   * - R3-2
+     - The interface spoke of four cycles of refill, the plan of a clear at
+       the read and a reload three cycles later. Read as four cycles from
+       the read, the mask would be one cycle short.
+     - minor
+     - The refill cycles are tabled in the microarchitecture and the
+       interface states the three cycles after the read.
+     - ``uniform``, ``shaping``
+   * - R3-3
+     - A queue alone in its port, un-stopped in cycle a, whose refill read
+       falls in cycles a to a + 4, is first picked up to a + 10, not a + 5.
+       The case predates the change, which leaves it as it was.
+     - minor
+     - Stated in the interface's latency table. Predicting the reloaded
+       allowance would need the refill multiply a stage earlier, on the
+       block's worst path.
+     - not covered by a run of its own
+   * - R3-4
+     - Ports 2m and 2m + 1 share bank m's four debit reservations. When the
+       last one is taken for port 2m, port 2m + 1 can still win the next
+       port turn from stale eligibility and pick nothing.
+     - minor
+     - None. It needs a bank with all four reservations out, and no lost
+       pick of this kind was seen in the random-queue run.
+     - ``uniform`` (no loss measured)
+

@@ -197,8 +197,9 @@ Queue pick
     credits left in this refill period, its port bucket is positive, and no
     credit of the queue is still being processed. A credit is being processed
     from its pick until its balance update has been written back, which takes
-    about 12 cycles. A queue is also not picked in the four cycles in which
-    its bucket word is being refilled. Ports are taken in round-robin order
+    about 12 cycles. A queue is also not picked in the three cycles that
+    follow the read of its bucket word for a refill; a pick in the cycle of
+    the read counts against the refill that the read starts. Ports are taken in round-robin order
     port[3:0], port[4]
     (0, 16, 1, 17, and so on), and within a port the classes in round-robin
     order. At most one queue is picked per cycle.
@@ -216,7 +217,10 @@ Source choice
 Throughput
     One credit per cycle is sustained while enough queues are eligible and
     ``crd_ready`` is high. The workload of the testbench measures it
-    (FIGURE credits_per_cycle).
+    (FIGURE credits_per_cycle), and so do a run of 512-byte requests spread
+    over the banks (FIGURE credits_per_cycle_single) and one of 512-byte
+    requests to uniformly random queues and sources with both lanes busy
+    (FIGURE credits_per_cycle_uniform).
 
 Latencies
 ---------
@@ -241,7 +245,10 @@ un-stop                      After a report that clears the stop bit, accepted
                              a + 3 on while its port is being served. A queue
                              that is the only eligible one of its port is
                              picked from cycle a + 5 on, because the port pick
-                             uses eligibility registered a cycle earlier.
+                             uses eligibility registered a cycle earlier. If
+                             its bucket word is read for a refill in cycle r,
+                             with a ≤ r ≤ a + 4, its first pick can wait
+                             until r + 6, so at most until a + 10.
 request to credit            A request accepted in cycle a that gives an
                              otherwise eligible queue its only demand, with
                              nothing else eligible and the output empty, has

@@ -44,7 +44,8 @@ Pipeline
 ============ ==================================================================
 Stage        Work
 ============ ==================================================================
-P0           eligibility of all 256 queues registered, per-port any-eligible
+P0           per-port any-eligible registered, with queues whose refill read
+             is in this or the next cycle counted as empty
 P1           port pick, 32-way round-robin in the order {port[3:0], port[4]}
 P2           class pick on live eligibility; port bucket debited, allowance
              taken, in-flight bit set, bank and output reservations taken;
@@ -55,6 +56,27 @@ P5           source pick from the P4 register; the credit is written into the
              output register at the end of P5 and ``debit_*`` are registered
 P6           credit in the ``crd_*`` register; debit on its way to the bank
 ============ ==================================================================
+
+The port pick sees eligibility two cycles before the class pick reads it
+live. A refill of queue q runs as follows, with r the cycle in which the
+engine's address register holds q:
+
+======= ==========================================================
+Cycle   Allowance of q
+======= ==========================================================
+r       unchanged; a pick of q in r is counted by this refill
+r + 1   zero (cleared at the edge that ends r, with the read)
+r + 2   zero
+r + 3   zero; the new allowance is written at the edge that ends r + 3
+r + 4   the new allowance
+======= ==========================================================
+
+A port whose only candidates were read in r or r + 1 therefore used to win
+its turn and then pick nothing. Each refill engine therefore
+also gives ``allowance_ahead``, the allowance bit with the queues of this
+and the next refill read masked, and P0 uses it. With requests to random
+queues, where a port often has one or two queues with demand, this keeps
+the pick at one per cycle.
 
 Reservations are counted where they are taken. The shaper holds 7 credit
 slots (returned by ``slot_release``) and 4 debit entries a bank (returned by

@@ -13,6 +13,7 @@ module ecs_class_refill #(
   input  logic [15:0]                      take_port,     // picked port of this half
   input  logic [7:0]                       take_class,    // picked class, one-hot
   output logic [127:0]                     allowance_nz,
+  output logic [127:0]                     allowance_ahead, // nonzero two cycles on, as far as the refill reads go
 
   input  logic                             cfg_start,
   input  logic                             cfg_write,
@@ -65,6 +66,20 @@ module ecs_class_refill #(
   always_comb begin
     for (int w = 0; w < 128; w++) begin
       allowance_nz[w] = allowance[w] != 3'd0;
+    end
+  end
+
+  // The port pick sees eligibility two cycles late. A queue whose refill read
+  // is in this cycle or the next has no allowance by then, so it is left out
+  // of that view, and a port whose only candidates are being refilled is not
+  // granted a turn that its class pick would waste.
+  logic [6:0] address_next;
+
+  assign address_next = address + 7'd1;
+
+  always_comb begin
+    for (int w = 0; w < 128; w++) begin
+      allowance_ahead[w] = allowance_nz[w] && !(reading && (address == 7'(w) || address_next == 7'(w)));
     end
   end
 
