@@ -258,8 +258,11 @@ handoff: $(HANDOFF_VIEWS) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DEF) $(BUILD_DIR
 
 # SIGN-OFF
 # The command judges the layout; the project's own checks measure the rest.
+# A release run admits no open item, so SIGNOFF_FLAGS= runs the plain check.
+SIGNOFF_FLAGS ?= --release
+
 signoff: handoff
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	exit $$status

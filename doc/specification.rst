@@ -167,16 +167,18 @@ and the floorplan check holds to 52% within two points.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``8562f27``, the last commit that changed
-``rtl/``. The runs of the whole flow and the sign-off after it called for no
-RTL change. The outline is frozen with it:
+The RTL was first frozen at commit ``8562f27``, and the outline with it.
+One change has been made since, for a failing run: with 512-byte requests
+to random queues the port pick wasted turns on queues entering their refill
+(third review, R3-1). The RTL is now frozen at commit ``394e735``, which
+made that change, and the outline stays as it was:
 
 ==================== ======================
 Item                 Value
 ==================== ======================
 die                  224.64 × 218.16 um
 core                 220.32 × 213.84 um
-utilization          51.7% at the floorplan, 57.0% routed
+utilization          51.8% at the floorplan
 ``PROFILE_ENTRIES``  16
 ==================== ======================
 
