@@ -1,67 +1,159 @@
 Integration notes
 =================
 
-``ecs`` is a flat hard block with one clock, ``clk``, and one synchronous
-reset, ``rst_n``. It is delivered as a routed database, GDS, LEF, Liberty
-views at the slow, typical and fast corners, the final netlist, SPEF and the
-SDC of both modes.
+``ecs`` is a flat hard block of 224.64 × 218.16 um with one clock, ``clk``,
+and one synchronous reset, ``rst_n``. Everything below comes from one
+``make signoff`` of a clean checkout, which rebuilds the block from the RTL
+and fills ``build/ecs/handoff/``. The figures quoted here are those of the
+release build (run 11 in runs/), whose layout is that of run 10.
 
-Pins and budgets
-----------------
+Delivered files
+---------------
 
-======================== ======= ================================================
-Pins                     Edge    Budget in mode ``func``, from the mean clock arrival
-======================== ======= ================================================
-``depth_*``              west    425 ps input and output
-``req0_*``, ``req1_*``   east    530 ps input and output
-``crd_*``                east    530 ps input and output
-``clk``                  south   mid-south, from the chip spine
-``rst_n``, ``scan_*``    south   530 ps in ``func``; 40% of the period in ``shift``
-======================== ======= ================================================
+====================================== ===================================================================
+File                                   What it is and how it is made
+====================================== ===================================================================
+``ecs_final.odb``                      Routed database after fill, from ``flow/final.tcl``.
+``ecs_final.def``                      The same layout as DEF, with the special (supply) nets.
+``ecs_final.gds``                      Layout merged by KLayout from the DEF and the kit's cell GDS. The
+                                       SRAMs have no layout in the kit and stay empty cells of their names.
+``ecs_final.v``                        Final netlist with scan, clock tree and repair buffers. Taps and
+                                       fillers, which have no signal pins, are left out.
+``ecs.lef``                            Abstract with pins and obstructions on every used layer, written
+                                       from the routed database.
+``ecs_slow.lib``, ``ecs_typical.lib``, Timing models at SS, TT and FF, each written in a session that
+``ecs_fast.lib``                       loaded only that corner's Liberty, from the functional SDC without
+                                       its driving cell (which the model would count into every arc).
+``ecs_slow.spef``, ``ecs_typical``     Parasitics of the routed layout, extracted with the kit's rules in
+``.spef``, ``ecs_fast.spef``           each corner's session. The kit has one set of extraction rules, so
+                                       the three files hold the same wires.
+``ecs_func.sdc``, ``ecs_shift.sdc``    Constraints of the modes ``func`` (937.5 MHz) and ``shift``
+                                       (100 MHz). Both source the sign-off command's ``sdc.tcl`` for the
+                                       mean clock arrival that the port budgets count from.
+``latency_report.txt``                 Clock arrival at every flop and SRAM clock pin at SS, TT and FF,
+                                       the SRAM pins in a table of their own, the latest and earliest
+                                       sink, skew with and without the SRAMs, and the hold-buffer share.
+                                       Written by ``scripts/clock_report.tcl``.
+``port_registers.rst``                 Clock latency at the registers behind each input and ahead of each
+                                       output, the table under "Clock" below.
+====================================== ===================================================================
+
+The SRAM macros have typical-only Liberty views, which stand in at every
+corner with a 10% derate in the SDC. Every figure that includes an SRAM arc
+or an SRAM clock pin is therefore an estimate, and so are the Liberty
+models' arcs that pass through an SRAM.
+
+Pins
+----
+
+================================= ====== ========== ================================================
+Pins                              Edge   Layers     Budget in mode ``func``, from the mean clock arrival
+================================= ====== ========== ================================================
+``depth_valid``, ``depth_ready``, west   M4, M6     425 ps input and output
+``depth_data[63:0]``
+``req0_*``, ``req1_*``            east   M4, M6     530 ps input and output
+``crd_*``                         east   M4, M6     530 ps input and output
+``clk``                           south  M5         mid-south, from the chip spine
+``rst_n``, ``scan_en``            south  M5         530 ps in ``func``; 40% of the period in ``shift``
+``scan_in[15:0]``,                south  M5, M7     as above
+``scan_out[15:0]``
+``VDD``, ``VSS``                  top    M9         vertical straps of 1.6 um over the full height
+================================= ====== ========== ================================================
 
 Inputs are timed with a BUFx2_ASAP7_75t_R driver and outputs with 10 fF.
-Minimum delays are zero on every port. Signals use M1 to M7; M8 and M9 carry
-power, and the block's supply pins are on M9.
+Minimum delays are zero on every port. Signals use M1 to M7, and M8 and M9
+carry only the supply mesh. Pin positions are in the DEF and the LEF.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are pins on M9: ten ``VDD`` and eleven ``VSS`` straps,
+1.6 um wide at a pitch of 21.6 um, across the whole height of the block.
+The grid below them runs M8, M7, M6 and M5 straps down to M1 and M2 rails,
+with M5 straps over each SRAM's M4 supply pins.
+
+Power at the workload run is 106.9 mW at SS. The SRAMs take 92.0 mW of it
+(about 4.2 mW a bank macro and 6.4 mW a register file): the power that
+their Liberty views give at the workload's activity, plus the 1.5 mW a
+single-port macro and 1.2 mW a 1R1W macro that the specification sets for
+IR analysis. The static IR drop, computed by the sign-off command at that
+power with the supply ideal along every M9 strap, was 1.54% on ``VDD`` and
+1.47% on ``VSS`` (limit 3% per rail). The SRAM views are typical-only, so
+both figures are estimates. The chip's bumps and any drop above M9 add to
+the drop.
 
 Clock
 -----
 
 The neighbours time their port flops against our insertion delay, which is
-capped at 350 ps at every flop and SRAM clock pin at the slow corner, with
-80 ps of skew. The table gives the clock latency at the registers that
-capture each input and launch each output, that is the first registers in
-the port's cone. It is the late rising arrival at their clock pins on the
-extracted layout, without derates, and the bits of a bus are taken together.
+capped at 350 ps at every flop and SRAM clock pin at SS, with 80 ps of skew.
+The summary of ``latency_report.txt``::
+
+  SS latest sink      269.4 ps  u_ingest.answer_rdata[30]$_DFFE_PP_/CLK
+  SS earliest sink    210.7 ps  g_bank[4].u_bank.u_memory.u_macro/clk
+  SS skew              58.7 ps with the SRAMs, 24.8 ps flops only
+  TT latest sink      210.4 ps  u_ingest.answer_rdata[30]$_DFFE_PP_/CLK
+  TT earliest sink    163.6 ps  g_bank[4].u_bank.u_memory.u_macro/clk
+  TT skew              46.8 ps with the SRAMs, 26.0 ps flops only
+  FF latest sink      179.1 ps  u_ingest.answer_rdata[30]$_DFFE_PP_/CLK
+  FF earliest sink    138.2 ps  g_bank[4].u_bank.u_memory.u_macro/clk
+  FF skew              40.9 ps with the SRAMs, 27.9 ps flops only
+
+  Hold buffers: 2224 cells, 174.1 of 14321.4 um2, 1.22% of the standard-cell area
+
+The SRAM clock pins are tapped about 30 ps ahead of the flops on purpose,
+since the SRAM inputs need 50 ps of hold. The table gives the clock latency
+at the registers that capture each input and launch each output, that is
+the first registers in the port's cone. It is the late rising arrival at
+their clock pins on the extracted layout, without derates, and the bits of
+a bus are taken together.
 
 .. Generated by scripts/clock_report.tcl from ecs_final.def. Do not edit by hand.
 
 ====================  =========  =========  ==========  ==========  ==========
 Port                  Direction  Registers  SS (ps)     TT (ps)     FF (ps)
 ====================  =========  =========  ==========  ==========  ==========
-``crd_data[47:0]``    out        48         238 to 239  187 to 188  160 to 161
-``crd_ready``         in         61         238 to 242  185 to 188  157 to 161
-``crd_valid``         out        1          239 to 239  188 to 188  161 to 161
-``depth_data[63:0]``  in         64         241 to 250  185 to 193  155 to 162
-``depth_ready``       out        1          249 to 249  192 to 192  161 to 161
-``depth_valid``       in         64         241 to 250  185 to 193  155 to 162
-``req0_data[47:0]``   in         58         242 to 244  190 to 191  162 to 163
-``req0_ready``        out        1          243 to 243  190 to 190  162 to 162
-``req0_valid``        in         62         242 to 244  190 to 191  161 to 163
-``req1_data[47:0]``   in         58         243 to 245  190 to 192  162 to 164
-``req1_ready``        out        1          242 to 242  190 to 190  162 to 162
-``req1_valid``        in         62         242 to 245  189 to 192  161 to 164
-``rst_n``             in         5          239 to 249  188 to 192  161 to 162
-``scan_en``           in         18473      236 to 265  183 to 202  151 to 169
-``scan_in[15:0]``     in         16         244 to 252  184 to 191  152 to 159
-``scan_out[15:0]``    out        16         237 to 256  186 to 196  155 to 164
+``crd_data[47:0]``    out        48         247 to 250  191 to 193  161 to 163
+``crd_ready``         in         61         247 to 268  191 to 209  160 to 177
+``crd_valid``         out        1          248 to 248  192 to 192  161 to 161
+``depth_data[63:0]``  in         64         248 to 269  191 to 210  161 to 179
+``depth_ready``       out        1          251 to 251  194 to 194  164 to 164
+``depth_valid``       in         64         248 to 269  191 to 210  161 to 179
+``req0_data[47:0]``   in         58         247 to 250  191 to 193  160 to 162
+``req0_ready``        out        1          246 to 246  190 to 190  160 to 160
+``req0_valid``        in         62         246 to 250  190 to 193  160 to 162
+``req1_data[47:0]``   in         58         248 to 250  192 to 194  161 to 163
+``req1_ready``        out        1          246 to 246  190 to 190  160 to 160
+``req1_valid``        in         62         246 to 250  190 to 194  160 to 163
+``rst_n``             in         5          246 to 269  190 to 210  160 to 179
+``scan_en``           in         18473      245 to 269  184 to 210  151 to 179
+``scan_in[15:0]``     in         16         252 to 256  193 to 196  162 to 164
+``scan_out[15:0]``    out        16         248 to 268  192 to 209  160 to 177
 ====================  =========  =========  ==========  ==========  ==========
 
 Reset and test
 --------------
 
-- ``rst_n`` must be low for at least 4 cycles. The readies fall at the first
-  edge that samples it low and rise again 256 to 270 cycles after it is
-  released, once every memory has been cleared.
-- In mode ``shift`` (100 MHz) ``scan_en`` is high and the 16 chains run
-  from ``scan_in[i]`` to ``scan_out[i]``. The SRAMs are not on the chains.
-  ``scan_en`` is low in mode ``func``.
+- ``rst_n`` is synchronous and must be low for at least 4 cycles. The
+  readies fall at the first edge that samples it low and rise again 256 to
+  270 cycles after it is released, once every memory has been cleared. No
+  port accepts a transfer in between.
+- In mode ``shift`` (100 MHz) ``scan_en`` is high, every clock gate is open
+  and the 16 chains run from ``scan_in[i]`` to ``scan_out[i]``, 1,154 or
+  1,155 flops each. The SDFH scan flops have only an inverted output, so
+  every second stage inverts and a chain's polarity depends on its length.
+  The SRAMs are not on the chains. ``scan_en`` must be low in mode
+  ``func``.
+
+Known limits
+------------
+
+- SRAM timing and power rest on typical-only views and are estimates.
+- The IR drop figure assumes an ideal supply along every M9 strap.
+- The views were written from the routed block alone. Flat timing of a
+  top with this block has not been run.
+- Forty input bits that the formats leave unused (``depth_data[45:44]``,
+  ``req*_data[31:16]`` and ``req*_data[47:45]``) are not read.
+- The constraints name ``/opt/signoff/sdc.tcl``; a tool that lacks it needs
+  the mean clock arrival at this block's port registers (254 ps at SS,
+  197 ps at TT, 167 ps at FF) in its place.

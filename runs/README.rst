@@ -19,6 +19,7 @@ Run  Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)  No
 7    routing     +46.5      0         +9.5 FF    0         0      26,857      ``07_route.rst``
 8    sign-off    +53.4      0         +9.1 FF    0         0      26,615      ``08_signoff.rst``
 9    sign-off    +53.4      0         +9.1 FF    0         0      26,615      ``08_signoff.rst``
+10   sign-off    +35.3      0         +6.9 FF    0         0      26,681      ``10_closure.rst``
 ===  ==========  =========  ========  =========  ========  =====  ==========  ====================
 
 Runs 1 and 2 used the units before they were committed, with
@@ -33,3 +34,7 @@ Areas include the 12,359 um2 of macros. Run 1 has 83,996 cells, of which
 18,985 are registers, and run 3 has 82,249 cells with 18,473 registers.
 Overflow is that of a global route of the placement, and DRC is counted from
 detailed routing on.
+
+Run 10 is a clean rebuild of commit ``89a9194`` (RTL frozen at ``394e735``,
+outline fixed) through routing and the whole sign-off, with the figures
+recorded in ``signoff.csv``.
