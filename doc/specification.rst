@@ -60,9 +60,10 @@ and 3 in runs/). The planned size is therefore corrected to about 82,000
 cells. The specification's cell limit is a planned size of 98,000 cells,
 twice the estimate, because synthesis settings alone move the count by
 about half, and the size check of the sign-off allows 1.5 times that figure.
-The corrected size lies well inside it. The flops sit mostly in the balance banks (8,464, in their queues,
-forwarding registers and event queues), the configuration registers (2,818)
-and the shaper (2,398).
+The corrected size lies well inside it, and the RTL freeze below gives
+83,407 synthesized cells. The flops sit mostly in the balance banks (8,464,
+in their queues, forwarding registers and event queues), the configuration
+registers (2,818) and the shaper (2,398).
 
 ====================================== ============ ============
 Unit                                   Cells (est.) Flops
@@ -118,7 +119,8 @@ Clock, reset and test
   The SRAM clock pins hang on the register tree, each through a buffer of its
   own, tapped about 30 ps ahead of the flop mean to close their 50 ps input
   hold with few buffers. The tree buffers are SLVT, which keeps the latest
-  flop at 265 ps at SS against 345 ps with LVT buffers.
+  flop at 269 ps at SS (run 10). The same tree with RVT buffers reads
+  402 ps, over the limit, in the clock report's bad case.
 - ``rst_n`` is synchronous. It is registered at the pin and fanned out
   through a register for each unit.
 - Every flop is a scan flop, on 16 chains balanced to one flop and stitched
