@@ -43,8 +43,18 @@ weaknesses that remain are listed under Status.
 | Coverage and mutants | 90% / 90%, 26 of 30 and 14 of 20 | 100% lines, 99.4% branches; 28 of 30 and 19 of 20 | sign-off |
 | Power at SS, workload | none | 106.9 mW, of which SRAMs 92.0 mW | sign-off |
 
-The latency report and the table of clock latency at each port register are
-in the hand-off folder; their summaries are in `doc/integration.rst`.
+The latency report (`latency_report.txt` in the hand-off folder) lists every
+flop and SRAM clock pin at SS, TT and FF. Its summary from run 11:
+
+    SS latest sink      269.4 ps  u_ingest.answer_rdata[30]$_DFFE_PP_/CLK
+    SS earliest sink    210.7 ps  g_bank[4].u_bank.u_memory.u_macro/clk
+    SS skew              58.7 ps with the SRAMs, 24.8 ps flops only
+    TT skew              46.8 ps with the SRAMs, 26.0 ps flops only
+    FF skew              40.9 ps with the SRAMs, 27.9 ps flops only
+    Hold buffers: 2224 cells, 174.1 of 14321.4 um2, 1.22% of the standard-cell area
+
+The table of clock latency at each port register, for the neighbours'
+budgets, is in `doc/integration.rst`.
 
 ## Status
 
