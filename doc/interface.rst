@@ -220,7 +220,12 @@ Throughput
     (FIGURE credits_per_cycle), and so do a run of 512-byte requests spread
     over the banks (FIGURE credits_per_cycle_single) and one of 512-byte
     requests to uniformly random queues and sources with both lanes busy
-    (FIGURE credits_per_cycle_uniform).
+    (FIGURE credits_per_cycle_uniform). It also holds when every queue of
+    one port pair (ports 2m and 2m + 1) and of four more ports, each from a
+    different pair, is backlogged, with a port rate of half a credit per
+    cycle. At most four credits of one port pair are in process at a time,
+    so the pair's credits are limited, and the other ports take the
+    remaining cycles.
 
 Latencies
 ---------
