@@ -10,33 +10,45 @@ release build (run 11 in runs/), whose layout is that of run 10.
 Delivered files
 ---------------
 
-====================================== ===================================================================
-File                                   What it is and how it is made
-====================================== ===================================================================
-``ecs_final.odb``                      Routed database after fill, from ``flow/final.tcl``.
-``ecs_final.def``                      The same layout as DEF, with the special (supply) nets.
-``ecs_final.gds``                      Layout merged by KLayout from the DEF and the kit's cell GDS. The
-                                       SRAMs have no layout in the kit and stay empty cells of their names.
-``ecs_final.v``                        Final netlist with scan, clock tree and repair buffers. Taps and
-                                       fillers, which have no signal pins, are left out.
-``ecs.lef``                            Abstract with pins and obstructions on every used layer, written
-                                       from the routed database.
-``ecs_slow.lib``, ``ecs_typical.lib``, Timing models at SS, TT and FF, each written in a session that
-``ecs_fast.lib``                       loaded only that corner's Liberty, from the functional SDC without
-                                       its driving cell (which the model would count into every arc).
-``ecs_slow.spef``, ``ecs_typical``     Parasitics of the routed layout, extracted with the kit's rules in
-``.spef``, ``ecs_fast.spef``           each corner's session. The kit has one set of extraction rules, so
-                                       the three files hold the same wires.
-``ecs_func.sdc``, ``ecs_shift.sdc``    Constraints of the modes ``func`` (937.5 MHz) and ``shift``
-                                       (100 MHz). Both source the sign-off command's ``sdc.tcl`` for the
-                                       mean clock arrival that the port budgets count from.
-``latency_report.txt``                 Clock arrival at every flop and SRAM clock pin at SS, TT and FF,
-                                       the SRAM pins in a table of their own, the latest and earliest
-                                       sink, skew with and without the SRAMs, and the hold-buffer share.
-                                       Written by ``scripts/clock_report.tcl``.
-``port_registers.rst``                 Clock latency at the registers behind each input and ahead of each
-                                       output, the table under "Clock" below.
-====================================== ===================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - What it is and how it is made
+   * - ``ecs_final.odb``
+     - Routed database after fill, from ``flow/final.tcl``.
+   * - ``ecs_final.def``
+     - The same layout as DEF, with the special (supply) nets.
+   * - ``ecs_final.gds``
+     - Layout merged by KLayout from the DEF and the kit's cell GDS. The
+       SRAMs have no layout in the kit and stay empty cells of their names.
+   * - ``ecs_final.v``
+     - Final netlist with scan, clock tree and repair buffers. Taps and
+       fillers, which have no signal pins, are left out.
+   * - ``ecs.lef``
+     - Abstract with pins and obstructions on every used layer, written
+       from the routed database.
+   * - ``ecs_slow.lib``, ``ecs_typical.lib``, ``ecs_fast.lib``
+     - Timing models at SS, TT and FF, each written in a session that
+       loaded only that corner's Liberty, from the functional SDC without
+       its driving cell (which the model would count into every arc).
+   * - ``ecs_slow.spef``, ``ecs_typical.spef``, ``ecs_fast.spef``
+     - Parasitics of the routed layout, extracted with the kit's rules in
+       each corner's session. The kit has one set of extraction rules, so
+       the three files hold the same wires.
+   * - ``ecs_func.sdc``, ``ecs_shift.sdc``
+     - Constraints of the modes ``func`` (937.5 MHz) and ``shift`` (100
+       MHz). Both source the sign-off command's ``sdc.tcl`` for the mean
+       clock arrival that the port budgets count from.
+   * - ``latency_report.txt``
+     - Clock arrival at every flop and SRAM clock pin at SS, TT and FF, the
+       SRAM pins in a table of their own, the latest and earliest sink,
+       skew with and without the SRAMs, and the hold-buffer share. Written
+       by ``scripts/clock_report.tcl``.
+   * - ``port_registers.rst``
+     - Clock latency at the registers behind each input and ahead of each
+       output, the table under "Clock" below.
 
 The SRAM macros have typical-only Liberty views, which stand in at every
 corner with a 10% derate in the SDC. Every figure that includes an SRAM arc

@@ -120,17 +120,17 @@ demand word is empty would then be picked with no source to credit.
 
 Registers (space 0)
 
-============= ========= ============================================== =======
-Address       Bits      Field                                          Reset
-============= ========= ============================================== =======
-0x000 + p     15:0      port p rate, in 1/16 byte per cycle            0
-              31:16     port p bucket depth, in bytes                  0
+============= ========= =============================================== =======
+Address       Bits      Field                                           Reset
+============= ========= =============================================== =======
+0x000 + p     15:0      port p rate, in 1/16 byte per cycle             0
+              31:16     port p bucket depth, in bytes                   0
 0x020 + k     4j+3:4j   weight of source 8k + j (k 0 to 3, j 0 to 7)    0
-0x040 + e     23:0      profile entry e: depth threshold in bytes      0
-              31:24     profile entry e: rate scale in 1/16            0
-0x080 + p     23:0      stop threshold of profile p (p 0 to 3)         0
+0x040 + e     23:0      profile entry e: depth threshold in bytes       0
+              31:24     profile entry e: rate scale in 1/16             0
+0x080 + p     23:0      stop threshold of profile p (p 0 to 3)          0
 0x0A0 + k     2j+1:2j   profile of queue 16k + j (k 0 to 15, j 0 to 15) 0
-============= ========= ============================================== =======
+============= ========= =============================================== =======
 
 Profile entries run from e = 0 to ``PROFILE_ENTRIES`` - 1 (16 as built). With
 B = ``PROFILE_ENTRIES`` / 4 bands per profile, entry e belongs to profile

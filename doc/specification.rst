@@ -9,10 +9,11 @@ classes) to up to 32 fabric-attached source devices, at one credit per cycle
 credit). It is one flat ASAP7 block, ``ecs``, with one clock at 937.5 MHz and
 twenty SRAM macros.
 
-The behaviour at the ports is specified in :doc:`interface`. The units, the
-pipeline and the signals between units are in :doc:`microarchitecture`. The
-review of the plan is in :doc:`design_review`, and the integration data for
-the neighbouring blocks is in :doc:`integration`.
+The behaviour at the ports is specified in the interface specification. The
+units, the pipeline and the signals between units are in the
+microarchitecture notes. The review of the plan is in the design review, and
+the integration data for the neighbouring blocks is in the integration
+notes.
 
 Units
 -----
