@@ -221,6 +221,8 @@ plan.
        port turn from stale eligibility and pick nothing.
      - minor
      - None. It needs a bank with all four reservations out, and no lost
-       pick of this kind was seen in the random-queue run.
-     - ``uniform`` (no loss measured)
+       pick of this kind was seen in the random-queue run. With one pair
+       held at its limit beside four other ports, the block still gives one
+       credit per cycle.
+     - ``uniform`` (no loss measured), ``banks`` (pair-and-four phase)
 

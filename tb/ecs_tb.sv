@@ -1508,12 +1508,81 @@ module ecs_tb;
     quiesce_and_check(8, 4);
   endtask
 
+  // ONE PORT PAIR AND FOUR PORTS
+  // The one-word phase leaves queue 200 stopped with its balance at the limit.
+  // Only the queues used here get a report, so that queue 200 stays stopped.
+  task automatic test_pair_and_four();
+    int pair_port = 4;
+    int other_ports [4] = '{8, 12, 24, 28};
+    int queue_list [$];
+    int busy;
+    longint window = 4096;
+    longint start;
+    longint pair_before [2];
+
+    watchdog_limit = cycle + 30000;
+
+    // Neighbours in the list are in different banks, so that the two lanes
+    // do not queue up behind one bank.
+    for (int c = 0; c < CLASSES; c++) begin
+      queue_list.push_back(pair_port * CLASSES + c);
+      queue_list.push_back(other_ports[0] * CLASSES + c);
+      queue_list.push_back(other_ports[1] * CLASSES + c);
+      queue_list.push_back((pair_port + 1) * CLASSES + c);
+      queue_list.push_back(other_ports[2] * CLASSES + c);
+      queue_list.push_back(other_ports[3] * CLASSES + c);
+    end
+
+    // half a credit a cycle on every port
+    for (int p = 0; p < PORTS; p++) write_port(p, 16 * CREDIT_BYTES / 2, 16'hffff);
+    write_weights_random(3);
+    foreach (queue_list[i]) send_report(queue_list[i], 0);
+    setup_buckets(queue_list, 4096, 16384);
+
+    // warm-up
+    active_queues = queue_list;
+    generator_threshold = 6144;
+    generator_min_bytes = 512;
+    generator_max_bytes = 8192;
+    generator = GEN_WORKLOAD;
+    start = cycle;
+    busy = 0;
+    while (busy < queue_list.size() && cycle < start + 8000) begin
+      step(64);
+      busy = 0;
+      foreach (queue_list[i]) if (model.queue_has_demand(queue_list[i])) busy++;
+    end
+    step(2048);
+
+    // measured window
+    foreach (pair_before[k]) pair_before[k] = model.port_out[pair_port + k];
+    window_credits = 0;
+    window_on = 1;
+    window_start = cycle;
+    step(int'(window));
+    window_on = 0;
+    busy = 0;
+    foreach (queue_list[i]) if (model.queue_has_demand(queue_list[i])) busy++;
+    $display("banks: pair-and-four phase, %0d credits in %0d cycles, ports %0d and %0d took %0d and %0d, %0d of %0d queues with demand at the end",
+             window_credits, window, pair_port, pair_port + 1, model.port_out[pair_port] - pair_before[0],
+             model.port_out[pair_port + 1] - pair_before[1], busy, queue_list.size());
+    if (window_credits < window) begin
+      fail($sformatf("throughput: %0d credits in %0d cycles with ports 4, 5, 8, 12, 24 and 28 backlogged at half a credit a cycle, one per cycle is required",
+                     window_credits, window));
+    end
+
+    // The limits take in every nonzero balance (those of the 48 queues and two
+    // of queue 200) and the 66 queues that the run has used.
+    quiesce_and_check(256, 72);
+  endtask
+
   // BALANCE BANKS
   // The one-bank phase drains every queue it fills, so the one-word phase
   // starts with no demand anywhere.
   task automatic test_banks();
     test_one_bank();
     test_same_word();
+    test_pair_and_four();
   endtask
 
   // ORDER OF EVENTS ON ONE WORD
