@@ -5,7 +5,7 @@ Integration notes
 and one synchronous reset, ``rst_n``. Everything below comes from one
 ``make signoff`` of a clean checkout, which rebuilds the block from the RTL
 and fills ``build/ecs/handoff/``. The figures quoted here are those of the
-release build (run 11 in runs/), whose layout is that of run 10.
+release build (run 12 in runs/), whose layout is that of runs 10 and 11.
 
 Delivered files
 ---------------
