@@ -1,5 +1,5 @@
-Run 11: release 1.0 from a clean checkout
-=========================================
+Run 11: release candidate from a clean checkout
+===============================================
 
 Run 11 is one ``make signoff`` on a clean clone of commit ``ba5da0f``, with
 an empty build folder, 4 threads for the layout and the sign-off command's
@@ -44,6 +44,10 @@ within their margins. The project's checks ended ``8 passed, 0 failed``::
   SCAN PASS 16 chains
   XRESET PASS 6 credits
 
-The layout pictures in doc/ were drawn from this build. Not run here: the
+The layout pictures in doc/ were first drawn from this build. Not run here: the
 flow's own LVS target (the sign-off command's LVS passed), and flat timing of
 a top that holds the block.
+
+After this run a throughput phase was added to the testbench run ``banks``,
+which caught a surviving mutant. The release was therefore built again from
+the commit that carries it, as run 12.

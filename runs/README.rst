@@ -21,6 +21,7 @@ Run  Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)  No
 9    sign-off    +53.4      0         +9.1 FF    0         0      26,615      ``08_signoff.rst``
 10   sign-off    +35.3      0         +6.9 FF    0         0      26,681      ``10_closure.rst``
 11   sign-off    +35.3      0         +6.9 FF    0         0      26,681      ``11_release.rst``
+12   sign-off    +35.3      0         +6.9 FF    0         0      26,681      ``12_release.rst``
 ===  ==========  =========  ========  =========  ========  =====  ==========  ====================
 
 Runs 1 and 2 used the units before they were committed, with
@@ -38,5 +39,7 @@ detailed routing on.
 
 Run 10 is a clean rebuild of commit ``89a9194`` (RTL frozen at ``394e735``,
 outline fixed) through routing and the whole sign-off, with the figures
-recorded in ``signoff.csv``. Run 11 is release 1.0: one ``make signoff``
-on a clean checkout of commit ``ba5da0f``, under the release bars.
+recorded in ``signoff.csv``. Run 11 is one ``make signoff`` on a clean
+checkout of commit ``ba5da0f``, under the release bars. Run 12 repeats it at
+commit ``c72dac0``, whose testbench has one more throughput phase, and is
+release 1.0.

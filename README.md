@@ -11,11 +11,11 @@ macros.
 
 ## Release 1.0
 
-Release 1.0 is commit `ba5da0f` (RTL frozen at `394e735`). One `make signoff`
+Release 1.0 is commit `c72dac0` (RTL frozen at `394e735`). One `make signoff`
 on a clean checkout of that commit, with an empty build folder, rebuilt the
 block to GDS and the hand-off views, gave SIGNOFF PASS under the release bars
-(`--release`) and passed all project checks. That is run 11
-(`runs/11_release.rst`), and every figure below comes from it. SRAM figures
+(`--release`) and passed all project checks. That is run 12
+(`runs/12_release.rst`), and every figure below comes from it. SRAM figures
 rest on the macros' typical-only views and are estimates.
 
 Closed: every target of the table, the latency report and the hand-off folder.
@@ -35,16 +35,17 @@ weaknesses that remain are listed under Status.
 | Sustained credits per cycle, every queue backlogged, 512 B to 8 KB requests | 1.0 | 1.0000 | bench `workload` |
 | Credits per cycle, 512-byte requests spread over the banks in turn | 1.0 (own goal) | 1.0000 | bench `single` |
 | Credits per cycle, 512-byte requests to uniformly random queues and sources, both lanes busy | 1.0 (own goal) | 1.0000, with 1.29 requests a cycle taken | bench `uniform` |
+| Credits per cycle, one port pair at its limit of four credits in process beside four other backlogged ports | 1.0 | 4096 in 4096 cycles | bench `banks` |
 | Outline | 224.64 x 218.16 um, frozen | 49,007.5 um2 (goal 49,000 to 49,010) | sign-off |
 | Utilization | 52% at the floorplan | 51.8% (57.1% routed) | floorplan, sign-off |
 | Scan shift, 16 chains at 100 MHz | every chain | 16 of 16 pass | `make scan-shift` |
 | Four-state reset, RTL and routed netlist | no unknown control output | pass | `make reset-x`, `make reset-x-netlist` |
 | Cells | about 49,000 estimated, 98,000 planned size | 83,286 logic cells (83,407 synthesized) | sign-off |
-| Coverage and mutants | 90% / 90%, 26 of 30 and 14 of 20 | 100% lines, 99.4% branches; 28 of 30 and 19 of 20 | sign-off |
+| Coverage and mutants | 90% / 90%, 26 of 30 and 14 of 20 | 100% lines, 99.4% branches; 29 of 30 and 19 of 20 | sign-off |
 | Power at SS, workload | none | 106.9 mW, of which SRAMs 92.0 mW | sign-off |
 
 The latency report (`latency_report.txt` in the hand-off folder) lists every
-flop and SRAM clock pin at SS, TT and FF. Its summary from run 11:
+flop and SRAM clock pin at SS, TT and FF. Its summary from run 12:
 
     SS latest sink      269.4 ps  u_ingest.answer_rdata[30]$_DFFE_PP_/CLK
     SS earliest sink    210.7 ps  g_bank[4].u_bank.u_memory.u_macro/clk
@@ -62,9 +63,8 @@ Signed off: the whole sign-off gives SIGNOFF PASS under the release bars, and
 the project's checks (`make project-checks`) pass. The RTL is frozen at
 commit `394e735` and the outline with it. Weaknesses that stay listed:
 
-- Three mutants survive (a reservation arbiter's priority, a clock-gate
-  enable held on, and the bank-room term of the port pick's eligibility);
-  `tb/README.rst` gives the reason for each.
+- Two mutants survive (a reservation arbiter's priority and a clock-gate
+  enable held on); `tb/README.rst` gives the reason for each.
 - Ports 2m and 2m + 1 can lose a port turn when bank m's debit reservations
   run out (design review R3-4); no run showed it.
 - A queue alone in its port and un-stopped near its refill is first picked
