@@ -66,7 +66,7 @@ commit `394e735` and the outline with it. Weaknesses that stay listed:
 - Two mutants survive (a reservation arbiter's priority and a clock-gate
   enable held on); `tb/README.rst` gives the reason for each.
 - Ports 2m and 2m + 1 can lose a port turn when bank m's debit reservations
-  run out (design review R3-4); no run showed it.
+  run out (design review R3-4); no run showed a lost credit from it.
 - A queue alone in its port and un-stopped near its refill is first picked
   up to a + 10 (interface specification, latencies).
 - Hold buffers are recognised by the repair tool's names, and the SRAM
