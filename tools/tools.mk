@@ -13,7 +13,7 @@ slow_libs = $(foreach vt,$(1),$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
   $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
 
 # SYNTHESIS
-$(BUILD_DIR)/synth/inputs.sha: FORCE
+$(BUILD_DIR)/synth/inputs.sha: $(RTL) FORCE
 	$(call hash_inputs,$(RTL) $(FUNC_SDC) tools/synth.tcl,$(TOOL_VERSIONS) $(THREADS) $(SYNTH_VT))
 
 $(SYNTH_NETLIST): $(BUILD_DIR)/synth/inputs.sha
@@ -51,7 +51,10 @@ $(PLACED_DB) $(PLACED_DEF) $(PLACED_NETLIST) &: $(BUILD_DIR)/place/inputs.sha
 	cat $(@D)/reports/summary.txt
 
 # CLOCK TREE, ROUTING AND FINAL VIEWS
-# Not part of CI: these run by hand once the placement is current.
+# Not part of CI: these run by hand once the placement is current. A later
+# release takes the routed database of 1.0 through the ECO stage in place of
+# the tree and routing.
+ifndef CHANGE_DIR
 $(BUILD_DIR)/cts/inputs.sha: $(PLACED_DB) FORCE
 	$(call hash_inputs,$(PLACED_DB) flow/cts.tcl flow/clock_procs.tcl $(FLOW_SDC) $(SETTINGS),$(TOOL_VERSIONS) $(THREADS))
 
@@ -65,6 +68,15 @@ $(BUILD_DIR)/route/inputs.sha: $(CTS_DB) FORCE
 $(ROUTED_DB): $(BUILD_DIR)/route/inputs.sha
 	$(LAYPNR) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
 	cat $(@D)/reports/summary_global_route.txt $(@D)/reports/summary.txt
+else
+$(BUILD_DIR)/route/inputs.sha: $(ECO_EDITS) FORCE
+	$(call hash_inputs,$(ECO_EDITS) $(BASE_FINAL_DB) flow/eco.tcl flow/clock_procs.tcl $(FLOW_SDC) $(SETTINGS),$(TOOL_VERSIONS) $(THREADS))
+
+$(ROUTED_DB): $(BUILD_DIR)/route/inputs.sha
+	ECO_BASE=$(BASE_FINAL_DB) ECO_DIR=$(dir $(ECO_EDITS)) ECO_OUT=$@ $(LAYPNR) flow/eco.tcl > $(@D)/eco.log 2>&1 \
+	  || { tail -20 $(@D)/eco.log; exit 1; }
+	cat $(dir $(ECO_EDITS))reports/eco_summary.txt
+endif
 
 $(BUILD_DIR)/final/inputs.sha: $(ROUTED_DB) FORCE
 	$(call hash_inputs,$(ROUTED_DB) flow/final.tcl flow/clock_procs.tcl $(FUNC_SDC) $(SETTINGS),$(TOOL_VERSIONS) $(THREADS))
@@ -78,14 +90,18 @@ $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(BUILD_DIR)/final/inputs.sha
 # folder, so the job runs in the real folder with its inputs one below.
 EQCHECK_DIR := $(shell mkdir -p $(BUILD_DIR)/eqcheck && realpath $(BUILD_DIR)/eqcheck)
 
-$(BUILD_DIR)/eqcheck/inputs.sha: $(PLACED_NETLIST) $(SYNTH_NETLIST) FORCE
-	$(call hash_inputs,$(PLACED_NETLIST) $(RTL) $(BUILD_DIR)/synth/stages/ladder.txt tools/eqcheck_job.py,$(TOOL_VERSIONS) $(THREADS))
+# A release made by ECO has no placement of its own, so its synthesis is
+# proved against its RTL.
+EQ_NETLIST := $(if $(CHANGE_DIR),$(SYNTH_NETLIST),$(PLACED_NETLIST))
+
+$(BUILD_DIR)/eqcheck/inputs.sha: $(EQ_NETLIST) $(SYNTH_NETLIST) FORCE
+	$(call hash_inputs,$(EQ_NETLIST) $(RTL) $(BUILD_DIR)/synth/stages/ladder.txt tools/eqcheck_job.py,$(TOOL_VERSIONS) $(THREADS))
 
 $(EQUIVALENCE): $(BUILD_DIR)/eqcheck/inputs.sha
 	rm -rf $(EQCHECK_DIR)/in && mkdir -p $(EQCHECK_DIR)/in
 	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(call slow_libs,$(LAYOUT_VT))) --remove-port scan_out \
 	  --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(RTL) > $(EQCHECK_DIR)/ref.log 2>&1
-	python3 tools/eqcheck_job.py --top $(DESIGN) --netlist $(PLACED_NETLIST) --stages $(BUILD_DIR)/synth/stages \
+	python3 tools/eqcheck_job.py --top $(DESIGN) --netlist $(EQ_NETLIST) --stages $(BUILD_DIR)/synth/stages \
 	  --findings $(EQCHECK_DIR)/in/ref.findings --job $(EQCHECK_DIR)/job.yaml --remove-port scan_out \
 	  --constant scan_en=0 --clock clk $(addprefix --lib ,$(call slow_libs,$(LAYOUT_VT))) --threads $(THREADS)
 	cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
@@ -94,7 +110,7 @@ $(EQUIVALENCE): $(BUILD_DIR)/eqcheck/inputs.sha
 	touch $@
 
 # FOUR-STATE RESET SIMULATION
-XRESET_FILES := $(RTL) $(sort $(wildcard sim/*.v)) tb/ecs_xreset_tb.sv
+XRESET_FILES := $(RTL) $(SIM_MODELS) $(TB_SOURCE)/ecs_xreset_tb.sv
 
 $(BUILD_DIR)/xreset/passed: $(XRESET_FILES)
 	mkdir -p $(@D)
