@@ -220,9 +220,71 @@ plan.
        last one is taken for port 2m, port 2m + 1 can still win the next
        port turn from stale eligibility and pick nothing.
      - minor
-     - None. It needs a bank with all four reservations out, and no lost
-       pick of this kind was seen in the random-queue run. With one pair
-       held at its limit beside four other ports, the block still gives one
-       credit per cycle.
-     - ``uniform`` (no loss measured), ``banks`` (pair-and-four phase)
+     - Release 1.0 had none, since no run had shown a loss. The adjacent
+       pair phase of ``banks`` (ports 0 and 1 with port 16 idle, beside
+       ports 7, 13, 15 and 21) then measured 4016 credits in 4096 cycles on
+       1.0, every lost cycle right after a credit of port 0, and shares of
+       54.0% and 46.0%. Release 1.1 counts the pair's entries ahead at P1
+       and gives a last free entry to the port that did not take the one
+       before (fourth review). It measures 4096 in 4096 and 50.6% and 49.4%.
+     - ``banks`` (adjacent pair phase), assertion ``turn_has_room``
+
+Fourth review
+-------------
+
+Release 1.1 adds the block identification register and the port pair rule
+above. The changed RTL was reviewed against the requirements and the changed
+plan, with cases worked cycle by cycle: the R3-4 case on 1.0 and 1.1 for
+north, south and wrapping pairs, returns and failed P2 picks in the cycle of
+the decision, starvation of one port of a pair, the latency table, the
+decode of 0x0F0 against its neighbours, and the timing of the P1 registers
+after synthesis. No turn was lost to a pair's limit, and ``bank_bounds`` and
+``turn_has_room`` held in every run. Signoff runs, layout timing and netlist
+simulation were not part of the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - With the pair and its four other ports all in one half (ports 0, 1,
+       2, 6, 13 and 14), the block gives about 0.925 credits per cycle on
+       1.0 and 1.1 alike. Every completion then goes through one demand
+       write port, a bank takes a debit about once in 5.4 cycles, and five
+       banks with four credits each cannot keep up. The interface promised
+       one credit per cycle for any four other ports.
+     - serious
+     - The interface now requires backlogged ports in both halves for one
+       credit per cycle and gives about 0.93 for one half. The bench
+       phases use ports of both halves.
+     - ``banks`` (both pair phases)
+   * - R4-2
+     - ``p1_valid`` and ``p1_onehot`` were used in the shaper ahead of their
+       declarations, which some SystemVerilog readers refuse.
+     - minor
+     - Declarations moved ahead of the pair rule.
+     - synthesis log
+   * - R4-3
+     - The interface said that every granted port turn picks a queue. A turn
+       can still pick nothing when eligibility one cycle old has gone
+       (a queue that entered its in-flight time, a port bucket, the demand
+       read of its half), as in 1.0.
+     - minor
+     - The interface now says that no granted turn is lost to the pair's
+       limit.
+     - not covered by a run of its own; a monitor in the review counted 161
+       such turns in ``random +seed=1``, none from a bank
+   * - R4-4
+     - The interface counted a pick of the pair in the cycle before, the
+       RTL counts the granted turn whether P2 then finds a queue or not. A
+       failed turn then holds the pair back one cycle, which no port shows.
+     - minor
+     - The interface and the plan now say a port turn granted in the cycle
+       before.
+     - not covered by a run of its own
 

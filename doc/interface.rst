@@ -130,11 +130,20 @@ Address       Bits      Field                                           Reset
               31:24     profile entry e: rate scale in 1/16             0
 0x080 + p     23:0      stop threshold of profile p (p 0 to 3)          0
 0x0A0 + k     2j+1:2j   profile of queue 16k + j (k 0 to 15, j 0 to 15) 0
+0x0F0         7:0       block identification: minor release number      0x01
+              15:8      block identification: major release number      0x01
+              31:16     block identification: design code               0x0EC5
 ============= ========= =============================================== =======
 
 Profile entries run from e = 0 to ``PROFILE_ENTRIES`` - 1 (16 as built). With
 B = ``PROFILE_ENTRIES`` / 4 bands per profile, entry e belongs to profile
 e / B as its band e mod B. Unused bits of a register read as zero.
+
+Register 0x0F0 identifies the block and can only be read. It holds the design
+code 0x0EC5 and the release number, and reads 0x0EC5_0101 in release 1.1,
+always, from the end of reset on. A write to it is acked and changes nothing.
+Release 1.0 has no such register, so software that reads zero there has
+release 1.0.
 
 Class bucket word (space 1), one per queue
 
@@ -204,6 +213,16 @@ Queue pick
     (0, 16, 1, 17, and so on), and within a port the classes in round-robin
     order. At most one queue is picked per cycle.
 
+Port pairs
+    Ports 2m and 2m + 1 share balance bank m, and at most four credits of
+    the pair are in process at a time. The port order passes over a pair
+    that has four, a port turn of the pair granted in the cycle before
+    included, so no granted port turn is lost to the pair's limit. When
+    both ports of a pair have eligible queues and the pair has room for one
+    more credit, the port that did not take the pair's previous credit goes
+    first. Two backlogged ports of a pair at its limit therefore take the
+    pair's credits in turn.
+
 Source choice
     Each credit of a queue goes to a source with demand for it, by weighted
     round-robin. The source at the pointer keeps the grant while its
@@ -223,9 +242,15 @@ Throughput
     (FIGURE credits_per_cycle_uniform). It also holds when every queue of
     one port pair (ports 2m and 2m + 1) and of four more ports, each from a
     different pair, is backlogged, with a port rate of half a credit per
-    cycle. At most four credits of one port pair are in process at a time,
-    so the pair's credits are limited, and the other ports take the
-    remaining cycles.
+    cycle. The pair's credits are then limited by its four places, and the
+    other ports take the remaining cycles. The same holds when no other
+    port lies between the pair's two ports in the port order (port 16 + 2m
+    idle for a pair in the north half, port 2m - 15 for one in the south),
+    and the two ports of the pair then each take between 45% and 55% of
+    the pair's credits. These cases need backlogged ports in both halves
+    (ports 0 to 15 and 16 to 31). With every backlogged port in one half,
+    each credit's completion goes through that half's demand write port,
+    and the block gives about 0.93 credits per cycle.
 
 Latencies
 ---------

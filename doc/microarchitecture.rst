@@ -34,7 +34,17 @@ Module                      Work
 ``ecs_sram_sp``             wrapper of fakeram_256x64
 ``ecs_sram_rf``             wrapper of fakeregfile_128x64
 ``ecs_clock_gate``          wrapper of the kit's integrated clock gate
+``ecs_block_id``            wrapper of the tie cells that hold the value of the
+                            identification register (release 1.1 on)
 ==========================  ====================================================
+
+The identification register at 0x0F0 of space 0 has no flops. Its 32 bits
+come from one tie cell each, inside ``ecs_block_id``, and feed the read
+multiplexer of ``ecs_config_regs``. The cells are kept by name through
+synthesis (``u_config_regs.u_block_id.g_bit[i].*.u_tie``), so a later
+metal-only change can give a bit the other value by wiring its load to a tie
+cell of the other kind. Each kind is among the 32 cells, since the design
+code holds ones and zeros.
 
 Sub-modules of a unit are allowed, one module per file, named ``ecs_UNIT_*``.
 
@@ -83,6 +93,19 @@ slots (returned by ``slot_release``) and 4 debit entries a bank (returned by
 the release of a queue of that bank), so neither the output queue nor a
 bank's debit queue can overflow, and a bank never holds more than 4
 completions that wait for a demand write port.
+
+The bank's entries are shared by the port pair 2m and 2m + 1. P0 reads the
+count of bank m two cycles before P2 takes an entry, so in release 1.0 the
+port pick could grant port 2m + 1 in the cycle in which P2 took the pair's
+last entry for port 2m, and that turn then picked nothing (third review,
+R3-4). From release 1.1, P1 counts the entries ahead: the count of the bank
+plus the port turn of the pair that P1 granted in the cycle before, which P2
+takes in this cycle whether or not it finds a queue. Both
+ports of a pair with no entry ahead are left out of the port pick. With one
+entry ahead and both ports eligible, the port that took the pair's last
+entry (``pair_last``, one flop a pair, written at P2) is left out, so the
+other port takes it. All inputs of this rule are registers, so it adds a few
+gates ahead of the 32-way round-robin and nothing to the class pick.
 
 Signals
 -------
