@@ -1,13 +1,42 @@
 DESIGN    := ecs
-BUILD_DIR := build/$(DESIGN)
 THREADS   := 4
+
+# RELEASES
+# Release 1.0 is built from rtl/ by the whole flow. A later release is an ECO
+# on the routed database of 1.0: its change folder under eco/ holds the patch
+# to a copy of the sources and the list of changed registers. RELEASE=1.0
+# builds and signs off release 1.0 alone.
+RELEASE   ?= 1.1
+BASE_DIR  := build/$(DESIGN)
+ifeq ($(RELEASE),1.0)
+BUILD_DIR := $(BASE_DIR)
+else
+CHANGE_DIR := eco/release_$(subst .,_,$(RELEASE))
+BUILD_DIR  := build/$(DESIGN)-$(RELEASE)
+SOURCE_DIR := $(BUILD_DIR)/source
+endif
+SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(CHANGE_DIR),-$(RELEASE)).toml
 export BUILD_DIR THREADS
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
 
-RTL       := $(sort $(wildcard rtl/*.sv))
+# SOURCES
+# A change's sources are a copy of rtl/, sim/, tb/, model/ and design.json
+# with its patch applied.
+ifdef CHANGE_DIR
+CHANGE_PATCH := $(CHANGE_DIR)/change.patch
+CHANGE_FILES := $(shell sed -n 's|^+++ b/||p' $(CHANGE_PATCH))
+SOURCE_STAMP := $(SOURCE_DIR)/applied
+in_source     = $(addprefix $(SOURCE_DIR)/,$(sort $(wildcard $(1)) $(filter $(2),$(CHANGE_FILES))))
+else
+in_source     = $(sort $(wildcard $(1)))
+endif
+RTL        := $(call in_source,rtl/*.sv,rtl/%.sv)
+SIM_MODELS := $(call in_source,sim/*.v,sim/%.v)
+TB_SOURCE  := $(if $(CHANGE_DIR),$(SOURCE_DIR)/)tb
+
 SETTINGS  := flow/settings.tcl
 FUNC_SDC  := constraints/ecs_func.sdc
 FLOW_SDC  := constraints/ecs_flow.sdc $(FUNC_SDC)
@@ -55,11 +84,50 @@ endef
 
 FORCE:
 
+# ECO
+# The change's sources are made from the committed ones, and the edit list
+# from the netlist of the base layout and the synthesis of the changed RTL.
+# The base is release 1.0 as its own build makes it.
+ifdef CHANGE_DIR
+.PHONY: base source
+BASE_FINAL_DB      := $(BASE_DIR)/final/$(DESIGN)_final.odb
+BASE_FINAL_DEF     := $(BASE_DIR)/final/$(DESIGN)_final.def
+BASE_FINAL_NETLIST := $(BASE_DIR)/final/$(DESIGN)_final.v
+ECO_EDITS          := $(BUILD_DIR)/eco/edits.txt
+
+source: $(SOURCE_STAMP)
+
+$(SOURCE_STAMP): $(CHANGE_PATCH) $(sort $(wildcard rtl/* sim/* tb/* model/*)) design.json scripts/source_design.py
+	rm -rf $(SOURCE_DIR) && mkdir -p $(SOURCE_DIR)
+	cp -r rtl sim tb model design.json $(SOURCE_DIR)/
+	patch -p1 --quiet --no-backup-if-mismatch -d $(SOURCE_DIR) < $(CHANGE_PATCH)
+	python3 scripts/source_design.py $(SOURCE_DIR)
+	touch $@
+
+$(RTL) $(SIM_MODELS) $(SOURCE_DIR)/design.json: $(SOURCE_STAMP) ;
+
+base:
+	$(MAKE) --no-print-directory RELEASE=1.0 final
+
+$(BASE_FINAL_DB) $(BASE_FINAL_DEF) $(BASE_FINAL_NETLIST): base ;
+
+$(BUILD_DIR)/eco/inputs.sha: $(BASE_FINAL_NETLIST) $(SYNTH_NETLIST) FORCE
+	$(call hash_inputs,$(BASE_FINAL_NETLIST) $(SYNTH_NETLIST) scripts/eco_patch.py $(CHANGE_DIR)/registers.txt,$(THREADS))
+
+$(ECO_EDITS): $(BUILD_DIR)/eco/inputs.sha
+	python3 scripts/eco_patch.py --layout $(BASE_FINAL_NETLIST) --new $(SYNTH_NETLIST) \
+	  --registers $(CHANGE_DIR)/registers.txt --inserted 'scan_out[*]' --lef $(STREAM_LEFS) \
+	  --liberty $(call slow_libs,$(LAYOUT_VT)) --out $@ > $(@D)/eco_patch.log 2>&1 || { tail -20 $(@D)/eco_patch.log; exit 1; }
+	cat $(@D)/eco_patch.log
+endif
+
 include tools/tools.mk
 
 # CHECKS
-early: $(PLACED_DEF)
-	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
+# A release made by ECO is placed by no stage of its own, so its early check
+# reads its synthesis.
+early: $(if $(CHANGE_DIR),$(SYNTH_NETLIST),$(PLACED_DEF))
+	signoff run $(SIGNOFF_CONFIG) --early $<
 
 CHECK_FLOORPLAN = openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
 
@@ -223,15 +291,18 @@ project-checks:
 # Each step runs even when an earlier one failed, so one run shows every miss.
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
-function:
-	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_FUNCTION) --out build/signoff/function
+function: $(SOURCE_STAMP)
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out build/signoff/function-$(RELEASE)
 
-CI_STEPS := function place equivalence early check-floorplan check-floorplan-bad reset-x reset-x-bad
+# The release under work is checked on its RTL and synthesis, and the base
+# release through placement, since an ECO starts from its layout.
+CI_STEPS      := function equivalence early reset-x reset-x-bad
+CI_BASE_STEPS := place equivalence early check-floorplan check-floorplan-bad
 
 ci:
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	for step in $(addprefix RELEASE=1.0:,$(CI_BASE_STEPS)) $(addprefix RELEASE=$(RELEASE):,$(CI_STEPS)); do \
+	  if $(MAKE) --no-print-directory $${step%%:*} $${step#*:}; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "CI step $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -252,9 +323,22 @@ $(BUILD_DIR)/handoff/latency_report.txt $(BUILD_DIR)/handoff/port_registers.rst 
 	cp $(LATENCY_DIR)/latency_report.txt $(LATENCY_DIR)/port_registers.rst $(@D)/
 	sed -n '/^Summary/,$$p' $(@D)/latency_report.txt
 
-handoff: $(HANDOFF_VIEWS) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DEF) $(BUILD_DIR)/handoff/latency_report.txt
+handoff: $(HANDOFF_VIEWS) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DEF) $(BUILD_DIR)/handoff/latency_report.txt \
+  $(if $(CHANGE_DIR),$(BUILD_DIR)/handoff/port_registers_change.txt)
 	cp $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_DB) constraints/ecs_func.sdc constraints/ecs_shift.sdc $(BUILD_DIR)/handoff/
 	ls -l $(BUILD_DIR)/handoff
+
+# The neighbours' budgets rest on the port registers' latency of the base
+# release, so a change reports how it moved them.
+ifdef CHANGE_DIR
+$(BASE_DIR)/handoff/port_registers.rst: base
+	$(MAKE) --no-print-directory RELEASE=1.0 $@
+
+$(BUILD_DIR)/handoff/port_registers_change.txt: $(BASE_DIR)/handoff/port_registers.rst $(BUILD_DIR)/handoff/port_registers.rst \
+  scripts/compare_latency.py
+	python3 scripts/compare_latency.py --base $(BASE_DIR)/handoff --new $(BUILD_DIR)/handoff > $@
+	cat $@
+endif
 
 # SIGN-OFF
 # The command judges the layout; the project's own checks measure the rest.
@@ -263,6 +347,6 @@ SIGNOFF_FLAGS ?= --release
 
 signoff: handoff
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	exit $$status

@@ -1,0 +1,444 @@
+#!/usr/bin/env python3
+"""Writes the edits that give a laid-out netlist the changed registers of a new synthesis."""
+import argparse
+import fnmatch
+import gzip
+import hashlib
+import re
+import sys
+from collections import defaultdict
+
+TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?)|(\d+'[bh][0-9a-fA-FxzXZ]+)|(\d+)|([(){},;.:\[\]])")
+STATE_MASTER = re.compile(r"^(DFF|SDF|ICG|fakeram|fakeregfile)")
+GENERATED = re.compile(r"^_\d+_$")
+CLOCK_PINS = ("CLK", "clk", "rclk", "wclk")
+PATTERNS = 4096
+MASK = (1 << PATTERNS) - 1
+# A net whose value is this rare in the patterns, or that has such a net in
+# its cone, is not matched by simulation: a decode of many bits reads zero in
+# nearly every pattern, and so would a change that acts only through it. Its
+# gate is copied instead.
+RARE = PATTERNS // 64
+
+
+# LIBRARY VIEWS
+def open_text(path):
+    return gzip.open(path, "rt") if path.endswith(".gz") else open(path)
+
+
+def read_directions(paths):
+    directions = defaultdict(dict)
+    for path in paths:
+        master = pin = None
+        with open_text(path) as stream:
+            for line in stream:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    master, pin = words[1], None
+                elif words[0] == "PIN" and master:
+                    pin = words[1].split("[")[0]
+                elif words[0] == "DIRECTION" and master and pin:
+                    directions[master][pin] = words[1].lower()
+    return directions
+
+
+def read_functions(paths):
+    functions = {}
+    for path in paths:
+        cell = pin = None
+        with open_text(path) as stream:
+            for line in stream:
+                found = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if found:
+                    cell, pin = found.group(1), None
+                    continue
+                found = re.match(r"\s*pin\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if found:
+                    pin = found.group(1)
+                    continue
+                found = re.match(r"\s*function\s*:\s*\"(.*)\"\s*;", line)
+                if found and cell and pin:
+                    functions[(cell, pin)] = compile_function(found.group(1))
+    return functions
+
+
+def compile_function(text):
+    if re.search(r"[\^'|&]", text):
+        return None
+    expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
+    expression = re.sub(r"\b([A-Za-z_]\w*)\b", lambda m: f"v['{m.group(1)}']", expression)
+    expression = re.sub(r"\b1\b", "MASK", expression)
+    return eval(f"lambda v: ({expression}) & MASK", {"MASK": MASK})
+
+
+# NETLISTS
+def database_name(token, escaped):
+    # The database keeps the brackets of escaped names escaped, and those of
+    # bus bits plain.
+    return token.replace("[", "\\[").replace("]", "\\]") if escaped else token
+
+
+class Netlist:
+    def __init__(self, path, directions):
+        self.inputs = []
+        self.outputs = []
+        self.cells = {}
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.directions = directions
+        text = open(path).read()
+        body = text[text.index(");") + 2:text.rindex("endmodule")]
+        for statement in body.split(";"):
+            self.parse(statement)
+
+    def tokens(self, statement):
+        for match in TOKEN.finditer(statement):
+            escaped, plain, constant, number, mark = match.groups()
+            if escaped is not None:
+                yield database_name(escaped, True)
+            else:
+                yield next(group for group in (plain, constant, number, mark) if group is not None)
+
+    def parse(self, statement):
+        tokens = list(self.tokens(statement))
+        if not tokens or tokens[0] == "wire":
+            return
+        if tokens[0] == "assign":
+            raise SystemExit(f"eco_patch: assign statements are not read: {statement.strip()[:80]}")
+        if tokens[0] in ("input", "output"):
+            names = tokens[1:]
+            width = 1
+            if names[0] == "[":
+                high, low = int(names[1]), int(names[3])
+                width = high - low + 1
+                names = names[5:]
+            for name in (name for name in names if name != ","):
+                bits = [name] if width == 1 else [f"{name}[{index}]" for index in range(width)]
+                (self.inputs if tokens[0] == "input" else self.outputs).extend(bits)
+            return
+        master, name = tokens[0], tokens[1]
+        if master not in self.directions:
+            raise SystemExit(f"eco_patch: no LEF view of {master}")
+        pins = {}
+        position = 3
+        while position < len(tokens) and tokens[position] == ".":
+            pin = tokens[position + 1]
+            position += 3
+            nets = []
+            if tokens[position] == "{":
+                position += 1
+                while tokens[position] != "}":
+                    if tokens[position] != ",":
+                        nets.append(tokens[position])
+                    position += 1
+                position += 1
+            elif tokens[position] != ")":
+                nets.append(tokens[position])
+                position += 1
+            position += 1
+            if position < len(tokens) and tokens[position] == ",":
+                position += 1
+            if len(nets) == 1:
+                pins[pin] = nets[0]
+            else:
+                for index, net in enumerate(reversed(nets)):
+                    pins[f"{pin}[{index}]"] = net
+        self.cells[name] = (master, pins)
+        for pin, net in pins.items():
+            if "'" in net:
+                raise SystemExit(f"eco_patch: constant on {name}/{pin}")
+            if self.direction(master, pin) == "output":
+                self.driver[net] = (name, pin)
+            else:
+                self.loads[net].append((name, pin))
+
+    def direction(self, master, pin):
+        direction = self.directions[master].get(pin.split("[")[0])
+        if direction is None:
+            raise SystemExit(f"eco_patch: {master} has no pin {pin}")
+        return direction
+
+    def is_state(self, name):
+        master = self.cells[name][0]
+        return bool(STATE_MASTER.match(master)) or (master.startswith("TIE") and not GENERATED.match(name))
+
+    def input_pins(self, name):
+        master, pins = self.cells[name]
+        return [pin for pin in pins if self.direction(master, pin) != "output"]
+
+
+# SIMULATION
+def leaf_value(key):
+    digest = hashlib.shake_256(key.encode()).digest(PATTERNS // 8)
+    return int.from_bytes(digest, "little")
+
+
+class Values:
+    """Bit-parallel values of every net over random register and port states."""
+
+    def __init__(self, netlist, functions):
+        self.netlist = netlist
+        self.functions = functions
+        self.memo = {}
+
+    def of(self, net):
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in self.memo:
+                stack.pop()
+                continue
+            waiting = [source for source in self.sources(top) if source not in self.memo]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            stack.pop()
+            self.memo[top] = self.compute(top)
+        return self.memo[net]
+
+    def sources(self, net):
+        driver = self.netlist.driver.get(net)
+        if driver is None or self.netlist.is_state(driver[0]) and not self.is_tie(driver[0]):
+            return []
+        _, pins = self.netlist.cells[driver[0]]
+        return [pins[pin] for pin in self.netlist.input_pins(driver[0])]
+
+    def is_tie(self, name):
+        return self.netlist.cells[name][0].startswith("TIE")
+
+    def compute(self, net):
+        driver = self.netlist.driver.get(net)
+        if driver is None:
+            if net not in self.netlist.inputs:
+                raise SystemExit(f"eco_patch: net {net} has no driver")
+            return leaf_value("port " + net)
+        name, pin = driver
+        master, pins = self.netlist.cells[name]
+        if self.netlist.is_state(name) and not self.is_tie(name):
+            return leaf_value(f"state {name} {pin}")
+        function = self.functions.get((master, pin))
+        if function is None:
+            raise SystemExit(f"eco_patch: no function for {master}/{pin}")
+        return function({pin.split("[")[0]: self.memo[pins[pin]] for pin in self.netlist.input_pins(name)})
+
+
+def is_rare(value):
+    ones = bin(value).count("1")
+    return ones < RARE or PATTERNS - ones < RARE
+
+
+class Rare:
+    """Nets whose cone holds a nearly constant net, where random values cannot tell functions apart."""
+
+    def __init__(self, values):
+        self.values = values
+        self.memo = {}
+
+    def of(self, net):
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in self.memo:
+                stack.pop()
+                continue
+            sources = self.values.sources(top)
+            waiting = [source for source in sources if source not in self.memo]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            stack.pop()
+            self.memo[top] = is_rare(self.values.of(top)) or any(self.memo[source] for source in sources)
+        return self.memo[net]
+
+
+# ROOTS
+def roots(netlist):
+    """Inputs of registers, clock gates and macros, and output ports."""
+    found = {}
+    for name, (master, pins) in netlist.cells.items():
+        if not netlist.is_state(name):
+            continue
+        for pin, net in pins.items():
+            if netlist.direction(master, pin) == "output" or pin in ("SI", "SE"):
+                continue
+            found[(name, pin)] = net
+    for port in netlist.outputs:
+        found[("port", port)] = port
+    return found
+
+
+def literal_brackets(pattern):
+    return "".join({"[": "[[]", "]": "[]]"}.get(char, char) for char in pattern)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--layout", required=True, help="netlist of the routed database")
+    parser.add_argument("--new", required=True, help="synthesis of the changed RTL")
+    parser.add_argument("--registers", required=True, help="file of name patterns of the changed registers")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--inserted", nargs="*", default=[], help="output ports that layout rewires (scan)")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    directions = read_directions(args.lef)
+    functions = read_functions(args.liberty)
+    layout = Netlist(args.layout, directions)
+    new = Netlist(args.new, directions)
+    patterns = [line.split("#")[0].strip() for line in open(args.registers)]
+    patterns = [pattern for pattern in patterns if pattern]
+
+    layout_values = Values(layout, functions)
+    new_values = Values(new, functions)
+
+    # CHANGED ROOTS
+    # A listed register takes its new cone. Any other root must already have
+    # its new function in the layout, or the list is incomplete.
+    layout_roots = roots(layout)
+    new_roots = roots(new)
+    changed = []
+    unlisted = []
+    used_patterns = set()
+    for key in sorted(new_roots):
+        name, pin = key
+        if name == "port" and any(fnmatch.fnmatchcase(pin, literal_brackets(port)) for port in args.inserted):
+            continue
+        plain = name.replace("\\", "")
+        listed = [pattern for pattern in patterns if fnmatch.fnmatchcase(plain, literal_brackets(pattern))]
+        used_patterns.update(listed)
+        if name != "port" and name not in layout.cells:
+            if not listed:
+                unlisted.append(f"{name}/{pin} (new)")
+            changed.append(key)
+            continue
+        if pin in CLOCK_PINS:
+            continue
+        if key not in layout_roots:
+            raise SystemExit(f"eco_patch: the layout has no {name}/{pin}")
+        same = new_values.of(new_roots[key]) == layout_values.of(layout_roots[key])
+        if listed:
+            changed.append(key)
+        elif not same:
+            unlisted.append(f"{name}/{pin}")
+    for pattern in patterns:
+        if pattern not in used_patterns:
+            raise SystemExit(f"eco_patch: the pattern {pattern} matches no register")
+    if unlisted:
+        print("eco_patch: these roots differ but are not listed as changed:", file=sys.stderr)
+        for item in unlisted[:40]:
+            print("  " + item, file=sys.stderr)
+        raise SystemExit(f"eco_patch: {len(unlisted)} unlisted roots differ")
+
+    # NETS OF THE LAYOUT BY VALUE
+    # Nets driven by logic are preferred to ports and clock nets.
+    by_value = {}
+    for net in sorted(layout.driver) + sorted(layout.inputs):
+        driver = layout.driver.get(net)
+        if driver and layout.cells[driver[0]][0].startswith(("ICG", "TIE")):
+            continue
+        value = layout_values.of(net)
+        if not is_rare(value):
+            by_value.setdefault(value, net)
+
+    rare = Rare(new_values)
+    edits = []
+    new_cells = {}
+    new_nets = {}
+    counter = [0]
+
+    def fresh(prefix):
+        counter[0] += 1
+        return f"eco_{prefix}_{counter[0]}"
+
+    def create_state(name):
+        master, pins = new.cells[name]
+        edits.append(f"cell {name} {scan_twin(master)}")
+        new_cells[name] = master
+        for pin in pins:
+            if new.direction(master, pin) == "output":
+                net = fresh("net")
+                new_nets[(name, pin)] = net
+                edits.append(f"net {net}")
+                edits.append(f"connect {name} {pin} {net}")
+
+    def resolve(net):
+        """The layout net that carries the new netlist's net."""
+        driver = new.driver.get(net)
+        if driver in new_nets:
+            return new_nets[driver]
+        if driver is not None and new.is_state(driver[0]):
+            name, pin = driver
+            if name not in layout.cells:
+                create_state(name)
+                return new_nets[driver]
+            layout_net = layout.cells[name][1].get(pin)
+            if layout_net is None:
+                raise SystemExit(f"eco_patch: {name}/{pin} is open in the layout")
+            return layout_net
+        value = new_values.of(net)
+        if value in by_value and not rare.of(net):
+            return by_value[value]
+        if driver is None:
+            return net
+        name, pin = driver
+        master, pins = new.cells[name]
+        cell = fresh("cell")
+        edits.append(f"cell {cell} {master}")
+        new_cells[cell] = master
+        output = fresh("net")
+        new_nets[driver] = output
+        edits.append(f"net {output}")
+        edits.append(f"connect {cell} {pin} {output}")
+        for input_pin in new.input_pins(name):
+            edits.append(f"connect {cell} {input_pin} {resolve(pins[input_pin])}")
+        return output
+
+    sys.setrecursionlimit(100000)
+    root_count = 0
+    for name, pin in changed:
+        if name == "port":
+            raise SystemExit(f"eco_patch: output port {pin} changed; not supported")
+        if name not in layout.cells and name not in new_cells:
+            create_state(name)
+        if pin in CLOCK_PINS:
+            continue
+        target = resolve(new_roots[(name, pin)])
+        if name in layout.cells and layout.cells[name][1].get(pin) == target:
+            continue
+        edits.append(f"root {name} {pin} {target}")
+        root_count += 1
+
+    # CLOCKS OF NEW REGISTERS
+    # A new register is named with one laid-out register of the same clock;
+    # the layout hangs it on the tree of that clock.
+    for name, master in sorted(new_cells.items()):
+        if not STATE_MASTER.match(master) or "CLK" not in new.cells[name][1]:
+            continue
+        clock = new.cells[name][1]["CLK"]
+        module = name.rsplit(".", 1)[0]
+        partners = sorted(other for other, (_, pins) in new.cells.items()
+                          if other in layout.cells and pins.get("CLK") == clock
+                          and layout.cells[other][0].startswith("SDF"))
+        if not partners:
+            raise SystemExit(f"eco_patch: no laid-out register on the clock of {name}")
+        near = [other for other in partners if other.startswith(module + ".")]
+        edits.append(f"clock {name} {(near or partners)[0]}")
+
+    with open(args.out, "w") as stream:
+        stream.write("\n".join(edits) + "\n")
+    added = [cell for cell in new_cells]
+    print(f"eco_patch: {len(changed)} changed roots, {root_count} reconnected, "
+          f"{len(added)} cells added ({sum(1 for m in new_cells.values() if STATE_MASTER.match(m))} registers), "
+          f"{len(new_nets)} nets added")
+
+
+def scan_twin(master):
+    found = re.match(r"^DFFHQNx(\d)_ASAP7_75t_(\w+)$", master)
+    return f"SDFHx{found.group(1)}_ASAP7_75t_{found.group(2)}" if found else master
+
+
+if __name__ == "__main__":
+    main()
