@@ -27,6 +27,9 @@ FINAL_DEF      := $(BUILD_DIR)/final/$(DESIGN)_final.def
 FINAL_NETLIST  := $(BUILD_DIR)/final/$(DESIGN)_final.v
 FINAL_GDS      := $(BUILD_DIR)/final/$(DESIGN)_final.gds
 EQUIVALENCE    := $(BUILD_DIR)/equivalence/passed
+HANDOFF_SDC    := $(BUILD_DIR)/handoff/ecs_func.sdc $(BUILD_DIR)/handoff/ecs_shift.sdc
+GATE_LIB_DIR   := $(BUILD_DIR)/views/liberty
+GATE_LIBS      := $(foreach corner,SS TT FF,$(foreach vt,LVT RVT SLVT,$(GATE_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 
 .PHONY: handoff signoff all synth floorplan place cts route final gds early check-floorplan check-floorplan-bad picture picture-routed \
   clean FORCE equivalence reset-x reset-x-bad ci function
@@ -252,8 +255,38 @@ $(BUILD_DIR)/handoff/latency_report.txt $(BUILD_DIR)/handoff/port_registers.rst 
 	cp $(LATENCY_DIR)/latency_report.txt $(LATENCY_DIR)/port_registers.rst $(@D)/
 	sed -n '/^Summary/,$$p' $(@D)/latency_report.txt
 
-handoff: $(HANDOFF_VIEWS) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DEF) $(BUILD_DIR)/handoff/latency_report.txt
-	cp $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_DB) constraints/ecs_func.sdc constraints/ecs_shift.sdc $(BUILD_DIR)/handoff/
+# STAND-ALONE SDC
+# The committed SDCs take their reference pin from the sign-off helper, which
+# integration does not have. The hand-off writes them again with the pins
+# that the helper picks on the final layout, one for each set of corners.
+# The router's own copy of the helper picks other pins, which move the port
+# slacks by up to 2 ps at SS, so these sessions run in openroad as those of
+# sign-off do. openroad can't read the router's database and reads the DEF.
+HANDOFF_SPEFS := $(foreach corner,slow typical fast,$(BUILD_DIR)/handoff/ecs_$(corner).spef)
+SDC_HELPER    := /opt/signoff/sdc.tcl
+OPENROAD_VERSION := $(shell openroad -version)
+
+# With scan_en high OpenSTA passes no rising edge through the kit's clock
+# gates while their clock arcs carry the condition (ENA) + (!ENA * SE), so
+# every gated register goes unclocked in mode shift. Sign-off times them,
+# so these sessions read the sequential libraries without that condition.
+$(GATE_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	mkdir -p $(@D)
+	awk 'previous ~ /timing_type *: *combinational/ && /when : "\(ENA\) \+ \(!ENA \* SE\)"/ { previous = $$0; next } \
+	  { previous = $$0; print }' $< > $@
+	@if cmp -s $< $@; then echo "no conditional clock-gate arc in $<"; exit 1; fi
+
+$(BUILD_DIR)/views/sdc/inputs.sha: $(FINAL_DEF) $(HANDOFF_SPEFS) $(GATE_LIBS) FORCE
+	$(call hash_inputs,$(FINAL_DEF) $(HANDOFF_SPEFS) $(GATE_LIBS) constraints/ecs_func.sdc constraints/ecs_shift.sdc \
+	  $(SDC_HELPER) flow/handoff_sdc.tcl $(SETTINGS),$(OPENROAD_VERSION) $(THREADS))
+
+$(HANDOFF_SDC) &: $(BUILD_DIR)/views/sdc/inputs.sha
+	GATE_LIB_DIR=$(GATE_LIB_DIR) $(CHECK_TCL) flow/handoff_sdc.tcl > $(BUILD_DIR)/views/sdc/handoff_sdc.log 2>&1 \
+	  || { $(REPORT_LINES) $(BUILD_DIR)/views/sdc/handoff_sdc.log | tail -20; exit 1; }
+	grep '^Reference pin' $(BUILD_DIR)/views/sdc/handoff_sdc.log
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_SDC) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DEF) $(BUILD_DIR)/handoff/latency_report.txt
+	cp $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_DB) $(BUILD_DIR)/handoff/
 	ls -l $(BUILD_DIR)/handoff
 
 # SIGN-OFF
