@@ -116,7 +116,7 @@ clean:
 # Figures that sign-off does not judge, on the final layout by default. Each
 # check has a -bad twin that plants a fault in a scratch copy and must fail.
 .PHONY: project-checks clock-report clock-report-bad cell-report cell-report-bad scan-shift scan-shift-bad \
-  reset-x-netlist reset-x-netlist-bad
+  reset-x-netlist reset-x-netlist-bad handoff-sdc handoff-sdc-bad
 
 CHECKS_DIR   := $(BUILD_DIR)/checks
 CHECK_DEF    ?= $(FINAL_DEF)
@@ -210,8 +210,37 @@ reset-x-netlist-bad: reset-x-netlist
 	@grep -m1 'XRESET unknown control output' $(XRESET_DIR)/bad.log
 	@echo "the reset check refused the unreset netlist, as it must"
 
+# The stand-alone SDCs must time every port as the committed ones do, at SS
+# and at FF, each in a session of its own as sign-off runs them.
+HANDOFF_SDC_CHECK = GATE_LIB_DIR=$(GATE_LIB_DIR) $(CHECK_TCL) scripts/check_handoff_sdc.tcl
+
+handoff-sdc: $(HANDOFF_SDC) $(GATE_LIBS)
+	mkdir -p $(CHECKS_DIR)
+	CHECK_OUT=$(CHECKS_DIR)/handoff_sdc $(HANDOFF_SDC_CHECK) > $(CHECKS_DIR)/handoff_sdc.log 2>&1 \
+	  || { $(REPORT_LINES) $(CHECKS_DIR)/handoff_sdc.log; exit 1; }
+	$(REPORT_LINES) $(CHECKS_DIR)/handoff_sdc.log
+
+# With every reference pin moved to the latest flop at SS, some 15 ps after
+# the mean, the port slacks must move.
+handoff-sdc-bad: $(HANDOFF_SDC) $(GATE_LIBS) $(BUILD_DIR)/handoff/latency_report.txt
+	mkdir -p $(CHECKS_DIR)/bad/sdc
+	latest=$$(sed -n 's/^SS latest sink *[0-9.]* ps *//p' $(BUILD_DIR)/handoff/latency_report.txt); \
+	if [ -z "$$latest" ]; then echo "no latest sink in the latency report"; exit 1; fi; \
+	for file in $(HANDOFF_SDC); do \
+	  sed -E "s|(set reference_pin \{)[^}]*\}|\1$$latest}|" $$file > $(CHECKS_DIR)/bad/sdc/$$(basename $$file); \
+	  if cmp -s $$file $(CHECKS_DIR)/bad/sdc/$$(basename $$file); then echo "no reference pin to move in $$file"; exit 1; fi; \
+	done
+	@if HANDOFF_SDC_DIR=$(CHECKS_DIR)/bad/sdc CHECK_OUT=$(CHECKS_DIR)/bad/handoff_sdc $(HANDOFF_SDC_CHECK) \
+	    > $(CHECKS_DIR)/bad/handoff_sdc.log 2>&1; then \
+	  echo "the hand-off SDC check passed a reference pin far from the mean"; exit 1; \
+	fi
+	@grep -q '^FAULT: .* ps with the committed SDC' $(CHECKS_DIR)/bad/handoff_sdc.log
+	@grep -m 6 '^FAULT' $(CHECKS_DIR)/bad/handoff_sdc.log
+	@echo "$$(grep -c '^FAULT' $(CHECKS_DIR)/bad/handoff_sdc.log) faults in all"
+	@echo "the hand-off SDC check refused the far reference pin, as it must"
+
 PROJECT_CHECKS := clock-report clock-report-bad cell-report cell-report-bad scan-shift scan-shift-bad \
-  reset-x-netlist reset-x-netlist-bad
+  reset-x-netlist reset-x-netlist-bad handoff-sdc handoff-sdc-bad
 
 project-checks:
 	@passed=0; failed=0; \
