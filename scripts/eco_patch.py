@@ -14,11 +14,6 @@ GENERATED = re.compile(r"^_\d+_$")
 CLOCK_PINS = ("CLK", "clk", "rclk", "wclk")
 PATTERNS = 4096
 MASK = (1 << PATTERNS) - 1
-# A net whose value is this rare in the patterns, or that has such a net in
-# its cone, is not matched by simulation: a decode of many bits reads zero in
-# nearly every pattern, and so would a change that acts only through it. Its
-# gate is copied instead.
-RARE = PATTERNS // 64
 
 
 # LIBRARY VIEWS
@@ -224,35 +219,6 @@ class Values:
         return function({pin.split("[")[0]: self.memo[pins[pin]] for pin in self.netlist.input_pins(name)})
 
 
-def is_rare(value):
-    ones = bin(value).count("1")
-    return ones < RARE or PATTERNS - ones < RARE
-
-
-class Rare:
-    """Nets whose cone holds a nearly constant net, where random values cannot tell functions apart."""
-
-    def __init__(self, values):
-        self.values = values
-        self.memo = {}
-
-    def of(self, net):
-        stack = [net]
-        while stack:
-            top = stack[-1]
-            if top in self.memo:
-                stack.pop()
-                continue
-            sources = self.values.sources(top)
-            waiting = [source for source in sources if source not in self.memo]
-            if waiting:
-                stack.extend(waiting)
-                continue
-            stack.pop()
-            self.memo[top] = is_rare(self.values.of(top)) or any(self.memo[source] for source in sources)
-        return self.memo[net]
-
-
 # ROOTS
 def roots(netlist):
     """Inputs of registers, clock gates and macros, and output ports."""
@@ -332,18 +298,10 @@ def main():
             print("  " + item, file=sys.stderr)
         raise SystemExit(f"eco_patch: {len(unlisted)} unlisted roots differ")
 
-    # NETS OF THE LAYOUT BY VALUE
-    # Nets driven by logic are preferred to ports and clock nets.
-    by_value = {}
-    for net in sorted(layout.driver) + sorted(layout.inputs):
-        driver = layout.driver.get(net)
-        if driver and layout.cells[driver[0]][0].startswith(("ICG", "TIE")):
-            continue
-        value = layout_values.of(net)
-        if not is_rare(value):
-            by_value.setdefault(value, net)
-
-    rare = Rare(new_values)
+    # A new cone is copied whole, down to registers, macros and ports, so
+    # that the patch holds exactly the logic of the new synthesis. Simulation
+    # only tells which roots changed; matching inner nets by their values
+    # was seen to pair a net with one that differs only on a rare address.
     edits = []
     new_cells = {}
     new_nets = {}
@@ -352,6 +310,17 @@ def main():
     def fresh(prefix):
         counter[0] += 1
         return f"eco_{prefix}_{counter[0]}"
+
+    def port_net(port):
+        """The net behind the layout's input buffers of a port."""
+        net = port
+        while len(layout.loads[net]) == 1:
+            name, _ = layout.loads[net][0]
+            master, pins = layout.cells[name]
+            if not master.startswith("BUF"):
+                break
+            net = next(pins[pin] for pin in pins if layout.direction(master, pin) == "output")
+        return net
 
     def create_state(name):
         master, pins = new.cells[name]
@@ -378,11 +347,8 @@ def main():
             if layout_net is None:
                 raise SystemExit(f"eco_patch: {name}/{pin} is open in the layout")
             return layout_net
-        value = new_values.of(net)
-        if value in by_value and not rare.of(net):
-            return by_value[value]
         if driver is None:
-            return net
+            return port_net(net)
         name, pin = driver
         master, pins = new.cells[name]
         cell = fresh("cell")
