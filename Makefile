@@ -359,9 +359,10 @@ $(BUILD_DIR)/handoff/latency_report.txt $(BUILD_DIR)/handoff/port_registers.rst 
 # The committed SDCs take their reference pin from the sign-off helper, which
 # integration does not have. The hand-off writes them again with the pins
 # that the helper picks on the final layout, one for each set of corners.
-# The router's own copy of the helper picks other pins, which move the port
-# slacks by up to 2 ps at SS, so these sessions run in openroad as those of
-# sign-off do. openroad can't read the router's database and reads the DEF.
+# In the router the helper runs another implementation, which picks other
+# pins and moves the port slacks by up to 2 ps at SS, so these sessions run
+# in openroad as those of sign-off do. openroad can't read the router's
+# database and reads the DEF.
 HANDOFF_SPEFS := $(foreach corner,slow typical fast,$(BUILD_DIR)/handoff/ecs_$(corner).spef)
 SDC_HELPER    := /opt/signoff/sdc.tcl
 OPENROAD_VERSION := $(shell openroad -version)
