@@ -187,3 +187,12 @@ utilization          51.8% at the floorplan
 
 From here on an RTL change needs a reason from a report, a review or a
 failing test.
+
+Release 1.1 changes the RTL by ECO, for two reasons: software asked for a
+register that tells the releases apart, and the adjacent pair phase of the
+bench measured lost port turns and unequal shares on release 1.0 (third
+review, R3-4). ``rtl/`` stays as it was frozen at ``394e735``, so the flow
+still rebuilds release 1.0. The RTL of release 1.1 is that with the patch in
+``eco/release_1_1``, frozen at commit ``2bd7378``, which made the change.
+Its synthesis has 83,866 cells, 18,489 of them registers (16 more, the
+``pair_last`` flops). The outline and pins are those of release 1.0.

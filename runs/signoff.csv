@@ -16,3 +16,20 @@ ecs,setup_slack_ns,0.035313
 ecs,synth_cells,83407
 ecs,timed_endpoints,77474
 ecs,wire_length_um,711972
+ecs-1.1,bench_credits_per_cycle,1
+ecs-1.1,bench_credits_per_cycle_single,1
+ecs-1.1,bench_credits_per_cycle_uniform,1
+ecs-1.1,bench_cycles,23857
+ecs-1.1,bench_requests_per_cycle_uniform,1.2896
+ecs-1.1,cell_area_um2,14564.6
+ecs-1.1,core_area_um2,47113.2
+ecs-1.1,die_area_um2,49007.5
+ecs-1.1,excepted_endpoints,0
+ecs-1.1,exceptions,2
+ecs-1.1,hold_slack_ns,0.006909
+ecs-1.1,period_ns,1.06667
+ecs-1.1,power_mw,106.982
+ecs-1.1,setup_slack_ns,0.035364
+ecs-1.1,synth_cells,83866
+ecs-1.1,timed_endpoints,77538
+ecs-1.1,wire_length_um,788734

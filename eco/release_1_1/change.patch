@@ -242,7 +242,7 @@ index 0000000..dd1feb2
 +
 +endmodule
 diff --git a/tb/README.rst b/tb/README.rst
-index 4add6c4..22c8b9d 100644
+index 4add6c4..4d3c12e 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -73,7 +73,8 @@ Run                     What it checks
@@ -341,6 +341,30 @@ index 4add6c4..22c8b9d 100644
  
  Scan shift
  ----------
+@@ -217,7 +237,7 @@ Mutants
+ -------
+ 
+ The sign-off mutation run draws 30 mutants over all modules and 20 more in
+-control logic. Of those, 29 and 19 are caught. Two survive:
++control logic. On release 1.1, 28 and 19 are caught. Three survive:
+ 
+ - A reservation arbiter in the south source round-robin that skips bank 11
+   right after its last grant. It changes the cycle timing of lane readies
+@@ -226,7 +246,10 @@ control logic. Of those, 29 and 19 are caught. Two survive:
+ - The clock-gate enable of the read stage of bank 8 held on. The flops on
+   that clock are read only under their valid bit, so the extra loads change
+   no output; outputs compared cycle by cycle over every run were identical.
+-
+-The bank-room term of bank 2 held true in the eligibility that feeds the
+-port pick, which survived until the pair-and-four phase of ``test=banks``
+-was added, is now caught by that phase's throughput check.
++- The bank-room term of bank 2 held true in the eligibility that feeds the
++  port pick. Release 1.0 caught it in the pair-and-four phase of
++  ``test=banks``. From release 1.1 the port pick itself passes over a pair
++  with no entry ahead, from a count one cycle fresher, so the term only
++  holds a pair back for one cycle after an entry returns. The specification
++  gives no time for the first pick after a return, and no run shows a
++  difference in credits or throughput.
 diff --git a/tb/ecs_tb.sv b/tb/ecs_tb.sv
 index 092e6b1..49560eb 100644
 --- a/tb/ecs_tb.sv
