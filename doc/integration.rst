@@ -2,10 +2,17 @@ Integration notes
 =================
 
 ``ecs`` is a flat hard block of 224.64 × 218.16 um with one clock, ``clk``,
-and one synchronous reset, ``rst_n``. Everything below comes from one
-``make signoff`` of a clean checkout, which rebuilds the block from the RTL
-and fills ``build/ecs/handoff/``. The figures quoted here are those of the
-release build (run 12 in runs/), whose layout is that of runs 10 and 11.
+and one synchronous reset, ``rst_n``. Release 1.1 is an ECO on the routed
+layout of release 1.0: outline, pins, ports and clock tree are those of 1.0,
+with sixteen new flops on existing clock leaves. Everything below comes from
+one ``make signoff`` of a clean checkout, which rebuilds release 1.0 from
+the RTL, makes release 1.1 from it and fills ``build/ecs-1.1/handoff/``.
+The figures quoted here are those of the release build (run 16 in runs/).
+``make signoff RELEASE=1.0`` still builds release 1.0 alone into
+``build/ecs/handoff/``.
+
+Software can tell the releases apart by register 0x0F0 of space 0, which
+reads 0x0EC5_0101 in release 1.1 and zero in release 1.0.
 
 Delivered files
 ---------------
@@ -39,8 +46,9 @@ Delivered files
        the three files hold the same wires.
    * - ``ecs_func.sdc``, ``ecs_shift.sdc``
      - Constraints of the modes ``func`` (937.5 MHz) and ``shift`` (100
-       MHz). Both source the sign-off command's ``sdc.tcl`` for the mean
-       clock arrival that the port budgets count from.
+       MHz), written by ``flow/handoff_sdc.tcl``. They are the committed
+       constraints with the port budgets' reference written out, so they
+       need no file of the sign-off command (see below).
    * - ``latency_report.txt``
      - Clock arrival at every flop and SRAM clock pin at SS, TT and FF, the
        SRAM pins in a table of their own, the latest and earliest sink,
@@ -49,6 +57,23 @@ Delivered files
    * - ``port_registers.rst``
      - Clock latency at the registers behind each input and ahead of each
        output, the table under "Clock" below.
+   * - ``port_registers_change.txt``
+     - The same table against release 1.0, and the largest change of
+       latency at any sink, from ``scripts/compare_latency.py``.
+
+The port budgets count from the clock arrival at the register clock pin
+nearest the mean arrival at every corner loaded, and that pin is a
+different one for each set of corners. The delivered SDCs tell the corners
+apart by the ASAP7 library names that are loaded (``_SS_``, ``_TT_``,
+``_FF_``) and take the pin picked on the final layout for that set, as
+``Reference pin`` lines in ``views/sdc/handoff_sdc.log`` list them. With one
+corner loaded and the clocks propagated, every port is timed exactly as the
+committed SDC times it; ``make handoff-sdc`` checks this at SS and FF in
+both modes. Note that in mode ``shift`` OpenSTA passes no rising edge
+through the kit's ICG cells while ``scan_en`` is high, so the registers
+behind a clock gate stay untimed unless the condition ``(ENA) + (!ENA *
+SE)`` is removed from the ICG delay arcs of the SEQ libraries, as sign-off
+does and as the hand-off does on copies of them.
 
 The SRAM macros have typical-only Liberty views, which stand in at every
 corner with a 10% derate in the SDC. Every figure that includes an SRAM arc
@@ -84,7 +109,7 @@ Power
 The grid below them runs M8, M7, M6 and M5 straps down to M1 and M2 rails,
 with M5 straps over each SRAM's M4 supply pins.
 
-Power at the workload run is 106.9 mW at SS. The SRAMs take 92.0 mW of it
+Power at the workload run is 107.0 mW at SS. The SRAMs take 92.0 mW of it
 (about 4.2 mW a bank macro and 6.4 mW a register file): the power that
 their Liberty views give at the workload's activity, plus the 1.5 mW a
 single-port macro and 1.2 mW a 1R1W macro that the specification sets for
@@ -101,17 +126,17 @@ The neighbours time their port flops against our insertion delay, which is
 capped at 350 ps at every flop and SRAM clock pin at SS, with 80 ps of skew.
 The summary of ``latency_report.txt``::
 
-  SS latest sink      269.4 ps  u_ingest.answer_rdata[30]$_DFFE_PP_/CLK
-  SS earliest sink    210.7 ps  g_bank[4].u_bank.u_memory.u_macro/clk
-  SS skew              58.7 ps with the SRAMs, 24.8 ps flops only
-  TT latest sink      210.4 ps  u_ingest.answer_rdata[30]$_DFFE_PP_/CLK
-  TT earliest sink    163.6 ps  g_bank[4].u_bank.u_memory.u_macro/clk
-  TT skew              46.8 ps with the SRAMs, 26.0 ps flops only
-  FF latest sink      179.1 ps  u_ingest.answer_rdata[30]$_DFFE_PP_/CLK
-  FF earliest sink    138.2 ps  g_bank[4].u_bank.u_memory.u_macro/clk
-  FF skew              40.9 ps with the SRAMs, 27.9 ps flops only
+  SS latest sink      269.8 ps  u_ingest.answer_rdata[30]$_DFFE_PP_/CLK
+  SS earliest sink    211.1 ps  g_bank[4].u_bank.u_memory.u_macro/clk
+  SS skew              58.7 ps with the SRAMs, 24.9 ps flops only
+  TT latest sink      210.7 ps  u_ingest.answer_rdata[30]$_DFFE_PP_/CLK
+  TT earliest sink    163.9 ps  g_bank[4].u_bank.u_memory.u_macro/clk
+  TT skew              46.8 ps with the SRAMs, 26.1 ps flops only
+  FF latest sink      179.4 ps  u_ingest.answer_rdata[30]$_DFFE_PP_/CLK
+  FF earliest sink    138.4 ps  g_bank[4].u_bank.u_memory.u_macro/clk
+  FF skew              41.0 ps with the SRAMs, 28.0 ps flops only
 
-  Hold buffers: 2224 cells, 174.1 of 14321.4 um2, 1.22% of the standard-cell area
+  Hold buffers: 2475 cells, 192.4 of 14564.6 um2, 1.32% of the standard-cell area
 
 The SRAM clock pins are tapped about 30 ps ahead of the flops on purpose,
 since the SRAM inputs need 50 ps of hold. The table gives the clock latency
@@ -125,22 +150,22 @@ a bus are taken together.
 ====================  =========  =========  ==========  ==========  ==========
 Port                  Direction  Registers  SS (ps)     TT (ps)     FF (ps)
 ====================  =========  =========  ==========  ==========  ==========
-``crd_data[47:0]``    out        48         247 to 250  191 to 193  161 to 163
-``crd_ready``         in         61         247 to 268  191 to 209  160 to 177
+``crd_data[47:0]``    out        48         248 to 250  191 to 194  161 to 163
+``crd_ready``         in         61         248 to 268  191 to 209  160 to 177
 ``crd_valid``         out        1          248 to 248  192 to 192  161 to 161
-``depth_data[63:0]``  in         64         248 to 269  191 to 210  161 to 179
-``depth_ready``       out        1          251 to 251  194 to 194  164 to 164
-``depth_valid``       in         64         248 to 269  191 to 210  161 to 179
-``req0_data[47:0]``   in         58         247 to 250  191 to 193  160 to 162
-``req0_ready``        out        1          246 to 246  190 to 190  160 to 160
-``req0_valid``        in         62         246 to 250  190 to 193  160 to 162
-``req1_data[47:0]``   in         58         248 to 250  192 to 194  161 to 163
-``req1_ready``        out        1          246 to 246  190 to 190  160 to 160
-``req1_valid``        in         62         246 to 250  190 to 194  160 to 163
-``rst_n``             in         5          246 to 269  190 to 210  160 to 179
-``scan_en``           in         18473      245 to 269  184 to 210  151 to 179
-``scan_in[15:0]``     in         16         252 to 256  193 to 196  162 to 164
-``scan_out[15:0]``    out        16         248 to 268  192 to 209  160 to 177
+``depth_data[63:0]``  in         64         250 to 270  193 to 211  163 to 179
+``depth_ready``       out        1          252 to 252  195 to 195  165 to 165
+``depth_valid``       in         64         250 to 270  193 to 211  163 to 179
+``req0_data[47:0]``   in         58         248 to 250  191 to 193  160 to 163
+``req0_ready``        out        1          247 to 247  191 to 191  160 to 160
+``req0_valid``        in         62         246 to 250  190 to 193  160 to 163
+``req1_data[47:0]``   in         58         249 to 251  192 to 194  161 to 163
+``req1_ready``        out        1          247 to 247  191 to 191  160 to 160
+``req1_valid``        in         62         247 to 251  191 to 194  160 to 163
+``rst_n``             in         5          247 to 270  191 to 211  160 to 179
+``scan_en``           in         18489      245 to 270  185 to 211  151 to 179
+``scan_in[15:0]``     in         16         253 to 257  193 to 196  162 to 164
+``scan_out[15:0]``    out        16         249 to 268  192 to 209  160 to 178
 ====================  =========  =========  ==========  ==========  ==========
 
 Reset and test
@@ -151,8 +176,8 @@ Reset and test
   270 cycles after it is released, once every memory has been cleared. No
   port accepts a transfer in between.
 - In mode ``shift`` (100 MHz) ``scan_en`` is high, every clock gate is open
-  and the 16 chains run from ``scan_in[i]`` to ``scan_out[i]``, 1,154 or
-  1,155 flops each. The SDFH scan flops have only an inverted output, so
+  and the 16 chains run from ``scan_in[i]`` to ``scan_out[i]``, 1,155 or
+  1,156 flops each, since the ECO kept the chains balanced to one flop. The SDFH scan flops have only an inverted output, so
   every second stage inverts and a chain's polarity depends on its length.
   The SRAMs are not on the chains. ``scan_en`` must be low in mode
   ``func``.
@@ -166,6 +191,7 @@ Known limits
   top with this block has not been run.
 - Forty input bits that the formats leave unused (``depth_data[45:44]``,
   ``req*_data[31:16]`` and ``req*_data[47:45]``) are not read.
-- The constraints name ``/opt/signoff/sdc.tcl``; a tool that lacks it needs
-  the mean clock arrival at this block's port registers (254 ps at SS,
-  197 ps at TT, 167 ps at FF) in its place.
+- The reference pins of the delivered SDCs were picked on the flow's
+  extraction of the final layout. They gave the committed SDC's port slacks
+  exactly in that extraction. The sign-off command's own extraction may
+  place another register equally near the mean.

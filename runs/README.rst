@@ -22,6 +22,10 @@ Run  Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)  No
 10   sign-off    +35.3      0         +6.9 FF    0         0      26,681      ``10_closure.rst``
 11   sign-off    +35.3      0         +6.9 FF    0         0      26,681      ``11_release.rst``
 12   sign-off    +35.3      0         +6.9 FF    0         0      26,681      ``12_release.rst``
+13   ECO         +22.0      0         +7.0 FF    n/r       0      26,799      ``13_eco.rst``
+14   sign-off    +35.4      0         +6.9 FF    n/r       0      26,798      ``13_eco.rst``
+15   sign-off    +35.4      0         +6.9 FF    81        0      26,924      ``13_eco.rst``
+16   sign-off    +35.4      0         +6.9 FF    81        0      26,924      ``16_release.rst``
 ===  ==========  =========  ========  =========  ========  =====  ==========  ====================
 
 Runs 1 and 2 used the units before they were committed, with
@@ -43,3 +47,15 @@ recorded in ``signoff.csv``. Run 11 is one ``make signoff`` on a clean
 checkout of commit ``ba5da0f``, under the release bars. Run 12 repeats it at
 commit ``c72dac0``, whose testbench has one more throughput phase, and is
 release 1.0.
+
+Runs 13 to 16 are release 1.1, made by ECO on the final layout of release
+1.0 (``13_eco.rst``). Run 13 is the ECO stage and final views of the first
+attempt, timed by the flow on extracted wires; its new flops hung on far
+clock leaves and broke the skew limit. Run 14 is the whole sign-off of the
+second attempt, which failed equivalence and gate simulation. Run 15 is the
+whole sign-off of the ECO that copies each changed cone whole, which passed
+and was recorded. Run 16 is one ``make signoff`` on a clean checkout of
+commit ``0228006``, under the release bars, and is release 1.1. Overflow
+for runs 13 to 16 is that left by the incremental global route of the ECO,
+which detailed routing cleared; the logs of runs 13 and 14 were not kept
+(n/r).
