@@ -115,13 +115,15 @@ base:
 $(BASE_FINAL_DB) $(BASE_FINAL_DEF) $(BASE_FINAL_NETLIST): base ;
 
 $(BUILD_DIR)/eco/inputs.sha: $(BASE_FINAL_NETLIST) $(SYNTH_NETLIST) FORCE
-	$(call hash_inputs,$(BASE_FINAL_NETLIST) $(SYNTH_NETLIST) scripts/eco_patch.py $(CHANGE_DIR)/registers.txt,$(THREADS))
+	$(call hash_inputs,$(BASE_FINAL_NETLIST) $(SYNTH_NETLIST) scripts/eco_patch.py $(CHANGE_DIR)/registers.txt \
+	  $(wildcard $(CHANGE_DIR)/fixes.txt),$(THREADS))
 
 $(ECO_EDITS): $(BUILD_DIR)/eco/inputs.sha
 	python3 scripts/eco_patch.py --layout $(BASE_FINAL_NETLIST) --new $(SYNTH_NETLIST) \
 	  --registers $(CHANGE_DIR)/registers.txt --inserted 'scan_out[*]' --lef $(STREAM_LEFS) \
 	  --liberty $(call slow_libs,$(LAYOUT_VT)) --out $@ > $(@D)/eco_patch.log 2>&1 || { tail -20 $(@D)/eco_patch.log; exit 1; }
 	cat $(@D)/eco_patch.log
+	if [ -f $(CHANGE_DIR)/fixes.txt ]; then grep -v '^#' $(CHANGE_DIR)/fixes.txt >> $@; fi
 endif
 
 include tools/tools.mk

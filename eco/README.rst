@@ -34,6 +34,14 @@ File              Contents
   incrementally and fills again;
 - the final views, hand-off and checks of release 1.0 then run on the result.
 
+A change may also hold ``fixes.txt``, timing fixes taken from sign-off's
+paths as lines ``size INSTANCE CELL``, which are appended to the edit list.
+A resized cell is not locked, so legalization may move it. The stage was
+tried once with a single such line on the base layout: the buffer was
+resized and moved by one site, and repair on global-route parasitics added
+195 buffers although no path failed, so a timing-only fix still costs that
+churn. Release 1.1 has no such file.
+
 The sign-off configuration ``signoff/ecs-1.1.toml`` has the same limits,
 and its ``[frozen]`` table names the final DEF of release 1.0 as the start.
 ``make signoff RELEASE=1.0`` builds and signs off release 1.0 alone.

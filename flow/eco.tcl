@@ -69,7 +69,8 @@ remove_fillers
 # EDITS
 # The edit list comes from comparing this layout's netlist with the synthesis
 # of the changed RTL: new cells, new nets, their pins, the register inputs
-# that move to new cones, and the clock partners of new registers.
+# that move to new cones, and the clock partners of new registers. Timing
+# fixes taken from sign-off's paths add lines that give a cell another size.
 set new_cells {}
 set clock_partners {}
 set channel [open $eco_dir/edits.txt]
@@ -96,6 +97,10 @@ while {[gets $channel line] >= 0} {
     }
     clock {
       dict set clock_partners [lindex $words 1] [lindex $words 2]
+    }
+    size {
+      lassign $words - name master
+      [find_object Inst $name] swapMaster [find_master $master]
     }
     default {
       error "unknown edit: $line"
@@ -293,9 +298,14 @@ dict for {name reference} $clock_partners {
 }
 
 # PLACEMENT
-# Start cells are locked, so only new cells look for free sites.
+# Start cells are locked, so only new and resized cells look for free sites.
+proc is_kept {inst} {
+  set name [$inst getName]
+  expr {[dict exists $::start_cells $name] && [lindex [dict get $::start_cells $name] 0] eq [[$inst getMaster] getName]}
+}
+
 foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]]} { $inst setPlacementStatus LOCKED }
+  if {[is_kept $inst]} { $inst setPlacementStatus LOCKED }
 }
 detailed_placement
 foreach inst [$block getInsts] {
@@ -309,7 +319,7 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 # cells keep their size and place.
 estimate_parasitics -global_routing
 foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]]} {
+  if {[is_kept $inst]} {
     $inst setDoNotTouch 1
     $inst setPlacementStatus LOCKED
   }

@@ -97,8 +97,15 @@ RTL of release 1.1 is that with the patch of `eco/release_1_1`, frozen at
   match.
 - The ECO's incremental global route left an overflow of 81 that detailed
   routing then cleared.
+- The ECO stage's repair on global-route parasitics adds buffers where no
+  path fails (195 in a trial with one resized cell, part of the 455 repair
+  buffers of release 1.1).
 - Hold buffers are recognised by the repair tool's names, and the SRAM
   figures are estimates.
+
+Commits after `0228006` add timing fixes (`fixes.txt`) to the ECO stage,
+tried once on the base layout (`eco/README.rst`), and the documents of the
+release; the release layout was not rebuilt with them.
 
 ## Hand-off
 
