@@ -2,18 +2,32 @@ DESIGN    := ecs
 THREADS   := 4
 
 # RELEASES
-# Release 1.0 is built from rtl/ by the whole flow. A later release is an ECO
-# on the routed database of 1.0: its change folder under eco/ holds the patch
-# to a copy of the sources and the list of changed registers. RELEASE=1.0
-# builds and signs off release 1.0 alone.
-RELEASE   ?= 1.1
-BASE_DIR  := build/$(DESIGN)
-ifeq ($(RELEASE),1.0)
-BUILD_DIR := $(BASE_DIR)
-else
-CHANGE_DIR := eco/release_$(subst .,_,$(RELEASE))
-BUILD_DIR  := build/$(DESIGN)-$(RELEASE)
+# rtl/, sim/, tb/, model/ and design.json hold the newest release. Release
+# 1.0 is built by the whole flow, and each later release is an ECO on the
+# routed database of the one before it. A change's folder under eco/ holds
+# the reverse patch that takes the sources back to the release before it.
+RELEASES := 1.0 1.1
+LATEST   := $(lastword $(RELEASES))
+RELEASE  ?= $(LATEST)
+
+# Releases after $(1), newest first, and the one before $(1)
+newer  = $(if $(filter-out $(1),$(lastword $(2))),$(lastword $(2)) $(call newer,$(1),$(filter-out $(lastword $(2)),$(2))))
+before = $(lastword $(filter-out $(1) $(call newer,$(1),$(RELEASES)),$(RELEASES)))
+change_dir = eco/release_$(subst .,_,$(1))
+build_dir  = build/$(DESIGN)$(if $(filter-out 1.0,$(1)),-$(1))
+
+BUILD_DIR       := $(call build_dir,$(RELEASE))
+BASE_RELEASE    := $(call before,$(RELEASE))
+REVERSE_PATCHES := $(foreach newer_release,$(call newer,$(RELEASE),$(RELEASES)),$(call change_dir,$(newer_release))/reverse.patch)
+ifneq ($(BASE_RELEASE),)
+CHANGE_DIR := $(call change_dir,$(RELEASE))
+BASE_DIR   := $(call build_dir,$(BASE_RELEASE))
+endif
+ifneq ($(REVERSE_PATCHES),)
 SOURCE_DIR := $(BUILD_DIR)/source
+endif
+ifeq ($(filter $(RELEASE),$(RELEASES)),)
+$(error no release $(RELEASE); the releases are $(RELEASES))
 endif
 SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(CHANGE_DIR),-$(RELEASE)).toml
 export BUILD_DIR THREADS
@@ -23,19 +37,24 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 # SOURCES
-# A change's sources are a copy of rtl/, sim/, tb/, model/ and design.json
-# with its patch applied.
-ifdef CHANGE_DIR
-CHANGE_PATCH := $(CHANGE_DIR)/change.patch
-CHANGE_FILES := $(shell sed -n 's|^+++ b/||p' $(CHANGE_PATCH))
-SOURCE_STAMP := $(SOURCE_DIR)/applied
-in_source     = $(addprefix $(SOURCE_DIR)/,$(sort $(wildcard $(1)) $(filter $(2),$(CHANGE_FILES))))
+# An older release's sources are a copy of rtl/, sim/, tb/, model/ and
+# design.json with the reverse patches applied, newest first. The file lists
+# follow the files that each patch adds or deletes.
+ALL_SOURCES := $(wildcard rtl/* sim/* tb/* model/*)
+ifdef SOURCE_DIR
+SOURCE_STAMP  := $(SOURCE_DIR)/applied
+patch_added    = $(shell awk '/^--- / { old = $$2 } /^\+\+\+ / && old == "/dev/null" { print substr($$2, 3) }' $(1))
+patch_deleted  = $(shell awk '/^--- / { old = $$2 } /^\+\+\+ \/dev\/null/ { print substr(old, 3) }' $(1))
+after_patches  = $(if $(2),$(call after_patches,$(filter-out $(call patch_deleted,$(firstword $(2))),$(1) \
+  $(call patch_added,$(firstword $(2)))),$(wordlist 2,$(words $(2)),$(2))),$(1))
+SOURCE_FILES  := $(call after_patches,$(ALL_SOURCES),$(REVERSE_PATCHES))
+in_source      = $(addprefix $(SOURCE_DIR)/,$(sort $(filter $(1),$(SOURCE_FILES))))
 else
-in_source     = $(sort $(wildcard $(1)))
+in_source      = $(sort $(filter $(1),$(ALL_SOURCES)))
 endif
-RTL        := $(call in_source,rtl/*.sv,rtl/%.sv)
-SIM_MODELS := $(call in_source,sim/*.v,sim/%.v)
-TB_SOURCE  := $(if $(CHANGE_DIR),$(SOURCE_DIR)/)tb
+RTL        := $(call in_source,rtl/%.sv)
+SIM_MODELS := $(call in_source,sim/%.v)
+TB_SOURCE  := $(if $(SOURCE_DIR),$(SOURCE_DIR)/)tb
 
 SETTINGS  := flow/settings.tcl
 FUNC_SDC  := constraints/ecs_func.sdc
@@ -87,30 +106,38 @@ endef
 
 FORCE:
 
-# ECO
-# The change's sources are made from the committed ones, and the edit list
-# from the netlist of the base layout and the synthesis of the changed RTL.
-# The base is release 1.0 as its own build makes it.
-ifdef CHANGE_DIR
-.PHONY: base source
-BASE_FINAL_DB      := $(BASE_DIR)/final/$(DESIGN)_final.odb
-BASE_FINAL_DEF     := $(BASE_DIR)/final/$(DESIGN)_final.def
-BASE_FINAL_NETLIST := $(BASE_DIR)/final/$(DESIGN)_final.v
-ECO_EDITS          := $(BUILD_DIR)/eco/edits.txt
-
+# OLDER SOURCES
+ifdef SOURCE_DIR
+.PHONY: source
 source: $(SOURCE_STAMP)
 
-$(SOURCE_STAMP): $(CHANGE_PATCH) $(sort $(wildcard rtl/* sim/* tb/* model/*)) design.json scripts/source_design.py
+$(SOURCE_STAMP): $(REVERSE_PATCHES) $(sort $(ALL_SOURCES)) design.json scripts/source_design.py
 	rm -rf $(SOURCE_DIR) && mkdir -p $(SOURCE_DIR)
 	cp -r rtl sim tb model design.json $(SOURCE_DIR)/
-	patch -p1 --quiet --no-backup-if-mismatch -d $(SOURCE_DIR) < $(CHANGE_PATCH)
+	for file in $(REVERSE_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(SOURCE_DIR) < $$file; done
 	python3 scripts/source_design.py $(SOURCE_DIR)
 	touch $@
 
 $(RTL) $(SIM_MODELS) $(SOURCE_DIR)/design.json: $(SOURCE_STAMP) ;
+endif
+
+# ECO
+# The edit list comes from the netlist of the base layout and the synthesis
+# of the changed RTL. The base is the release before, as its own build
+# makes it. Release 1.1 was made with repair on global-route parasitics
+# before the stage learnt to repair only failing paths, and its rebuild
+# keeps that so that it gives the released layout.
+ifdef CHANGE_DIR
+.PHONY: base
+BASE_FINAL_DB      := $(BASE_DIR)/final/$(DESIGN)_final.odb
+BASE_FINAL_DEF     := $(BASE_DIR)/final/$(DESIGN)_final.def
+BASE_FINAL_NETLIST := $(BASE_DIR)/final/$(DESIGN)_final.v
+ECO_EDITS          := $(BUILD_DIR)/eco/edits.txt
+ECO_SPARES         := $(wildcard $(CHANGE_DIR)/spares.txt)
+ECO_REPAIR         := $(if $(filter 1.1,$(RELEASE)),global-route,failing)
 
 base:
-	$(MAKE) --no-print-directory RELEASE=1.0 final
+	$(MAKE) --no-print-directory RELEASE=$(BASE_RELEASE) final
 
 $(BASE_FINAL_DB) $(BASE_FINAL_DEF) $(BASE_FINAL_NETLIST): base ;
 
@@ -335,7 +362,7 @@ CI_BASE_STEPS := place equivalence early check-floorplan check-floorplan-bad
 
 ci:
 	@passed=0; failed=0; \
-	for step in $(addprefix RELEASE=1.0:,$(CI_BASE_STEPS)) $(addprefix RELEASE=$(RELEASE):,$(CI_STEPS)); do \
+	for step in $(addprefix RELEASE=1.0:,$(CI_BASE_STEPS)) $(addprefix RELEASE=$(LATEST):,$(CI_STEPS)); do \
 	  if $(MAKE) --no-print-directory $${step%%:*} $${step#*:}; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "CI step $$step failed"; fi; \
 	done; \
@@ -397,7 +424,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_SDC) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_D
 # release, so a change reports how it moved them.
 ifdef CHANGE_DIR
 $(BASE_DIR)/handoff/port_registers.rst: base
-	$(MAKE) --no-print-directory RELEASE=1.0 $@
+	$(MAKE) --no-print-directory RELEASE=$(BASE_RELEASE) $@
 
 $(BUILD_DIR)/handoff/port_registers_change.txt: $(BASE_DIR)/handoff/port_registers.rst $(BUILD_DIR)/handoff/port_registers.rst \
   scripts/compare_latency.py

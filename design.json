@@ -4,6 +4,7 @@
     "rtl/ecs_balance_bank.sv",
     "rtl/ecs_balance_bank_events.sv",
     "rtl/ecs_balance_bank_sum.sv",
+    "rtl/ecs_block_id.sv",
     "rtl/ecs_class_refill.sv",
     "rtl/ecs_clock_gate.sv",
     "rtl/ecs_config_regs.sv",

@@ -15,6 +15,8 @@ package ecs_model_pkg;
   localparam int REFILL_CAP = 7;
   localparam longint BALANCE_LIMIT = 64'sd2147483647;
   localparam longint FAR = 64'sd1 << 60;
+  localparam int BLOCK_ID_ADDRESS = 'h0F0;
+  localparam bit [31:0] BLOCK_ID = 32'h0EC5_0101;  // design code, release 1.1
 
   // TIMING FROM THE INTERFACE
   localparam int PICK_TO_OUTPUT = 4;
@@ -616,6 +618,7 @@ package ecs_model_pkg;
       if (address >= 13'h040 && address < 13'(13'h040 + PROFILE_ENTRIES)) return profile_reg[address - 13'h040];
       if (address >= 13'h080 && address < 13'h084) return {8'd0, stop_threshold[address[1:0]]};
       if (address >= 13'h0A0 && address < 13'h0B0) return select_reg[address[3:0]];
+      if (address == 13'(BLOCK_ID_ADDRESS)) return BLOCK_ID;
       return 32'd0;
     endfunction
 

@@ -24,6 +24,7 @@ module ecs_config_regs #(
 );
 
   localparam int PE = PROFILE_ENTRIES;
+  localparam logic [31:0] BLOCK_ID = {16'h0EC5, 8'd1, 8'd1};   // design code, release 1.1
 
   logic        pending;           // request seen, acked next cycle
   logic        write_now;
@@ -34,6 +35,7 @@ module ecs_config_regs #(
   logic        hit_entry;
   logic        hit_stop;
   logic        hit_profile;
+  logic        hit_id;
   logic [4:0]  index;
 
   always_comb begin
@@ -43,6 +45,7 @@ module ecs_config_regs #(
     hit_entry   = cfg_addr[12:6] == 7'h01 && 32'(cfg_addr[5:0]) < PE;
     hit_stop    = cfg_addr[12:2] == 11'h020;
     hit_profile = cfg_addr[12:4] == 9'h00A;
+    hit_id      = cfg_addr == 13'h0F0;
   end
 
   // REQUEST
@@ -176,6 +179,15 @@ module ecs_config_regs #(
     assign queue_profile[16*k +: 16] = word;
   end
 
+  // BLOCK IDENTIFICATION
+  logic [31:0] block_id;
+
+  ecs_block_id #(
+    .VALUE (BLOCK_ID)
+  ) u_block_id (
+    .value (block_id)
+  );
+
   // READ DATA
   logic [31:0] read_word;
 
@@ -197,6 +209,9 @@ module ecs_config_regs #(
     end
     if (hit_profile) begin
       read_word = queue_profile[16*index[3:0] +: 16];
+    end
+    if (hit_id) begin
+      read_word = block_id;
     end
   end
 

@@ -75,21 +75,45 @@ module ecs_shaper #(
     end
   end
 
-  // P1: PORT PICK
-  // The port pick waits while no credit slot can be left for the class pick
-  // of the next cycle. Without it, a port could lose its turn every time the
-  // slots run out in step with the round-robin.
+  // P1 RESULT
   logic        p1_valid;
   logic [4:0]  p1_port;
   logic [31:0] p1_onehot;
   logic        p1_allow;
 
+  // PAIR PLACES AHEAD OF THE PORT PICK
+  // A port turn granted now is taken in the next cycle, so the pair's places
+  // are counted with the pick that P2 makes in this cycle. A pair with one
+  // place left offers it first to the port that did not take the last one.
+  logic [15:0]      pair_last;      // 1 when port 2m + 1 took the pair's last pick
+  logic [15:0]      pair_pending;
+  logic [15:0][2:0] pair_used;
+  logic [15:0]      pair_last_ahead;
+  logic [31:0]      port_skip;
+
+  always_comb begin
+    for (int m = 0; m < 16; m++) begin
+      pair_pending[m]    = p1_valid && (p1_onehot[2 * m] || p1_onehot[2 * m + 1]);
+      pair_used[m]       = bank_used[m] + 3'(pair_pending[m]);
+      pair_last_ahead[m] = pair_pending[m] ? p1_onehot[2 * m + 1] : pair_last[m];
+      port_skip[2 * m]     = pair_used[m] >= 3'(BANK_ENTRIES)
+                             || (pair_used[m] == 3'(BANK_ENTRIES - 1) && !pair_last_ahead[m] && port_any[2 * m + 1]);
+      port_skip[2 * m + 1] = pair_used[m] >= 3'(BANK_ENTRIES)
+                             || (pair_used[m] == 3'(BANK_ENTRIES - 1) && pair_last_ahead[m] && port_any[2 * m]);
+    end
+  end
+
+  // P1: PORT PICK
+  // The port pick waits while no credit slot can be left for the class pick
+  // of the next cycle. Without it, a port could lose its turn every time the
+  // slots run out in step with the round-robin.
   assign p1_allow = 4'(slots_free) + 4'(slot_release) > 4'(p1_valid);
 
   ecs_shaper_port_pick u_port_pick (
     .clk         (clk),
     .rst         (rst),
     .port_any    (port_any),
+    .port_skip   (port_skip),
     .hold_pick   (hold_pick),
     .allow       (p1_allow),
     .pick_valid  (p1_valid),
@@ -209,9 +233,13 @@ module ecs_shaper #(
   always_ff @(posedge clk) begin
     if (rst) begin
       bank_used <= '0;
+      pair_last <= '0;
     end else begin
       for (int m = 0; m < 16; m++) begin
         bank_used[m] <= bank_used[m] + 3'(bank_take[m]) - 3'(bank_return[m]);
+        if (bank_take[m]) begin
+          pair_last[m] <= take_port[2 * m + 1];
+        end
       end
     end
   end
@@ -305,6 +333,8 @@ module ecs_shaper #(
     (release_hit & ~in_flight) == '0);
   slot_bounds : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     slots_free <= 3'(SLOTS) && !(slot_release && slots_free == 3'(SLOTS) && !go));
+  turn_has_room : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    p1_valid |-> bank_room[p1_port[4:1]]);
   for (genvar m = 0; m < 16; m++) begin : g_bank_check
     bank_bounds : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       bank_used[m] <= 3'(BANK_ENTRIES) && !(bank_return[m] && bank_used[m] == 3'd0));

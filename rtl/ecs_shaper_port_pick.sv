@@ -3,6 +3,7 @@ module ecs_shaper_port_pick (
   input  logic        clk,
   input  logic        rst,
   input  logic [31:0] port_any,
+  input  logic [31:0] port_skip,
   input  logic [1:0]  hold_pick,
   input  logic        allow,
   output logic        pick_valid,
@@ -27,7 +28,7 @@ module ecs_shaper_port_pick (
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      request[i] = allow && port_any[port_of(i)] && !hold_pick[i % 2];
+      request[i] = allow && port_any[port_of(i)] && !port_skip[port_of(i)] && !hold_pick[i % 2];
       above[i]   = request[i] && 5'(i) > pointer;
     end
   end

@@ -1,5 +1,5 @@
 include = "signoff/ecs.limits.toml"
-design = "build/ecs-1.1/source/design.json"
+design = "design.json"
 patience = 3
 
 [[goal]]

@@ -1,5 +1,5 @@
 include = "signoff/ecs.limits.toml"
-design = "design.json"
+design = "build/ecs/source/design.json"
 patience = 3
 
 [[goal]]

@@ -813,6 +813,8 @@ module ecs_tb;
         busy = 0;
         foreach (queue_list[i]) if (model.queue_has_demand(queue_list[i])) busy++;
       end
+      write_config(0, BLOCK_ID_ADDRESS, random32());
+      read_config(0, BLOCK_ID_ADDRESS);
       step(800);
       busy = 0;
       foreach (queue_list[i]) if (model.queue_has_demand(queue_list[i])) busy++;
@@ -1094,9 +1096,11 @@ module ecs_tb;
     for (int p = 0; p < PROFILES; p++) listed.push_back('h080 + p);
     for (int k = 0; k < 16; k++) listed.push_back('h0A0 + k);
     unlisted = '{'h024, 'h03f, 'h060, 'h07f, 'h084, 'h09f, 'h0b0, 'h0ff, 'h100, 'h1fff,
-                 'h1000, 'h1020, 'h1040, 'h1080, 'h10a0, 'h0800, 'h0400, 'h0200, 'h0120, 'h0c0};
+                 'h1000, 'h1020, 'h1040, 'h1080, 'h10a0, 'h0800, 'h0400, 'h0200, 'h0120, 'h0c0,
+                 'h0ef, 'h0f1, 'h0f8, 'h1f0, 'h10f0};
 
     // reset values
+    read_config(0, BLOCK_ID_ADDRESS);
     foreach (listed[i]) read_config(0, listed[i]);
     foreach (unlisted[i]) read_config(0, unlisted[i]);
     probe = '{0, 1, 128, 255, 99};
@@ -1112,6 +1116,16 @@ module ecs_tb;
 
     // every register with 32 random bits
     foreach (listed[i]) write_config(0, listed[i], random32());
+    foreach (listed[i]) read_config(0, listed[i]);
+    wait_depth_idle();
+
+    // block identification ignores writes
+    value = random32();
+    write_config(0, BLOCK_ID_ADDRESS, value);
+    read_config(0, BLOCK_ID_ADDRESS);
+    write_config(0, BLOCK_ID_ADDRESS, ~value);
+    write_config(0, BLOCK_ID_ADDRESS, 32'd0);
+    read_config(0, BLOCK_ID_ADDRESS);
     foreach (listed[i]) read_config(0, listed[i]);
     wait_depth_idle();
 
@@ -1220,6 +1234,7 @@ module ecs_tb;
 
     // registers once more after all of the above
     foreach (listed[i]) read_config(0, listed[i]);
+    read_config(0, BLOCK_ID_ADDRESS);
     wait_depth_idle();
   endtask
 
@@ -1241,7 +1256,7 @@ module ecs_tb;
 
   // After a reset every word that was in use before must read zero.
   task automatic check_cleared();
-    int listed [$] = '{'h000, 'h007, 'h01f, 'h020, 'h023, 'h040, 'h040 + PROFILE_ENTRIES - 1, 'h080, 'h083, 'h0a0, 'h0af};
+    int listed [$] = '{'h000, 'h007, 'h01f, 'h020, 'h023, 'h040, 'h040 + PROFILE_ENTRIES - 1, 'h080, 'h083, 'h0a0, 'h0af, 'h0f0};
     int read_queues = 0;
     foreach (listed[i]) read_config(0, listed[i]);
     for (int q = 64; q < 80; q += 3) read_config(4, q);
@@ -1306,12 +1321,23 @@ module ecs_tb;
     quiesce_and_check(64, 16);
 
     // reset while the output is stalled and full
+    // The identification read is queued while rst_n is low, with the depth
+    // channel otherwise idle, so it must be taken in the cycle the ready rises.
     start_reset_traffic(queue_list);
     step(300);
     ready_mode = READY_LOW;
     step(200);
     generator = GEN_NONE;
-    apply_reset(5);
+    reset_hold = 5;
+    step(2);
+    read_config(0, BLOCK_ID_ADDRESS);
+    step(4);
+    wait_ready_after_reset();
+    resets_seen++;
+    if (last_depth_accept != rise_cycle[0]) begin
+      fail($sformatf("identification read waiting through reset accepted in cycle %0d, depth_ready rose in cycle %0d",
+                     last_depth_accept, rise_cycle[0]));
+    end
     ready_mode = READY_HIGH;
     step(QUIET_REQUEST + 8);
     check_cleared();
@@ -1355,6 +1381,7 @@ module ecs_tb;
     step(100);
     read_config(0, 'h021);
     read_config(3, 5 * SOURCES + source_of(5, 0));
+    read_config(0, BLOCK_ID_ADDRESS);
     step(400);
     ready_mode = READY_HIGH;
     spell_end = cycle;
@@ -1576,6 +1603,99 @@ module ecs_tb;
     quiesce_and_check(256, 72);
   endtask
 
+  // ONE PORT PAIR NEXT IN THE PORT ORDER
+  // Ports 0 and 1 follow each other in the port order while port 16 idles,
+  // so the turn after a pick of port 0 that fills the pair's fourth place
+  // goes to port 1. The four other ports keep the pair's share of turns above
+  // what its four places allow. Three of them are in the north half with the
+  // pair: with both halves loaded alike the turns settle into a pattern that
+  // seldom meets the case, and one half alone stays below one credit a cycle
+  // even without a shared pair.
+  task automatic test_pair_adjacent();
+    int pair_port = 0;
+    int other_ports [4] = '{7, 13, 15, 21};
+    int queue_list [$];
+    int busy;
+    int lost = 0;
+    int short_cycles = 0;
+    longint window = 4096;
+    longint start;
+    longint pair_before [2];
+    longint pair_credits [2];
+    real share [2];
+
+    watchdog_limit = cycle + 30000;
+    for (int c = 0; c < CLASSES; c++) begin
+      queue_list.push_back(pair_port * CLASSES + c);
+      queue_list.push_back(other_ports[0] * CLASSES + c);
+      queue_list.push_back(other_ports[1] * CLASSES + c);
+      queue_list.push_back((pair_port + 1) * CLASSES + c);
+      queue_list.push_back(other_ports[2] * CLASSES + c);
+      queue_list.push_back(other_ports[3] * CLASSES + c);
+    end
+
+    // half a credit a cycle on every port
+    for (int p = 0; p < PORTS; p++) write_port(p, 16 * CREDIT_BYTES / 2, 16'hffff);
+    foreach (queue_list[i]) send_report(queue_list[i], 0);
+    setup_buckets(queue_list, 4096, 16384);
+
+    // warm-up
+    active_queues = queue_list;
+    generator_threshold = 6144;
+    generator_min_bytes = 512;
+    generator_max_bytes = 8192;
+    generator = GEN_WORKLOAD;
+    start = cycle;
+    busy = 0;
+    while (busy < queue_list.size() && cycle < start + 8000) begin
+      step(64);
+      busy = 0;
+      foreach (queue_list[i]) if (model.queue_has_demand(queue_list[i])) busy++;
+    end
+    step(2048);
+
+    // measured window
+    // A cycle without a credit while every queue of the phase has demand is a
+    // port turn that picked nothing.
+    foreach (pair_before[k]) pair_before[k] = model.port_out[pair_port + k];
+    window_credits = 0;
+    window_on = 1;
+    window_start = cycle;
+    for (longint n = 0; n < window; n++) begin
+      longint credits_before = window_credits;
+      bit backlogged = 1;
+      step(1);
+      foreach (queue_list[i]) if (!model.queue_has_demand(queue_list[i])) backlogged = 0;
+      if (!backlogged) short_cycles++;
+      else if (window_credits == credits_before) lost++;
+    end
+    window_on = 0;
+    foreach (pair_credits[k]) pair_credits[k] = model.port_out[pair_port + k] - pair_before[k];
+    foreach (share[k]) share[k] = (pair_credits[0] + pair_credits[1] > 0) ? 100.0 * pair_credits[k] / (pair_credits[0] + pair_credits[1]) : 0.0;
+    busy = 0;
+    foreach (queue_list[i]) if (model.queue_has_demand(queue_list[i])) busy++;
+    $display("banks: adjacent-pair phase, %0d credits in %0d cycles, %0d cycles without a credit while every queue was backlogged, %0d cycles with a queue out of demand",
+             window_credits, window, lost, short_cycles);
+    $display("banks: adjacent-pair phase, ports %0d and %0d took %0d and %0d credits (%0.1f%% and %0.1f%% of the pair), %0d of %0d queues with demand at the end",
+             pair_port, pair_port + 1, pair_credits[0], pair_credits[1], share[0], share[1], busy, queue_list.size());
+    if (window_credits < window) begin
+      fail($sformatf("throughput: %0d credits in %0d cycles with ports %0d, %0d, %0d, %0d, %0d and %0d backlogged and port %0d idle, one per cycle is required",
+                     window_credits, window, pair_port, pair_port + 1, other_ports[0], other_ports[1], other_ports[2], other_ports[3],
+                     pair_port + 16));
+    end
+    foreach (share[k]) begin
+      if (share[k] < 45.0 || share[k] > 55.0) begin
+        fail($sformatf("port pair %0d and %0d at its limit: port %0d took %0d of the pair's %0d credits (%0.1f%%), 45%% to 55%% required",
+                       pair_port, pair_port + 1, pair_port + k, pair_credits[k], pair_credits[0] + pair_credits[1], share[k]));
+      end
+    end
+
+    // The limits take in every nonzero balance (those of the 96 queues of
+    // both pair phases and two of queue 200) and the 113 queues that the run
+    // has used.
+    quiesce_and_check(400, 120);
+  endtask
+
   // BALANCE BANKS
   // The one-bank phase drains every queue it fills, so the one-word phase
   // starts with no demand anywhere.
@@ -1583,6 +1703,7 @@ module ecs_tb;
     test_one_bank();
     test_same_word();
     test_pair_and_four();
+    test_pair_adjacent();
   endtask
 
   // ORDER OF EVENTS ON ONE WORD
@@ -1882,14 +2003,14 @@ module ecs_tb;
     case (random_range(0, 15))
       0, 1, 2, 3: send_report(q, chance(15) ? random_range(150000, 16777215) : random_range(0, 60000));
       4: write_port(random_range(0, PORTS - 1), random_range(64, 8192), random_range(1024, 65535));
-      5: write_config(0, random_range(0, 'h0c0), random32());
+      5: write_config(0, chance(10) ? BLOCK_ID_ADDRESS : random_range(0, 'h0ff), random32());
       6: write_bucket(q, random_range(0, 8192), random_range(0, 32768));
       7: write_tokens(q, random_range(0, 20000));
       8: write_state(q, random_range(0, BANDS - 1), chance(30));
       9: write_config(random_range(2, 3), random_range(0, 'h1fff), random32());
       10: write_config(random_range(5, 7), random_range(0, 'h1fff), random32());
       11: read_config(random_range(0, 7), random_range(0, 'h1fff));
-      12: read_config(0, random_range(0, 'h0c0));
+      12: read_config(0, chance(20) ? BLOCK_ID_ADDRESS : random_range(0, 'h0ff));
       13: read_config(3, q * SOURCES + random_range(0, SOURCES - 1));
       14: read_config(2, random_range(0, 'h1ff));
       default: begin
