@@ -6,7 +6,7 @@ THREADS   := 4
 # 1.0 is built by the whole flow, and each later release is an ECO on the
 # routed database of the one before it. A change's folder under eco/ holds
 # the reverse patch that takes the sources back to the release before it.
-RELEASES := 1.0 1.1
+RELEASES := 1.0 1.1 1.2
 LATEST   := $(lastword $(RELEASES))
 RELEASE  ?= $(LATEST)
 

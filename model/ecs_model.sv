@@ -16,7 +16,7 @@ package ecs_model_pkg;
   localparam longint BALANCE_LIMIT = 64'sd2147483647;
   localparam longint FAR = 64'sd1 << 60;
   localparam int BLOCK_ID_ADDRESS = 'h0F0;
-  localparam bit [31:0] BLOCK_ID = 32'h0EC5_0101;  // design code, release 1.1
+  localparam bit [31:0] BLOCK_ID = 32'h0EC5_0102;  // design code, release 1.2
 
   // TIMING FROM THE INTERFACE
   localparam int PICK_TO_OUTPUT = 4;

@@ -24,7 +24,7 @@ module ecs_config_regs #(
 );
 
   localparam int PE = PROFILE_ENTRIES;
-  localparam logic [31:0] BLOCK_ID = {16'h0EC5, 8'd1, 8'd1};   // design code, release 1.1
+  localparam logic [31:0] BLOCK_ID = {16'h0EC5, 8'd1, 8'd2};   // design code, release 1.2
 
   logic        pending;           // request seen, acked next cycle
   logic        write_now;

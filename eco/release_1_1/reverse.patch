@@ -1,6 +1,6 @@
 From the sources of release 1.1 back to those of release 1.0: applied with
 'patch -p1' to a copy of rtl/, sim/, tb/, model/ and design.json as they stand in
-release 1.1, it gives release 1.0's. Written by git diff -R between the two trees.
+release 1.1, it gives release 1.0's. Written by git diff -R from commit 038ebe6.
 
 diff --git b/design.json a/design.json
 index f1384fd..01bc77e 100644
