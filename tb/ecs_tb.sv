@@ -1696,6 +1696,97 @@ module ecs_tb;
     quiesce_and_check(400, 120);
   endtask
 
+  // ONE HALF AT PORT RATE
+  // Every queue of ports 0 to 15 is kept backlogged with the south half idle,
+  // so every completion goes through the north demand write port. The ports
+  // run at 16 bytes a cycle (100G with the fabric speedup), then at 28 bytes
+  // a cycle, which is 0.875 credits a cycle for the half.
+  task automatic test_half_ports();
+    int rates [2] = '{256, 448};
+    int queue_list [$];
+    int busy;
+    int short_cycles;
+    longint window = 16384;
+    longint start;
+    longint port_before [PORTS / 2];
+    longint port_credits [PORTS / 2];
+    real expected;
+    string figures;
+
+    watchdog_limit = cycle + 80000;
+
+    // neighbours in different banks
+    for (int i = 0; i < QUEUES / 2; i++) queue_list.push_back(16 * (i % 8) + i / 8);
+
+    for (int p = 0; p < PORTS; p++) write_port(p, rates[0], 4096);
+    foreach (queue_list[i]) send_report(queue_list[i], 0);
+    setup_buckets(queue_list, 4096, 16384);
+
+    // warm-up
+    active_queues = queue_list;
+    generator_threshold = 6144;
+    generator_min_bytes = 512;
+    generator_max_bytes = 8192;
+    generator = GEN_WORKLOAD;
+    start = cycle;
+    busy = 0;
+    while (busy < queue_list.size() && cycle < start + 8000) begin
+      step(64);
+      busy = 0;
+      foreach (queue_list[i]) if (model.queue_has_demand(queue_list[i])) busy++;
+    end
+    step(2048);
+
+    foreach (rates[k]) begin
+      // The second rate follows the first window without a new warm-up.
+      // When all 128 queues of one half start together above half a credit a
+      // cycle, some requests take up to about 210 cycles to show in a pick,
+      // longer than SET_SETTLE, and the round-robin check fails.
+      if (k > 0) begin
+        for (int p = 0; p < PORTS / 2; p++) write_port(p, rates[k], 4096);
+        wait_depth_idle();
+        step(2048);
+      end
+
+      // measured window
+      foreach (port_before[p]) port_before[p] = model.port_out[p];
+      short_cycles = 0;
+      window_credits = 0;
+      window_on = 1;
+      window_start = cycle;
+      for (longint n = 0; n < window; n++) begin
+        bit backlogged = 1;
+        step(1);
+        foreach (queue_list[i]) if (!model.queue_has_demand(queue_list[i])) backlogged = 0;
+        if (!backlogged) short_cycles++;
+      end
+      window_on = 0;
+
+      // every port against its rate, 1% short at most
+      expected = real'(rates[k]) * window / (16 * CREDIT_BYTES);
+      figures = "";
+      foreach (port_credits[p]) begin
+        port_credits[p] = model.port_out[p] - port_before[p];
+        figures = {figures, $sformatf(" %0d", port_credits[p])};
+      end
+      $display("banks: one half at %0d/16 B a cycle per port, %0d credits in %0d cycles (%0.4f a cycle), %0.0f expected per port, ports 0 to 15 took%s",
+               rates[k], window_credits, window, real'(window_credits) / real'(window), expected, figures);
+      if (short_cycles > 0) begin
+        fail($sformatf("bench: a queue of ports 0 to 15 was out of demand in %0d of %0d cycles, all must stay backlogged", short_cycles, window));
+      end
+      foreach (port_credits[p]) begin
+        if (port_credits[p] < 0.99 * expected) begin
+          fail($sformatf("port rate: port %0d took %0d credits in %0d cycles at %0d/16 B a cycle with ports 0 to 15 backlogged, %0.0f expected and at least %0.0f required",
+                         p, port_credits[p], window, rates[k], expected, 0.99 * expected));
+        end
+      end
+    end
+
+    // The limits take in every nonzero balance of the run (about 870) and the
+    // 153 queues that it has used.
+    quiesce_and_check(900, 160);
+  endtask
+
   // BALANCE BANKS
   // The one-bank phase drains every queue it fills, so the one-word phase
   // starts with no demand anywhere.
@@ -1704,6 +1795,7 @@ module ecs_tb;
     test_same_word();
     test_pair_and_four();
     test_pair_adjacent();
+    test_half_ports();
   endtask
 
   // ORDER OF EVENTS ON ONE WORD
