@@ -132,6 +132,7 @@ ifdef CHANGE_DIR
 BASE_FINAL_DB      := $(BASE_DIR)/final/$(DESIGN)_final.odb
 BASE_FINAL_DEF     := $(BASE_DIR)/final/$(DESIGN)_final.def
 BASE_FINAL_NETLIST := $(BASE_DIR)/final/$(DESIGN)_final.v
+BASE_SYNTH         := $(BASE_DIR)/synth/$(DESIGN)_synth.v
 ECO_EDITS          := $(BUILD_DIR)/eco/edits.txt
 ECO_SPARES         := $(wildcard $(CHANGE_DIR)/spares.txt)
 ECO_REPAIR         := $(if $(filter 1.1,$(RELEASE)),global-route,failing)
@@ -139,15 +140,15 @@ ECO_REPAIR         := $(if $(filter 1.1,$(RELEASE)),global-route,failing)
 base:
 	$(MAKE) --no-print-directory RELEASE=$(BASE_RELEASE) final
 
-$(BASE_FINAL_DB) $(BASE_FINAL_DEF) $(BASE_FINAL_NETLIST): base ;
+$(BASE_FINAL_DB) $(BASE_FINAL_DEF) $(BASE_FINAL_NETLIST) $(BASE_SYNTH): base ;
 
 $(BUILD_DIR)/eco/inputs.sha: $(BASE_FINAL_NETLIST) $(SYNTH_NETLIST) FORCE
-	$(call hash_inputs,$(BASE_FINAL_NETLIST) $(SYNTH_NETLIST) scripts/eco_patch.py $(CHANGE_DIR)/registers.txt \
+	$(call hash_inputs,$(BASE_FINAL_NETLIST) $(SYNTH_NETLIST) $(BASE_SYNTH) scripts/eco_patch.py $(CHANGE_DIR)/registers.txt \
 	  $(wildcard $(CHANGE_DIR)/fixes.txt),$(THREADS))
 
 $(ECO_EDITS): $(BUILD_DIR)/eco/inputs.sha
 	python3 scripts/eco_patch.py --layout $(BASE_FINAL_NETLIST) --new $(SYNTH_NETLIST) \
-	  --registers $(CHANGE_DIR)/registers.txt --inserted 'scan_out[*]' --lef $(STREAM_LEFS) \
+	  --registers $(CHANGE_DIR)/registers.txt --base-synth $(BASE_SYNTH) --inserted 'scan_out[*]' --lef $(STREAM_LEFS) \
 	  --liberty $(call slow_libs,$(LAYOUT_VT)) --out $@ > $(@D)/eco_patch.log 2>&1 || { tail -20 $(@D)/eco_patch.log; exit 1; }
 	cat $(@D)/eco_patch.log
 	if [ -f $(CHANGE_DIR)/fixes.txt ]; then grep -v '^#' $(CHANGE_DIR)/fixes.txt >> $@; fi
@@ -193,18 +194,29 @@ $(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
 
 # PICTURES
 # Cells under a pixel are not drawn, so the layout is drawn large and then
-# scaled down.
+# scaled down. Spare cells are highlighted, and so are the cells that a
+# later release's ECO added over the base layout. The legend runs in
+# klayout -z, because -zz crashes on drawing text, and without a
+# configuration file, which -z would rewrite on exit.
+PICTURE_BASE_DEF ?= $(if $(CHANGE_DIR),$(call build_dir,1.0)/final/$(DESIGN)_final.def)
+PICTURE_TCL    := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init scripts/layout_picture.tcl
+PICTURE_LEGEND := QT_QPA_PLATFORM=offscreen klayout -z -nc -rx
+
 picture: $(PLACED_DEF)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$(BUILD_DIR)/place/layout_large.png \
-	  PICTURE_WIDTH=2400 openroad -exit -no_splash -no_init scripts/layout_picture.tcl
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$(BUILD_DIR)/place/layout_large.png PICTURE_WIDTH=2400 \
+	  PICTURE_MARKS_WIDTH=640 $(PICTURE_TCL)
 	klayout -zz -rd source=$(BUILD_DIR)/place/layout_large.png -rd target=doc/layout_placed.png -rd width=640 \
 	  -r scripts/shrink_png.py
+	$(PICTURE_LEGEND) -rd legend=$(BUILD_DIR)/place/layout_large.legend -rd marks_file=$(BUILD_DIR)/place/layout_large_marks.png \
+	  -rd target=doc/layout_placed.png -r scripts/picture_legend.py
 
 picture-routed: $(FINAL_DEF)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(BUILD_DIR)/final/layout_large.png \
-	  PICTURE_WIDTH=2400 openroad -exit -no_splash -no_init scripts/layout_picture.tcl
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_BASE_DEF=$(PICTURE_BASE_DEF) PICTURE_FILE=$(BUILD_DIR)/final/layout_large.png \
+	  PICTURE_WIDTH=2400 PICTURE_MARKS_WIDTH=640 $(PICTURE_TCL)
 	klayout -zz -rd source=$(BUILD_DIR)/final/layout_large.png -rd target=doc/layout_routed.png -rd width=640 \
 	  -r scripts/shrink_png.py
+	$(PICTURE_LEGEND) -rd legend=$(BUILD_DIR)/final/layout_large.legend -rd marks_file=$(BUILD_DIR)/final/layout_large_marks.png \
+	  -rd target=doc/layout_routed.png -r scripts/picture_legend.py
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -213,7 +225,7 @@ clean:
 # Figures that sign-off does not judge, on the final layout by default. Each
 # check has a -bad twin that plants a fault in a scratch copy and must fail.
 .PHONY: project-checks clock-report clock-report-bad cell-report cell-report-bad scan-shift scan-shift-bad \
-  reset-x-netlist reset-x-netlist-bad handoff-sdc handoff-sdc-bad
+  reset-x-netlist reset-x-netlist-bad handoff-sdc handoff-sdc-bad spare-report spare-report-bad
 
 CHECKS_DIR   := $(BUILD_DIR)/checks
 CHECK_DEF    ?= $(FINAL_DEF)
@@ -242,6 +254,29 @@ clock-report-bad: $(CHECK_DEF)
 	fi
 	@grep '^FAULT' $(CHECKS_DIR)/bad/clock_report.log
 	@echo "the clock report refused the RVT tree, as it must"
+
+spare-report: $(CHECK_DEF)
+	mkdir -p $(CHECKS_DIR)
+	SPARE_DEF=$(CHECK_DEF) SPARE_OUT=$(CHECKS_DIR)/spare $(CHECK_TCL) scripts/spare_report.tcl \
+	  > $(CHECKS_DIR)/spare_report.log 2>&1 || { $(REPORT_LINES) $(CHECKS_DIR)/spare_report.log; exit 1; }
+	$(REPORT_LINES) $(CHECKS_DIR)/spare_report.log
+
+# A spare NAND2 input taken off its tie net and a spare flop clocked by the
+# design must both be refused.
+spare-report-bad: $(CHECK_DEF)
+	mkdir -p $(CHECKS_DIR)/bad
+	awk -f tests/cases/spare_faults.awk $(CHECK_DEF) > $(CHECKS_DIR)/bad/spare_faults.def \
+	  || { echo "no spare NAND2 and flop to plant the faults on in $(CHECK_DEF)"; exit 1; }
+	@if SPARE_DEF=$(CHECKS_DIR)/bad/spare_faults.def SPARE_OUT=$(CHECKS_DIR)/bad/spare $(CHECK_TCL) scripts/spare_report.tcl \
+	    > $(CHECKS_DIR)/bad/spare_report.log 2>&1; then \
+	  echo "the spare report passed a floating spare input and a spare flop on a clock net"; exit 1; \
+	fi
+	@grep '^FAULT' $(CHECKS_DIR)/bad/spare_report.log
+	@grep -q '^FAULT: spare_[^ ]*/A is left floating' $(CHECKS_DIR)/bad/spare_report.log \
+	  || { echo "the floating spare input was not found"; exit 1; }
+	@grep -q '^FAULT: spare_[^ ]*/CLK is on the clock net' $(CHECKS_DIR)/bad/spare_report.log \
+	  || { echo "the spare flop on the clock net was not found"; exit 1; }
+	@echo "the spare report refused the floating input and the clocked spare flop, as it must"
 
 cell-report: $(CHECK_DEF)
 	mkdir -p $(CHECKS_DIR)
@@ -337,7 +372,8 @@ handoff-sdc-bad: $(HANDOFF_SDC) $(GATE_LIBS) $(BUILD_DIR)/handoff/latency_report
 	@echo "the hand-off SDC check refused the far reference pin, as it must"
 
 PROJECT_CHECKS := clock-report clock-report-bad cell-report cell-report-bad scan-shift scan-shift-bad \
-  reset-x-netlist reset-x-netlist-bad handoff-sdc handoff-sdc-bad
+  reset-x-netlist reset-x-netlist-bad handoff-sdc handoff-sdc-bad \
+  $(if $(filter-out 1.0 1.1,$(RELEASE)),spare-report spare-report-bad)
 
 project-checks:
 	@passed=0; failed=0; \

@@ -73,6 +73,7 @@ remove_fillers
 # fixes taken from sign-off's paths add lines that give a cell another size.
 set new_cells {}
 set clock_partners {}
+set tie_edits {}
 set channel [open $eco_dir/edits.txt]
 while {[gets $channel line] >= 0} {
   set words [split $line " "]
@@ -102,6 +103,10 @@ while {[gets $channel line] >= 0} {
       lassign $words - name master
       [find_object Inst $name] swapMaster [find_master $master]
     }
+    tie {
+      lassign $words - name pin value
+      lappend tie_edits [list $name $pin $value]
+    }
     default {
       error "unknown edit: $line"
     }
@@ -109,6 +114,41 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 puts "ECO edits: [llength $new_cells] cells added"
+
+# TIE REWIRING
+# A gate input changes value by moving to the nearest laid-out tie cell of
+# the other value. The tie that it leaves keeps its place, and its net goes
+# once nothing else is on it.
+proc tie_value {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match TIEHI* $master]} { return 1 }
+  if {[string match TIELO* $master]} { return 0 }
+  return {}
+}
+
+foreach edit $tie_edits {
+  lassign $edit name pin value
+  set iterm [[find_object Inst $name] findITerm $pin]
+  lassign [[$iterm getInst] getLocation] x y
+  lassign {NULL {}} tie best
+  foreach inst [$block getInsts] {
+    if {[tie_value $inst] ne $value || [string match spare_* [$inst getName]]} continue
+    lassign [$inst getLocation] tx ty
+    set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+    if {$best eq {} || $distance < $best} {
+      set best $distance
+      set tie $inst
+    }
+  }
+  if {$tie eq "NULL"} { error "no tie cell of value $value for $name/$pin" }
+  set old_net [$iterm getNet]
+  set tie_net [[lindex [$tie getITerms] [lsearch -exact [lmap item [$tie getITerms] {$item getIoType}] OUTPUT]] getNet]
+  if {$tie_net eq "NULL"} { error "tie cell [$tie getName] drives no net" }
+  $iterm disconnect
+  $iterm connect $tie_net
+  if {[llength [$old_net getITerms]] == 1} { odb::dbNet_destroy $old_net }
+  puts [format "ECO tie: %s/%s to %s of %s, %.1f um away" $name $pin $value [$tie getName] [microns $best]]
+}
 
 # SWEEP
 # Gates that drive nothing are removed, over and over, since each removal
@@ -128,14 +168,15 @@ proc drives_nothing {inst} {
 }
 
 set removed {}
-set removable_pattern {^(SDF|DFF|ICG|TAPCELL|FILLER)}
+set removable_pattern {^(SDF|DFF|ICG|TAPCELL|FILLER|TIE)}
 set candidates [$block getInsts]
 while {[llength $candidates]} {
   set next {}
   foreach inst $candidates {
     if {[catch {$inst getName} name]} continue
     set master [$inst getMaster]
-    if {[$master isBlock] || [regexp $removable_pattern [$master getName]] || [string match *u_block_id* $name]} continue
+    if {[$master isBlock] || [regexp $removable_pattern [$master getName]] || [string match *u_block_id* $name]
+        || [string match spare_* $name]} continue
     if {![drives_nothing $inst]} continue
     set inputs {}
     foreach iterm [$inst getITerms] {
@@ -297,6 +338,149 @@ dict for {name reference} $clock_partners {
     $name [$partner getName] [microns $clock_distance] $chain [$next getName] [microns $scan_distance]]
 }
 
+# SPARE CELLS
+# Clusters of spare gates, a flop and a clock gate go on a grid over the
+# rows, and more beside the logic named in the plan. Every input is tied
+# low by the cluster's own tie cell and every output is left open. The
+# flop's clock is tied too, so no sink joins the tree and no chain grows.
+set spares {}
+if {[info exists ::env(ECO_SPARES)] && $::env(ECO_SPARES) ne ""} {
+  set kinds {}
+  set dense {}
+  set channel [open $::env(ECO_SPARES)]
+  while {[gets $channel line] >= 0} {
+    set words [regexp -inline -all {\S+} [lindex [split $line "#"] 0]]
+    switch [lindex $words 0] {
+      {} {}
+      cell { lappend kinds [lrange $words 1 3] }
+      grid { set pitch [expr {round([lindex $words 1] * [$block getDbUnitsPerMicron])}] }
+      dense { lappend dense [lrange $words 1 3] }
+      cover { set cover [expr {round([lindex $words 1] * [$block getDbUnitsPerMicron])}] }
+      default { error "unknown spare plan line: $line" }
+    }
+  }
+  close $channel
+
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round(2 * $dbu)}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+  proc in_macro {x y} {
+    foreach box $::macros {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 1 }
+    }
+    return 0
+  }
+
+  # Grid over the core
+  set sites {}
+  for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+    for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+      if {![in_macro $x $y]} { lappend sites [list $x $y] }
+    }
+  }
+  set grid_sites [llength $sites]
+
+  # Denser beside the logic most likely to change
+  foreach entry $dense {
+    lassign $entry prefix fine minimum
+    set fine [expr {round($fine * $dbu)}]
+    array unset bucket
+    foreach inst [$block getInsts] {
+      if {![string match $prefix* [$inst getName]] || [is_fill $inst]} continue
+      lassign [$inst getLocation] x y
+      lappend bucket([expr {$x / $fine}],[expr {$y / $fine}]) [list $x $y]
+    }
+    foreach key [lsort [array names bucket]] {
+      if {[llength $bucket($key)] < $minimum} continue
+      set xs [lmap point $bucket($key) {lindex $point 0}]
+      set ys [lmap point $bucket($key) {lindex $point 1}]
+      lappend sites [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    }
+  }
+
+  # Cover the cells that the grid leaves far away, such as those in the
+  # channels between macros: the farthest square of cells takes a cluster
+  # until every square lies within the cover distance of one.
+  set square [expr {round(5 * $dbu)}]
+  array unset cells_in
+  foreach inst [$block getInsts] {
+    if {[is_fill $inst] || [[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    lassign [$inst getLocation] x y
+    set key [expr {$x / $square}],[expr {$y / $square}]
+    if {![info exists cells_in($key)]} { set cells_in($key) {0 0 0} }
+    lassign $cells_in($key) count sum_x sum_y
+    set cells_in($key) [list [incr count] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
+  }
+  proc nearest_site {x y} {
+    set best {}
+    foreach site $::sites {
+      set distance [expr {abs([lindex $site 0] - $x) + abs([lindex $site 1] - $y)}]
+      if {$best eq {} || $distance < $best} { set best $distance }
+    }
+    return $best
+  }
+  array unset reach
+  foreach key [array names cells_in] {
+    lassign $cells_in($key) count sum_x sum_y
+    set centre($key) [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    set reach($key) [nearest_site {*}$centre($key)]
+  }
+  set covered_sites 0
+  while 1 {
+    set farthest {}
+    foreach key [lsort [array names reach]] {
+      if {$farthest eq {} || $reach($key) > $reach($farthest)} { set farthest $key }
+    }
+    if {$reach($farthest) <= $cover - $square} break
+    lappend sites $centre($farthest)
+    incr covered_sites
+    lassign $centre($farthest) sx sy
+    foreach key [array names reach] {
+      lassign $centre($key) x y
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$distance < $reach($key)} { set reach($key) $distance }
+    }
+  }
+
+  set index 0
+  foreach site $sites {
+    lassign $site x y
+    set cluster [format spare_c%03d $index]
+    incr index
+    set tie [odb::dbInst_create $block [find_master TIELOx1_ASAP7_75t_R] ${cluster}_tielo]
+    set tie_net [odb::dbNet_create $block ${cluster}_tie0]
+    [$tie findITerm L] connect $tie_net
+    set members [list $tie]
+    foreach kind $kinds {
+      lassign $kind label master count
+      for {set copy 1} {$copy <= $count} {incr copy} {
+        set inst [odb::dbInst_create $block [find_master $master] ${cluster}_${label}_$copy]
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            $iterm connect $tie_net
+          }
+        }
+        lappend members $inst
+      }
+    }
+    set offset 0
+    foreach inst $members {
+      $inst setLocation [expr {$x + $offset}] $y
+      $inst setPlacementStatus PLACED
+      incr offset [[$inst getMaster] getWidth]
+      lappend spares $inst
+    }
+  }
+  puts "ECO spares: [llength $sites] clusters ($grid_sites on the grid, $covered_sites for cover), [llength $spares] cells"
+}
+
 # PLACEMENT
 # Start cells are locked, so only new and resized cells look for free sites.
 proc is_kept {inst} {
@@ -311,12 +495,20 @@ detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![is_fill $inst]} { $inst setPlacementStatus PLACED }
 }
+foreach inst $spares {
+  $inst setPlacementStatus LOCKED
+  $inst setDoNotTouch 1
+}
 check_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 
 # REPAIR
-# Only paths that the change reached can fail, so repair acts there. Start
-# cells keep their size and place.
+# Release 1.1 was repaired on global-route parasitics, where only paths that
+# the change reached can fail; start cells kept their size and place. Later
+# changes are routed first and measured on extracted parasitics, below.
+set repair_mode $::env(ECO_REPAIR)
+set cells_before_repair [llength [$block getInsts]]
+if {$repair_mode eq "global-route"} {
 estimate_parasitics -global_routing
 foreach inst [$block getInsts] {
   if {[is_kept $inst]} {
@@ -340,6 +532,10 @@ estimate_parasitics -global_routing
 set summary $report_dir/summary_global_route.txt
 close [open $summary w]
 timing_summary $summary
+} elseif {$repair_mode ne "failing"} {
+  error "unknown repair mode $repair_mode"
+}
+set repair_cells [expr {[llength [$block getInsts]] - $cells_before_repair}]
 
 # WIRES OF CHANGED NETS
 # Only nets that gained or lost a pin, or whose cells changed, lose their
@@ -373,6 +569,36 @@ global_connect
 check_placement
 write_db $::env(ECO_OUT)
 
+# TIMING AFTER ROUTING
+# Without repair, a path that fails on the extracted wires stops the stage.
+# Its fix goes into the change's fixes.txt, taken from these reports or
+# from sign-off's paths. Extraction comes after the database is written,
+# since it drops the router's patches.
+if {$repair_mode eq "failing"} {
+  proc scene_named {name} {
+    foreach scene [sta::scenes] {
+      if {[$scene name] eq $name} { return $scene }
+    }
+    error "no scene $name"
+  }
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  set failing {}
+  foreach {scene side name} {slow max setup fast min hold} {
+    set worst [sta::time_sta_ui [sta::worst_slack_scene [scene_named $scene] $side]]
+    report_checks -path_delay $side -scenes $scene -group_path_count 10 -digits 1 > $report_dir/${name}_$scene.rpt
+    puts [format "ECO timing: worst %s slack at %s %.1f ps" $name $scene $worst]
+    if {$worst < 0} { lappend failing "$name at $scene ($worst ps)" }
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/limits.rpt
+  if {[file size $report_dir/limits.rpt] > 0} {
+    lappend failing "electrical limits"
+  }
+  if {[llength $failing]} {
+    file delete $::env(ECO_OUT)
+    error "ECO: [join $failing {, }] fails after routing; see $report_dir"
+  }
+}
+
 # FIGURES OF THE CHANGE
 set added 0
 set resized 0
@@ -401,6 +627,8 @@ puts $channel "cells_resized $resized"
 puts $channel "cells_moved $moved"
 puts $channel "nets_rerouted $rerouted"
 puts $channel "nets_new $new_nets"
+puts $channel "repair_cells $repair_cells"
+puts $channel "spare_cells [llength $spares]"
 puts $channel "run_time_s [expr {[clock seconds] - $started}]"
 close $channel
 timing_summary $report_dir/eco_summary.txt

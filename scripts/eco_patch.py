@@ -173,9 +173,10 @@ def leaf_value(key):
 class Values:
     """Bit-parallel values of every net over random register and port states."""
 
-    def __init__(self, netlist, functions):
+    def __init__(self, netlist, functions, overrides=None):
         self.netlist = netlist
         self.functions = functions
+        self.overrides = overrides or {}
         self.memo = {}
 
     def of(self, net):
@@ -216,7 +217,8 @@ class Values:
         function = self.functions.get((master, pin))
         if function is None:
             raise SystemExit(f"eco_patch: no function for {master}/{pin}")
-        return function({pin.split("[")[0]: self.memo[pins[pin]] for pin in self.netlist.input_pins(name)})
+        return function({pin.split("[")[0]: self.overrides.get((name, pin), self.memo.get(pins[pin]))
+                         for pin in self.netlist.input_pins(name)})
 
 
 # ROOTS
@@ -235,6 +237,41 @@ def roots(netlist):
     return found
 
 
+def tie_inputs(netlist, root):
+    """Gate inputs in the combinational cone of a net that a tie cell drives, with the tie's value and name."""
+    found = []
+    seen = set()
+    stack = [root]
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        driver = netlist.driver.get(net)
+        if driver is None or netlist.is_state(driver[0]):
+            continue
+        _, pins = netlist.cells[driver[0]]
+        for pin in netlist.input_pins(driver[0]):
+            source = netlist.driver.get(pins[pin])
+            master = netlist.cells[source[0]][0] if source else ""
+            if master.startswith("TIEHI") or master.startswith("TIELO"):
+                found.append((driver[0], pin, 1 if master.startswith("TIEHI") else 0, source[0]))
+            else:
+                stack.append(pins[pin])
+    return sorted(found)
+
+
+def tie_key(name):
+    return re.sub(r"\.g_(one|zero)\.", ".", name)
+
+
+def named_ties(netlist):
+    """Value branch of each named tie cell, by its name without the branch."""
+    return {tie_key(name): "one" in name.rsplit(".", 2)[-2]
+            for name, (master, _) in netlist.cells.items()
+            if master.startswith("TIE") and not GENERATED.match(name)}
+
+
 def literal_brackets(pattern):
     return "".join({"[": "[[]", "]": "[]]"}.get(char, char) for char in pattern)
 
@@ -247,6 +284,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--inserted", nargs="*", default=[], help="output ports that layout rewires (scan)")
+    parser.add_argument("--base-synth", help="synthesis of the base release, for ties registers")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -254,8 +292,18 @@ def main():
     functions = read_functions(args.liberty)
     layout = Netlist(args.layout, directions)
     new = Netlist(args.new, directions)
-    patterns = [line.split("#")[0].strip() for line in open(args.registers)]
-    patterns = [pattern for pattern in patterns if pattern]
+    # A plain pattern takes the register's new cone. "ties PATTERN" names
+    # registers whose change is made by moving gate inputs between tie cells.
+    patterns = []
+    tie_patterns = []
+    for line in open(args.registers):
+        words = line.split("#")[0].split()
+        if len(words) == 1:
+            patterns.append(words[0])
+        elif len(words) == 2 and words[0] == "ties":
+            tie_patterns.append(words[1])
+        elif words:
+            raise SystemExit(f"eco_patch: unreadable register line: {line.strip()}")
 
     layout_values = Values(layout, functions)
     new_values = Values(new, functions)
@@ -266,6 +314,8 @@ def main():
     layout_roots = roots(layout)
     new_roots = roots(new)
     changed = []
+    tie_roots = []
+    compared = []
     unlisted = []
     used_patterns = set()
     for key in sorted(new_roots):
@@ -274,7 +324,8 @@ def main():
             continue
         plain = name.replace("\\", "")
         listed = [pattern for pattern in patterns if fnmatch.fnmatchcase(plain, literal_brackets(pattern))]
-        used_patterns.update(listed)
+        tied = [pattern for pattern in tie_patterns if fnmatch.fnmatchcase(plain, literal_brackets(pattern))]
+        used_patterns.update(listed + tied)
         if name != "port" and name not in layout.cells:
             if not listed:
                 unlisted.append(f"{name}/{pin} (new)")
@@ -285,11 +336,16 @@ def main():
         if key not in layout_roots:
             raise SystemExit(f"eco_patch: the layout has no {name}/{pin}")
         same = new_values.of(new_roots[key]) == layout_values.of(layout_roots[key])
+        compared.append(key)
         if listed:
             changed.append(key)
+        elif tied:
+            tie_roots.append(key)
+            if not same:
+                unlisted.append(f"{name}/{pin} (differs beyond its ties)")
         elif not same:
             unlisted.append(f"{name}/{pin}")
-    for pattern in patterns:
+    for pattern in patterns + tie_patterns:
         if pattern not in used_patterns:
             raise SystemExit(f"eco_patch: the pattern {pattern} matches no register")
     if unlisted:
@@ -298,11 +354,46 @@ def main():
             print("  " + item, file=sys.stderr)
         raise SystemExit(f"eco_patch: {len(unlisted)} unlisted roots differ")
 
+    # TIE REWIRING
+    # The identification wrapper gives each bit its own tie cell, named by
+    # bit and by value branch (g_one or g_zero). A bit whose branch differs
+    # from the base synthesis has changed value. Random values can't show
+    # that change, since the bit is read at one address only, so the root
+    # of such a bit is rewired by rule: the new cone must hold that tie and
+    # no other, and then every tie-driven gate input in the layout's cone
+    # stems from it and moves to the other value. The proof is left to the
+    # equivalence check of the final netlist.
+    rewired = []
+    if tie_roots:
+        if args.base_synth is None:
+            raise SystemExit("eco_patch: a ties register needs --base-synth")
+        base = Netlist(args.base_synth, directions)
+        old_branch = named_ties(base)
+        new_branch = named_ties(new)
+        for key in tie_roots:
+            ties = {tie for _, _, _, tie in tie_inputs(new, new_roots[key])}
+            flipped = [tie for tie in ties
+                       if tie_key(tie) in old_branch and old_branch[tie_key(tie)] != new_branch[tie_key(tie)]]
+            if not flipped:
+                continue
+            if len(ties) != 1:
+                raise SystemExit(f"eco_patch: the cone of {key[0]}/{key[1]} holds more than the changed tie")
+            inputs = tie_inputs(layout, layout_roots[key])
+            if not inputs:
+                raise SystemExit(f"eco_patch: the layout's cone of {key[0]}/{key[1]} has no tie input")
+            for cell, pin, value, _ in inputs:
+                rewired.append((cell, pin, 1 - value))
+                print(f"eco_patch: {key[0]}/{key[1]} from tie {flipped[0]}: {cell}/{pin} to {1 - value}")
+        final_values = Values(layout, functions, {(cell, pin): MASK if value else 0 for cell, pin, value in rewired})
+        for key in compared:
+            if key not in changed and final_values.of(layout_roots[key]) != new_values.of(new_roots[key]):
+                raise SystemExit(f"eco_patch: after the tie rewiring {key[0]}/{key[1]} differs")
+
     # A new cone is copied whole, down to registers, macros and ports, so
     # that the patch holds exactly the logic of the new synthesis. Simulation
     # only tells which roots changed; matching inner nets by their values
     # was seen to pair a net with one that differs only on a rare address.
-    edits = []
+    edits = [f"tie {cell} {pin} {value}" for cell, pin, value in rewired]
     new_cells = {}
     new_nets = {}
     counter = [0]
