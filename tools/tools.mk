@@ -70,10 +70,11 @@ $(ROUTED_DB): $(BUILD_DIR)/route/inputs.sha
 	cat $(@D)/reports/summary_global_route.txt $(@D)/reports/summary.txt
 else
 $(BUILD_DIR)/route/inputs.sha: $(ECO_EDITS) FORCE
-	$(call hash_inputs,$(ECO_EDITS) $(BASE_FINAL_DB) flow/eco.tcl flow/clock_procs.tcl $(FLOW_SDC) $(SETTINGS),$(TOOL_VERSIONS) $(THREADS))
+	$(call hash_inputs,$(ECO_EDITS) $(BASE_FINAL_DB) flow/eco.tcl flow/clock_procs.tcl $(FLOW_SDC) $(SETTINGS) $(ECO_SPARES),$(TOOL_VERSIONS) $(THREADS) $(ECO_REPAIR))
 
 $(ROUTED_DB): $(BUILD_DIR)/route/inputs.sha
-	ECO_BASE=$(BASE_FINAL_DB) ECO_DIR=$(dir $(ECO_EDITS)) ECO_OUT=$@ $(LAYPNR) flow/eco.tcl > $(@D)/eco.log 2>&1 \
+	ECO_BASE=$(BASE_FINAL_DB) ECO_DIR=$(dir $(ECO_EDITS)) ECO_OUT=$@ ECO_SPARES=$(ECO_SPARES) ECO_REPAIR=$(ECO_REPAIR) \
+	  $(LAYPNR) flow/eco.tcl > $(@D)/eco.log 2>&1 \
 	  || { tail -20 $(@D)/eco.log; exit 1; }
 	cat $(dir $(ECO_EDITS))reports/eco_summary.txt
 endif
