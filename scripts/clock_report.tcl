@@ -75,10 +75,17 @@ if {[info exists ::env(CLOCK_CORNER)]} {
   set macro_count 0
   foreach inst [$block getInsts] { incr macro_count [[$inst getMaster] isBlock] }
   if {[llength $macro_cells] != $macro_count} { error "[llength $macro_cells] of $macro_count macros have a timing view" }
+  # Spare flops have their clock pin tied until a fix takes them into use
+  set spare_flops 0
   foreach pin [all_registers -clock_pins] {
     if {[get_cells -of_objects $pin] in $macro_cells} continue
+    if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+      incr spare_flops
+      continue
+    }
     lappend sinks flop $pin
   }
+  if {$spare_flops} { puts "$corner: $spare_flops spare flops left out, their clock pins tied" }
   foreach pin [get_pins -of_objects $macro_cells] {
     if {[get_property $pin is_clock]} { lappend sinks sram $pin }
   }

@@ -154,8 +154,10 @@ def main():
     for chain in range(arguments.chains):
         length, inverted = trace(chain, instances, loads, ports, owner)
         table.append((length, inverted))
+    # Spare flops join no chain until a fix takes them into use
     flops = [name for name, (master, _) in instances.items() if SCAN_FLOP.match(master)]
-    outside = [name for name in flops if name not in owner]
+    spares = [name for name in flops if name.startswith("spare_")]
+    outside = [name for name in flops if name not in owner and not name.startswith("spare_")]
     if outside:
         fail(f"{len(outside)} scan flops are on no chain, such as {outside[0]}")
     lengths = [length for length, _ in table]
@@ -170,8 +172,8 @@ def main():
     masters = {master for master, _ in instances.values()}
     write_wrappers(masters, read_models(arguments.models), arguments.out / "vt_cells.v")
     inverting = sum(inverted for _, inverted in table)
-    print(f"{len(flops)} scan flops on {arguments.chains} chains of {min(lengths)} to {max(lengths)}, "
-          f"{inverting} chains inverting")
+    print(f"{len(flops) - len(spares)} scan flops on {arguments.chains} chains of {min(lengths)} to {max(lengths)}, "
+          f"{inverting} chains inverting; {len(spares)} spare flops on none")
 
 
 if __name__ == "__main__":
