@@ -44,7 +44,7 @@ The sign-off report
   PASS  routing      6 of 6 items passed, 1325 s
   PASS  clocks       10 of 10 items passed, 1346 s
   PASS  goals        5 of 5 items passed, 0 s
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (no lock folder was present, so nothing was compared)
   N/A   record       17 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS ecs: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
