@@ -391,8 +391,9 @@ SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 function: $(SOURCE_STAMP)
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out build/signoff/function-$(RELEASE)
 
-# The release under work is checked on its RTL and synthesis, and the base
-# release through placement, since an ECO starts from its layout.
+# The newest release is checked on rtl/ and its synthesis, and release 1.0
+# through placement, from the reverse-patched sources, since every ECO goes
+# back to its layout.
 CI_STEPS      := function equivalence early reset-x reset-x-bad
 CI_BASE_STEPS := place equivalence early check-floorplan check-floorplan-bad
 

@@ -288,3 +288,74 @@ simulation were not part of the review.
        before.
      - not covered by a run of its own
 
+
+Fifth review
+------------
+
+After release 1.1 the repository was read once more for what integration and
+later changes need, without a flow run. Release 1.2 takes up its findings.
+The measurements behind R5-5 and R5-7 were made on a scratch copy of the
+bench, sweeping the rate of sixteen backlogged ports of one half.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R5-1
+     - ``rtl/`` and the bench held release 1.0, and release 1.1 existed only
+       as a patch applied in the build folder, so a reader saw RTL that was
+       not the block handed off.
+     - minor
+     - ``rtl/`` and the bench hold the newest release, and each change
+       folder holds the reverse patch to the release before.
+     - rebuilds of 1.0 and 1.1 in run 17, whose DEFs equal those of run 16
+   * - R5-2
+     - The layout had no spare cells, so a logic fix after tape-out would
+       need new base layers.
+     - serious
+     - 127 spare clusters (1,905 cells, 1.6% of the standard-cell area),
+       tied and placed by the ECO stage (specification, spare cells).
+     - spare report and its bad twin; ``frozen`` (placement) in sign-off
+   * - R5-3
+     - The layout picture did not show which cells the ECO of 1.1 added.
+     - minor
+     - The picture marks them and the spares, with a legend.
+     - the picture in the README
+   * - R5-4
+     - The ECO stage repaired on global-route parasitics and added buffers
+       where no path failed (195 in one trial, part of the 455 repair cells
+       of 1.1).
+     - minor
+     - From 1.2 the stage measures on extracted parasitics after routing
+       and repairs only a failing path, through the change's fixes.
+     - repair cell count in the ECO summary (0 in run 17)
+   * - R5-5
+     - The interface gave about 0.93 credits per cycle for one half without
+       saying whether that can occur at the block's port rates. Every port
+       gets its rate to within 1% up to a half sum of 472 bytes per cycle;
+       above that the half saturates at 0.915 to 0.921 credits per cycle.
+       Sixteen 100G ports with the 1.2 speedup ask 0.5.
+     - minor
+     - The interface states 0.875 credits (448 bytes) per cycle as the
+       highest fully served sum of one half, with the 100G example.
+     - ``banks`` (one-half phase: ports 0 to 15 at rates 256 and 448)
+   * - R5-6
+     - A run record quoted a report line that named a folder outside the
+       repository.
+     - minor
+     - The line now says that no lock folder was present.
+     - not covered by a run
+   * - R5-7
+     - When all 128 queues of one half start together above half a credit
+       per cycle, some requests take up to about 210 cycles to reach a
+       pick. The bench assumes 128 (``SET_SETTLE``) and its round-robin
+       check then fails. The interface gives no bound.
+     - minor
+     - None in 1.2. The bench notes list it, and the one-half phase raises
+       the rate from 16 to 28 bytes a cycle without a new warm-up.
+     - not covered; seen only on the scratch copy

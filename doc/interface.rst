@@ -130,7 +130,7 @@ Address       Bits      Field                                           Reset
               31:24     profile entry e: rate scale in 1/16             0
 0x080 + p     23:0      stop threshold of profile p (p 0 to 3)          0
 0x0A0 + k     2j+1:2j   profile of queue 16k + j (k 0 to 15, j 0 to 15) 0
-0x0F0         7:0       block identification: minor release number      0x01
+0x0F0         7:0       block identification: minor release number      0x02
               15:8      block identification: major release number      0x01
               31:16     block identification: design code               0x0EC5
 ============= ========= =============================================== =======
@@ -140,10 +140,10 @@ B = ``PROFILE_ENTRIES`` / 4 bands per profile, entry e belongs to profile
 e / B as its band e mod B. Unused bits of a register read as zero.
 
 Register 0x0F0 identifies the block and can only be read. It holds the design
-code 0x0EC5 and the release number, and reads 0x0EC5_0101 in release 1.1,
-always, from the end of reset on. A write to it is acked and changes nothing.
-Release 1.0 has no such register, so software that reads zero there has
-release 1.0.
+code 0x0EC5 and the release number, and reads 0x0EC5_0102 in release 1.2
+(0x0EC5_0101 in release 1.1), always, from the end of reset on. A write to it
+is acked and changes nothing. Release 1.0 has no such register, so software
+that reads zero there has release 1.0.
 
 Class bucket word (space 1), one per queue
 
@@ -248,9 +248,24 @@ Throughput
     idle for a pair in the north half, port 2m - 15 for one in the south),
     and the two ports of the pair then each take between 45% and 55% of
     the pair's credits. These cases need backlogged ports in both halves
-    (ports 0 to 15 and 16 to 31). With every backlogged port in one half,
-    each credit's completion goes through that half's demand write port,
-    and the block gives about 0.93 credits per cycle.
+    (ports 0 to 15 and 16 to 31).
+
+Port rates
+    Every backlogged port gets its configured rate while the rates of the
+    backlogged ports add up to at most one credit per cycle over the block
+    and to at most 0.875 credits per cycle in either half. In the rate
+    fields that is a sum of at most 8192 over the block and 7168 over one
+    half (512 and 448 bytes per cycle). With every backlogged port in one
+    half, each credit's completion goes through that half's demand write
+    port, and the half gives about 0.92 credits per cycle however high its
+    rates are. Ports of equal rate then share that equally.
+
+    One credit per cycle is reached when both halves have backlogged ports
+    and their rates ask for one credit per cycle or more. At 100G with the
+    fabric's 1.2 speedup a port takes 16 bytes a cycle (rate 256), so the
+    sixteen ports of one half ask 0.5 credits per cycle, well inside the
+    limit, and all 32 ports ask exactly one credit per cycle, which the
+    block serves with every port at its rate.
 
 Latencies
 ---------

@@ -167,6 +167,57 @@ freeze the core and die are fixed numbers in the flow's settings. A new
 synthesis moves only the starting utilization, which the floorplan prints
 and the floorplan check holds to 52% within two points.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the base layers hold spare cells, so that a logic fix after
+tape-out costs metal only. Each cluster holds the cells that small fixes
+most often need, all RVT like most of the logic:
+
+========================== ===== ====================================
+Cell                       Count Use
+========================== ===== ====================================
+INVx2, BUFx2               2, 1  polarity, buffering a long wire
+NAND2x1, NOR2x1            2, 2  gating and decode terms
+AOI22x1, OAI22x1           1, 1  two-term select or enable
+XOR2x1                     1     compare, parity
+AO22x1                     1     2:1 mux, with an inverter
+SDFHx1                     1     a register, with scan
+ICGx1                      1     a clock gate
+TIEHIx1, TIELOx1           1, 1  constants; TIELO ties the cluster
+========================== ===== ====================================
+
+A cluster is 15 cells and about 1.85 um². Clusters are placed in three
+passes, each for its own reason:
+
+- One per 20 um square of the core outside the macros (81), so that every
+  region of logic has a cluster nearby.
+- One more per 10 um square that holds at least 60 cells of the
+  configuration registers or of the shaper and port pick, or at least 20 of
+  the credit output (23). Those units are the most likely to change: the
+  registers and their read path follow software requests, and the shaper
+  and port pick carry the scheduling rules that the reviews changed.
+- One at each group of cells that is still more than 25 um from every
+  cluster (23), which are mostly cells in the channels between macros and
+  at the port buffers.
+
+That gives 127 clusters and 1,905 cells of 235 um², 1.6% of the
+standard-cell area. We chose the upper half of the usual 1 to 2% because
+the pitch has to be short for a fix to stay on local wires, and the macros
+take a quarter of the core. Every standard cell then has a spare of each kind
+within 27 um (Manhattan, cell centres), as the spare report measures.
+
+Every input of a cluster is tied low by its own TIELO, every output is left
+open, and the cells are set dont_touch and named ``spare_c<N>_<cell>``. No
+later ECO removes them. The spare flop and clock gate have their clock pins
+tied too, so they are no sinks of the tree, join no scan chain and move no
+port-register latency. A fix that takes a spare flop into use connects its
+clock pin to the leaf net of the nearest register on the same clock, its
+scan enable to that register's, and its scan input and output into the
+shortest chain just ahead of the nearest flop of that chain, as the ECO
+stage does for new registers. Until then spare cells are not covered by the
+scan test.
+
 RTL freeze
 ----------
 
@@ -191,8 +242,11 @@ failing test.
 Release 1.1 changes the RTL by ECO, for two reasons: software asked for a
 register that tells the releases apart, and the adjacent pair phase of the
 bench measured lost port turns and unequal shares on release 1.0 (third
-review, R3-4). ``rtl/`` stays as it was frozen at ``394e735``, so the flow
-still rebuilds release 1.0. The RTL of release 1.1 is that with the patch in
-``eco/release_1_1``, frozen at commit ``2bd7378``, which made the change.
-Its synthesis has 83,866 cells, 18,489 of them registers (16 more, the
-``pair_last`` flops). The outline and pins are those of release 1.0.
+review, R3-4). The RTL of release 1.1 was frozen at commit ``2bd7378``,
+which made the change. Its synthesis has 83,866 cells, 18,489 of them
+registers (16 more, the ``pair_last`` flops). The outline and pins are
+those of release 1.0.
+
+Release 1.2 changes only the identification value, to 0x0EC5_0102, and
+adds the spare cells. ``rtl/`` holds the RTL of the newest release, and
+``eco/`` holds the reverse patches that give those of 1.1 and 1.0.

@@ -1,47 +1,98 @@
 ECO changes
 ===========
 
-A release after 1.0 is made by ECO on the routed database of release 1.0,
-so that the clock latency at the port registers, which the neighbours time
-against, stays as it was. The frozen RTL in ``rtl/`` and the flow that
-builds release 1.0 are not changed. Each change has a folder here:
+Release 1.0 is built by the whole flow. Every later release is made by ECO
+on the routed database of the release before it, so that the clock tree,
+and with it the latency at the port registers that the neighbours time
+against, stays as it was. ``rtl/``, ``sim/``, ``tb/``, ``model/`` and
+``design.json`` hold the newest release. Each change has a folder here,
+named after the release that it makes:
 
 ================= ==============================================================
 File              Contents
 ================= ==============================================================
-``change.patch``  the change to ``rtl/``, ``sim/``, ``tb/``, ``model/`` and
-                  ``design.json``, for ``patch -p1``
+``reverse.patch`` the change taken back: applied with ``patch -p1`` to a copy
+                  of the sources of this release, it gives those of the
+                  release before, written by ``scripts/reverse_patch.sh``
 ``registers.txt`` name patterns of the registers whose next state the change
-                  alters, one a line
+                  alters, one a line; ``ties PATTERN`` marks registers that
+                  change through the identification tie cells
+``spares.txt``    the spare cells that the change adds, if any
+``fixes.txt``     timing fixes, if any, as lines ``size INSTANCE CELL``
 ================= ==============================================================
 
-``make RELEASE=1.1 ...`` (the default) works in ``build/ecs-1.1``:
+Building a release
+------------------
 
-- the patch is applied to a copy of the sources in ``source/``, whose
-  ``design.json`` points at the copied files;
-- the changed RTL is synthesized with the script of release 1.0;
-- ``scripts/eco_patch.py`` compares the final netlist of release 1.0 with
-  that synthesis by simulation over random register and port values, stops
-  if a register outside the list has changed, and writes the edit list:
-  every listed register's new input cone, copied whole from the synthesis
-  down to registers, macros and ports, and the registers that the change
-  adds;
-- ``flow/eco.tcl`` applies the edits to the routed database of release 1.0,
-  removes the gates that then drive nothing, places the new cells in free
-  sites with every start cell locked, hangs new registers on the nearest
-  clock leaf and into the scan chains, repairs timing where the change
-  reached, destroys the wires of the nets whose pins changed, routes
-  incrementally and fills again;
-- the final views, hand-off and checks of release 1.0 then run on the result.
+``make`` builds the newest release, and ``make RELEASE=1.1 ...`` or
+``make RELEASE=1.0 ...`` an older one. For an older release the sources are
+copied to ``source/`` in its build folder and the reverse patches of every
+newer release are applied, newest first; the copy's ``design.json`` points
+at the copied files. The 1.0 sources made so equal those of its own commit,
+and the rebuilt layouts of 1.0 and 1.1 equal those of their releases.
 
-A change may also hold ``fixes.txt``, timing fixes taken from sign-off's
-paths as lines ``size INSTANCE CELL``, which are appended to the edit list.
-A resized cell is not locked, so legalization may move it. The stage was
-tried once with a single such line on the base layout: the buffer was
-resized and moved by one site, and repair on global-route parasitics added
-195 buffers although no path failed, so a timing-only fix still costs that
-churn. Release 1.1 has no such file.
+For a release after 1.0, in ``build/ecs-X.Y``:
 
-The sign-off configuration ``signoff/ecs-1.1.toml`` has the same limits,
-and its ``[frozen]`` table names the final DEF of release 1.0 as the start.
-``make signoff RELEASE=1.0`` builds and signs off release 1.0 alone.
+- the RTL is synthesized with the script of release 1.0;
+- ``scripts/eco_patch.py`` compares the final netlist of the release before
+  with that synthesis by simulation over random register and port values,
+  stops if a register outside the list has changed, and writes the edit
+  list: every listed register's new input cone, copied whole down to
+  registers, macros and ports, the registers that the change adds, and the
+  tie moves of ``ties`` registers;
+- ``flow/eco.tcl`` applies the edits to the routed database of the release
+  before, removes the gates that then drive nothing (never a tie or a
+  spare cell), adds the spare cells, places new cells in free sites with
+  every start cell locked, hangs new registers on the nearest clock leaf
+  and into the scan chains, destroys the wires of the nets whose pins
+  changed, routes incrementally and fills again;
+- the final views, hand-off and checks of release 1.0 then run on the
+  result, with the project's spare report from release 1.2 on.
+
+Identification value
+--------------------
+
+Each bit of the identification register is its own tie cell, and its value
+is changed in metal. Random simulation can't see such a change, because the
+register is read at one address only. For a ``ties`` register the script
+finds the bits whose tie changed value against the synthesis of the release
+before, requires that the new cone holds that tie and no other, and moves
+every tie-driven gate input of the layout's cone to the other value. Repair
+on release 1.1 had given each of those inputs a tie cell of its own, so
+there may be more than one. The stage connects each input to the nearest
+laid-out tie of the new value; the tie that it leaves keeps its place with
+its output open. The equivalence check of the final netlist against the new
+synthesis is the proof.
+
+Repair
+------
+
+Release 1.1 was repaired on global-route parasitics ahead of routing. That
+added 455 cells, many where no path failed, and its rebuild still does so in
+order to give the released layout.
+
+From release 1.2 the stage repairs nothing by itself. It routes the change,
+writes the database, extracts the parasitics and times setup at the slow
+corner, hold at the fast one and the electrical limits. When nothing fails,
+as for release 1.2, the layout is final and no repair cell is added. When a
+path fails the stage stops with the reports in ``eco/reports``, and the fix
+is written into the change's ``fixes.txt``, taken from those reports or
+from sign-off's paths, before the stage runs again. A resized cell is not
+locked, so legalization may move it. That input was tried once, with a
+single line on the layout of release 1.0, before the stage stopped
+repairing by itself.
+
+Spare cells
+-----------
+
+``spares.txt`` lists the cells of one cluster and where clusters go: one per
+square of a grid over the core outside the macros, one more per square of a
+finer grid holding enough cells of a unit named there, and then one at each
+group of cells that is still farther than the cover distance from every
+cluster. Each cluster's inputs are tied low by its own TIELO cell, every
+output is left open, and the cells are locked and set dont_touch. Their
+names start with ``spare_``. The specification gives the plan and the
+reasons, and how a fix takes a spare into use.
+
+The sign-off configuration of each release has the same limits, and its
+``[frozen]`` table names the final DEF of the release before as the start.
