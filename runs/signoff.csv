@@ -33,3 +33,20 @@ ecs-1.1,setup_slack_ns,0.035364
 ecs-1.1,synth_cells,83866
 ecs-1.1,timed_endpoints,77538
 ecs-1.1,wire_length_um,788734
+ecs-1.2,bench_credits_per_cycle,1
+ecs-1.2,bench_credits_per_cycle_single,1
+ecs-1.2,bench_credits_per_cycle_uniform,1
+ecs-1.2,bench_cycles,23857
+ecs-1.2,bench_requests_per_cycle_uniform,1.2896
+ecs-1.2,cell_area_um2,14799.7
+ecs-1.2,core_area_um2,47113.2
+ecs-1.2,die_area_um2,49007.5
+ecs-1.2,excepted_endpoints,0
+ecs-1.2,exceptions,2
+ecs-1.2,hold_slack_ns,0.006906
+ecs-1.2,period_ns,1.06667
+ecs-1.2,power_mw,106.985
+ecs-1.2,setup_slack_ns,0.03534
+ecs-1.2,synth_cells,83097
+ecs-1.2,timed_endpoints,77538
+ecs-1.2,wire_length_um,789993

@@ -18,7 +18,8 @@ gds = "build/ecs-1.2/final/ecs_final.gds"
 [frozen]
 start = "build/ecs-1.1/final/ecs_final.def"
 keep = ["outline", "pins", "pin_order", "ports", "clock_tree", "placement"]
-reason = "release 1.2 is an ECO on the routed layout of release 1.1: spare cells go into free sites with every start cell locked, and the identification bits are rewired in metal, so no start cell moves or goes and no sink joins or leaves the tree; the fill cells that the spares displace are not cells of the design"
+except = ["spare_*"]
+reason = "release 1.2 is an ECO on the routed layout of release 1.1: spare cells go into free sites with every start cell locked, and the identification bits are rewired in metal, so no start cell moves or goes and no sink joins or leaves the tree. The spare flops and clock gates are listed because the clock-tree comparison counts every added register, although their clock pins are tied low and on no clock net, which the project's spare report checks"
 
 [[mode]]
 name = "func"
