@@ -2,17 +2,20 @@ Integration notes
 =================
 
 ``ecs`` is a flat hard block of 224.64 × 218.16 um with one clock, ``clk``,
-and one synchronous reset, ``rst_n``. Release 1.1 is an ECO on the routed
-layout of release 1.0: outline, pins, ports and clock tree are those of 1.0,
-with sixteen new flops on existing clock leaves. Everything below comes from
-one ``make signoff`` of a clean checkout, which rebuilds release 1.0 from
-the RTL, makes release 1.1 from it and fills ``build/ecs-1.1/handoff/``.
-The figures quoted here are those of the release build (run 16 in runs/).
-``make signoff RELEASE=1.0`` still builds release 1.0 alone into
-``build/ecs/handoff/``.
+and one synchronous reset, ``rst_n``. Release 1.2 is an ECO on the routed
+layout of release 1.1, which was an ECO on release 1.0: outline, pins,
+ports and clock tree are those of 1.0, with the sixteen flops that 1.1 hung
+on existing clock leaves. Release 1.2 changes the identification value in
+metal and adds spare cells in free sites. Everything below comes from one
+``make signoff`` of a clean checkout, which rebuilds release 1.0, makes 1.1
+and 1.2 from it and fills ``build/ecs-1.2/handoff/``. The figures quoted
+here are those of the release build (run 17 in runs/).
+``make signoff RELEASE=1.1`` and ``RELEASE=1.0`` still build the older
+releases alone into ``build/ecs-1.1/handoff/`` and ``build/ecs/handoff/``.
 
 Software can tell the releases apart by register 0x0F0 of space 0, which
-reads 0x0EC5_0101 in release 1.1 and zero in release 1.0.
+reads 0x0EC5_0102 in release 1.2, 0x0EC5_0101 in release 1.1 and zero in
+release 1.0.
 
 Delivered files
 ---------------
@@ -58,8 +61,8 @@ Delivered files
      - Clock latency at the registers behind each input and ahead of each
        output, the table under "Clock" below.
    * - ``port_registers_change.txt``
-     - The same table against release 1.0, and the largest change of
-       latency at any sink, from ``scripts/compare_latency.py``.
+     - The same table against the release before, and the largest change
+       of latency at any sink, from ``scripts/compare_latency.py``.
 
 The port budgets count from the clock arrival at the register clock pin
 nearest the mean arrival at every corner loaded, and that pin is a
@@ -127,16 +130,16 @@ capped at 350 ps at every flop and SRAM clock pin at SS, with 80 ps of skew.
 The summary of ``latency_report.txt``::
 
   SS latest sink      269.8 ps  u_ingest.answer_rdata[30]$_DFFE_PP_/CLK
-  SS earliest sink    211.1 ps  g_bank[4].u_bank.u_memory.u_macro/clk
-  SS skew              58.7 ps with the SRAMs, 24.9 ps flops only
+  SS earliest sink    211.2 ps  g_bank[4].u_bank.u_memory.u_macro/clk
+  SS skew              58.6 ps with the SRAMs, 24.9 ps flops only
   TT latest sink      210.7 ps  u_ingest.answer_rdata[30]$_DFFE_PP_/CLK
   TT earliest sink    163.9 ps  g_bank[4].u_bank.u_memory.u_macro/clk
   TT skew              46.8 ps with the SRAMs, 26.1 ps flops only
   FF latest sink      179.4 ps  u_ingest.answer_rdata[30]$_DFFE_PP_/CLK
   FF earliest sink    138.4 ps  g_bank[4].u_bank.u_memory.u_macro/clk
-  FF skew              41.0 ps with the SRAMs, 28.0 ps flops only
+  FF skew              40.9 ps with the SRAMs, 28.0 ps flops only
 
-  Hold buffers: 2475 cells, 192.4 of 14564.6 um2, 1.32% of the standard-cell area
+  Hold buffers: 2475 cells, 192.4 of 14799.7 um2, 1.30% of the standard-cell area
 
 The SRAM clock pins are tapped about 30 ps ahead of the flops on purpose,
 since the SRAM inputs need 50 ps of hold. The table gives the clock latency
@@ -150,8 +153,8 @@ a bus are taken together.
 ====================  =========  =========  ==========  ==========  ==========
 Port                  Direction  Registers  SS (ps)     TT (ps)     FF (ps)
 ====================  =========  =========  ==========  ==========  ==========
-``crd_data[47:0]``    out        48         248 to 250  191 to 194  161 to 163
-``crd_ready``         in         61         248 to 268  191 to 209  160 to 177
+``crd_data[47:0]``    out        48         248 to 250  191 to 193  161 to 163
+``crd_ready``         in         61         248 to 268  191 to 209  161 to 177
 ``crd_valid``         out        1          248 to 248  192 to 192  161 to 161
 ``depth_data[63:0]``  in         64         250 to 270  193 to 211  163 to 179
 ``depth_ready``       out        1          252 to 252  195 to 195  165 to 165
@@ -181,6 +184,25 @@ Reset and test
   every second stage inverts and a chain's polarity depends on its length.
   The SRAMs are not on the chains. ``scan_en`` must be low in mode
   ``func``.
+
+Spare cells
+-----------
+
+Release 1.2 holds 127 clusters of spare cells, 1,905 cells in all, named
+``spare_c000_*`` to ``spare_c126_*``. Each cluster has two INVx2, a BUFx2,
+two NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1, an XOR2x1, an AO22x1, an
+SDFHx1, an ICGx1, a TIEHIx1 and a TIELOx1, all RVT. Every input of a
+cluster is on the net ``spare_c<N>_tie0`` of its TIELO, and every output is
+open. The cells are dont_touch and locked in the delivered database. The
+DEF and the netlist carry no such flag, so a flow at the top that reads
+them must keep ``spare_*`` out of its optimization and its sweep.
+
+The spare flops and clock gates have their clock pins tied low. They are
+no sinks of the clock tree, join no scan chain and are left out of the
+latency report, so release 1.2 moves no port-register latency
+(``port_registers_change.txt``). The specification gives the plan, and how
+a fix takes a spare flop onto the tree and into a chain. Until a fix uses
+them, spare cells are not covered by the scan test.
 
 Known limits
 ------------

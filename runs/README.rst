@@ -26,6 +26,7 @@ Run  Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)  No
 14   sign-off    +35.4      0         +6.9 FF    n/r       0      26,798      ``13_eco.rst``
 15   sign-off    +35.4      0         +6.9 FF    81        0      26,924      ``13_eco.rst``
 16   sign-off    +35.4      0         +6.9 FF    81        0      26,924      ``16_release.rst``
+17   sign-off    +35.3      0         +6.9 FF    0         0      27,159      ``17_release.rst``
 ===  ==========  =========  ========  =========  ========  =====  ==========  ====================
 
 Runs 1 and 2 used the units before they were committed, with
@@ -59,3 +60,8 @@ commit ``0228006``, under the release bars, and is release 1.1. Overflow
 for runs 13 to 16 is that left by the incremental global route of the ECO,
 which detailed routing cleared; the logs of runs 13 and 14 were not kept
 (n/r).
+
+Run 17 is release 1.2, one ``make signoff`` on a clean checkout of commit
+``a7273c5`` under the release bars. It rebuilt releases 1.0 and 1.1 with the
+DEFs of run 16 and made 1.2 from 1.1 by ECO: spare cells in free sites and
+the identification value in metal. Its ECO left no global-route overflow.
