@@ -101,8 +101,10 @@ Configuration space
 A configuration packet reads or writes 32 bits. The depth channel takes no
 further packet until a configuration packet has finished, so packets act in
 the order in which they are accepted, and a read that follows a write returns
-the written value. A write to an address that the tables do not list is
-ignored, and a read of one returns zero.
+the written value (registers 0x0F0 and 0x0F4 aside). A write to an address
+that the tables do not list, or to a space that cannot be written, changes
+nothing but the configuration status (register 0x0F4), and a read of an
+unlisted address returns zero.
 
 ===== =========================== ===================================== =====
 Space Contents                    Address                               Write
@@ -130,9 +132,10 @@ Address       Bits      Field                                           Reset
               31:24     profile entry e: rate scale in 1/16             0
 0x080 + p     23:0      stop threshold of profile p (p 0 to 3)          0
 0x0A0 + k     2j+1:2j   profile of queue 16k + j (k 0 to 15, j 0 to 15) 0
-0x0F0         7:0       block identification: minor release number      0x02
+0x0F0         7:0       block identification: minor release number      0x03
               15:8      block identification: major release number      0x01
               31:16     block identification: design code               0x0EC5
+0x0F4         0         configuration status: ignored write seen        0
 ============= ========= =============================================== =======
 
 Profile entries run from e = 0 to ``PROFILE_ENTRIES`` - 1 (16 as built). With
@@ -140,10 +143,32 @@ B = ``PROFILE_ENTRIES`` / 4 bands per profile, entry e belongs to profile
 e / B as its band e mod B. Unused bits of a register read as zero.
 
 Register 0x0F0 identifies the block and can only be read. It holds the design
-code 0x0EC5 and the release number, and reads 0x0EC5_0102 in release 1.2
-(0x0EC5_0101 in release 1.1), always, from the end of reset on. A write to it
-is acked and changes nothing. Release 1.0 has no such register, so software
-that reads zero there has release 1.0.
+code 0x0EC5 and the release number, and reads 0x0EC5_0103 in release 1.3
+(0x0EC5_0102 in 1.2, 0x0EC5_0101 in 1.1), always, from the end of reset on.
+A write to it is acked and changes nothing. Release 1.0 has no such
+register, so software that reads zero there has release 1.0.
+
+Register 0x0F4 is the configuration status (release 1.3 on; earlier
+releases read zero there). Bit 0 is set by an accepted configuration write
+in exactly these cases, which are the writes that change no register:
+
+- in space 0, a write to an address that the register table does not list,
+  to 0x0F0, or to a profile entry at or above ``PROFILE_ENTRIES``
+- in space 1, a write with address bits 12:9 not zero
+- in space 4, a write with address bits 12:8 not zero
+- every write to spaces 2, 3 and 5 to 7
+
+A write of a listed register sets nothing, even when it writes the value
+that the register already holds. The bit is set at the end of the cycle
+after the write's transfer and stays set until a write to register 0x0F4 of
+space 0 with bit 0 high clears it, also at the end of the cycle after its
+transfer. Such a write never sets the bit, and with bit 0 low it changes
+nothing. A write to address 0x0F4 of another space follows the rules of
+that space. Reads never change the bit, and bits 31:1 read zero. Reset
+clears it, whatever packet was in progress, so it reads zero
+after every reset until the next ignored write. Because packets act one at a
+time and in order, a read of 0x0F4 returns the bit as the packets before it
+left it, and a clear followed by an ignored write leaves it set.
 
 Class bucket word (space 1), one per queue
 
@@ -266,6 +291,20 @@ Port rates
     sixteen ports of one half ask 0.5 credits per cycle, well inside the
     limit, and all 32 ports ask exactly one credit per cycle, which the
     block serves with every port at its rate.
+
+    When all 128 queues of one half start together from idle (no demand,
+    port buckets and tokens full), with every port of the half at a rate of
+    256 or more and the rates adding up to at most 7168 over the half, a
+    request that gives a queue its first demand is followed by the queue's
+    first pick within 640 cycles of its acceptance, and it counts in the
+    weighted round-robin of every pick of its queue made 640 cycles or more
+    after its acceptance. The bound is measured, not derived. In
+    ``test=banks``, seeds 1 to 8, the longest wait was 415 cycles at rate 256
+    and 324 at rate 448, and a request went unseen by the picks of its queue
+    for at most 166 cycles. Sixteen further seeds from reset, on a copy of
+    the bench with the same traffic, gave at most 539 and 301 cycles. Slower
+    ports wait longer (575 cycles at rate 128, 1022 at rate 64), so the bound
+    does not hold below rate 256.
 
 Latencies
 ---------

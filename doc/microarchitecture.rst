@@ -46,6 +46,13 @@ metal-only change can give a bit the other value by wiring its load to a tie
 cell of the other kind. Each kind is among the 32 cells, since the design
 code holds ones and zeros.
 
+The configuration status register at 0x0F4 (release 1.3 on) is one flop in
+``ecs_config_regs``, clocked without a gate. The unit decodes every write of
+every space at the strobe, since it sees the whole configuration bus, and
+sets the flop for a write that no target takes. A write of one to 0x0F4 of
+space 0 clears it at the same point. The read data multiplexer takes it as
+bit 0 of 0x0F4.
+
 Sub-modules of a unit are allowed, one module per file, named ``ecs_UNIT_*``.
 
 Pipeline

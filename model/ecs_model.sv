@@ -16,7 +16,8 @@ package ecs_model_pkg;
   localparam longint BALANCE_LIMIT = 64'sd2147483647;
   localparam longint FAR = 64'sd1 << 60;
   localparam int BLOCK_ID_ADDRESS = 'h0F0;
-  localparam bit [31:0] BLOCK_ID = 32'h0EC5_0102;  // design code, release 1.2
+  localparam bit [31:0] BLOCK_ID = 32'h0EC5_0103;  // design code, release 1.3
+  localparam int STATUS_ADDRESS = 'h0F4;          // configuration status, bit 0
 
   // TIMING FROM THE INTERFACE
   localparam int PICK_TO_OUTPUT = 4;
@@ -27,8 +28,14 @@ package ecs_model_pkg;
 
   // BENCH MARGINS
   // A request raises its demand bit some cycles after it is accepted. Sources
-  // that turned positive within SET_SETTLE cycles may or may not be seen by a pick.
+  // that turned positive within SET_SETTLE cycles may or may not be seen by a
+  // pick. A phase may raise the margin in the model's set_settle (see tb/README.rst).
   localparam int SET_SETTLE = 128;
+  // The interface bounds the wait from a request to the pick that sees it
+  // when all 128 queues of one half start together (paragraph "Port rates").
+  // The phases that make that start check the round-robin with this margin
+  // and every queue's first pick against it.
+  localparam int FRESH_WAIT = 640;
   localparam int QUIET_REQUEST = 128;
   localparam int QUIET_CREDIT = 64;
   localparam int READ_SETTLE = 40;
@@ -76,6 +83,7 @@ package ecs_model_pkg;
     longint origin;
 
     // REGISTERS
+    bit        config_status;
     bit [31:0] port_reg [PORTS];
     bit [31:0] weight_reg [4];
     bit [31:0] profile_reg [PROFILE_ENTRIES];
@@ -144,6 +152,22 @@ package ecs_model_pkg;
     int     out_source [QUEUES][HISTORY];
     int     out_head [QUEUES];
 
+    // ROUND-ROBIN MARGIN
+    // set_settle is the margin that the round-robin check uses. settle_needed
+    // is the smallest margin that each credit checked so far would have
+    // passed with, kept as the largest over credits since settle_clear().
+    int     set_settle;
+    longint settle_needed;
+    longint settle_needed_at;
+    int     settle_needed_queue;
+
+    // FIRST PICKS
+    // The cycle of each queue's first request since first_clear(), and the
+    // earliest cycle in which the queue's first credit after it can have been
+    // picked.
+    longint first_request [QUEUES];
+    longint first_pick [QUEUES];
+
     // OUTPUT DELAY
     int     backlog;
     longint last_empty;
@@ -162,7 +186,23 @@ package ecs_model_pkg;
       requests = 0;
       reports = 0;
       for (int i = 0; i < QUEUES*SOURCES; i++) touched[i] = 0;
+      set_settle = SET_SETTLE;
+      settle_clear();
+      first_clear();
       reset(0);
+    endfunction
+
+    function void first_clear();
+      for (int q = 0; q < QUEUES; q++) begin
+        first_request[q] = -1;
+        first_pick[q] = -1;
+      end
+    endfunction
+
+    function void settle_clear();
+      settle_needed = 0;
+      settle_needed_at = -1;
+      settle_needed_queue = -1;
     endfunction
 
     // ERRORS
@@ -177,6 +217,7 @@ package ecs_model_pkg;
     function void reset(longint cycle);
       now = cycle;
       origin = cycle + 1;
+      config_status = 0;
       for (int i = 0; i < PORTS; i++) begin
         port_reg[i] = 0;
         port_old[i] = 0;
@@ -464,6 +505,7 @@ package ecs_model_pkg;
       balance[index] = sum;
       last_request[index] = cycle;
       touched[index] = 1;
+      if (first_request[q] < 0) first_request[q] = cycle;
     endfunction
 
     // DEPTH CHANNEL
@@ -514,7 +556,28 @@ package ecs_model_pkg;
       update_rate(q);
     endfunction
 
+    // Whether a write to this place changes a register (interface, register
+    // 0x0F4). 0x0F0 is listed for reads only, and 0x0F4 is handled apart.
+    function bit write_listed(bit [2:0] space, bit [12:0] address);
+      case (space)
+        3'd0: return (address < 13'h024)
+                     || (address >= 13'h040 && address < 13'(13'h040 + PROFILE_ENTRIES))
+                     || (address >= 13'h080 && address < 13'h084)
+                     || (address >= 13'h0A0 && address < 13'h0B0);
+        3'd1: return address[12:9] == 0;
+        3'd4: return address[12:8] == 0;
+        default: return 0;
+      endcase
+    endfunction
+
     function void write(bit [2:0] space, bit [12:0] address, bit [31:0] data);
+      // configuration status: a write to 0x0F4 clears it with bit 0 high and
+      // never sets it; every other write that changes no register sets it
+      if (space == 3'd0 && address == 13'(STATUS_ADDRESS)) begin
+        if (data[0]) config_status = 0;
+        return;
+      end
+      if (!write_listed(space, address)) config_status = 1;
       case (space)
         3'd0: write_register(address, data);
         3'd1: if (address < 13'h200) write_bucket(address[7:0], address[8], data);
@@ -619,6 +682,7 @@ package ecs_model_pkg;
       if (address >= 13'h080 && address < 13'h084) return {8'd0, stop_threshold[address[1:0]]};
       if (address >= 13'h0A0 && address < 13'h0B0) return select_reg[address[3:0]];
       if (address == 13'(BLOCK_ID_ADDRESS)) return BLOCK_ID;
+      if (address == 13'(STATUS_ADDRESS)) return {31'd0, config_status};
       return 32'd0;
     endfunction
 
@@ -792,16 +856,19 @@ package ecs_model_pkg;
       return (text == "") ? " none" : text;
     endfunction
 
-    function void check_round_robin(int q, int s);
-      bit [31:0] stable = 0;
-      bit [31:0] recent = 0;
+    // Sources that may follow the pointer source, as remaining weights, for a
+    // credit of queue q to source s, when demand counts as seen settle cycles
+    // after it arose. Zero when the credit breaks the weighted round-robin.
+    function bit [15:0] rr_options(int q, int s, longint settle, output bit [31:0] stable, output bit [31:0] recent);
       bit [15:0] next = 0;
       int p = pointer[q];
       longint earliest_pick = now - PICK_TO_OUTPUT - delay_now();
+      stable = 0;
+      recent = 0;
       for (int j = 0; j < SOURCES; j++) begin
         int index = q * SOURCES + j;
         if (balance[index] > 0) begin
-          if (positive_since[index] <= earliest_pick - SET_SETTLE) stable[j] = 1;
+          if (positive_since[index] <= earliest_pick - settle) stable[j] = 1;
           else recent[j] = 1;
         end
       end
@@ -821,6 +888,40 @@ package ecs_model_pkg;
           end
         end
       end
+      return next;
+    endfunction
+
+    // Smallest margin with which this credit keeps the round-robin: the
+    // longest that a request can have waited, from its acceptance to the
+    // earliest pick of this credit, without being seen.
+    function void note_settle(int q, int s);
+      bit [31:0] stable;
+      bit [31:0] recent;
+      longint earliest_pick = now - PICK_TO_OUTPUT - delay_now();
+      longint needed = -1;
+      if (rr_options(q, s, 0, stable, recent) != 0) return;
+      for (int j = 0; j < SOURCES; j++) begin
+        if (stable[j]) begin
+          longint candidate = earliest_pick - positive_since[q * SOURCES + j] + 1;
+          bit [31:0] stable_c;
+          bit [31:0] recent_c;
+          if ((needed < 0 || candidate < needed) && rr_options(q, s, candidate, stable_c, recent_c) != 0) needed = candidate;
+        end
+      end
+      if (needed > settle_needed) begin
+        settle_needed = needed;
+        settle_needed_at = now;
+        settle_needed_queue = q;
+      end
+    endfunction
+
+    function void check_round_robin(int q, int s);
+      bit [31:0] stable;
+      bit [31:0] recent;
+      bit [15:0] next;
+      int p = pointer[q];
+      next = rr_options(q, s, set_settle, stable, recent);
+      note_settle(q, s);
       if (next == 0) begin
         fail($sformatf("credit of queue %0d to source %0d breaks the weighted round-robin: pointer %0d, remaining weight set 0x%04h, settled demand%s, recent demand%s, last credits (source@cycle)%s",
                        q, s, p, remaining[q], list_sources(stable), list_sources(recent), recent_credits(q)));
@@ -902,6 +1003,7 @@ package ecs_model_pkg;
         check_round_robin(q, s);
       end
       check_stop(q);
+      if (first_request[q] >= 0 && first_pick[q] < 0) first_pick[q] = now - PICK_TO_OUTPUT - delay_now();
 
       port_out[p]++;
       queue_out[q]++;

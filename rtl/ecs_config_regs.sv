@@ -24,7 +24,7 @@ module ecs_config_regs #(
 );
 
   localparam int PE = PROFILE_ENTRIES;
-  localparam logic [31:0] BLOCK_ID = {16'h0EC5, 8'd1, 8'd2};   // design code, release 1.2
+  localparam logic [31:0] BLOCK_ID = {16'h0EC5, 8'd1, 8'd3};   // design code, release 1.3
 
   logic        pending;           // request seen, acked next cycle
   logic        write_now;
@@ -36,6 +36,7 @@ module ecs_config_regs #(
   logic        hit_stop;
   logic        hit_profile;
   logic        hit_id;
+  logic        hit_status;
   logic [4:0]  index;
 
   always_comb begin
@@ -46,6 +47,7 @@ module ecs_config_regs #(
     hit_stop    = cfg_addr[12:2] == 11'h020;
     hit_profile = cfg_addr[12:4] == 9'h00A;
     hit_id      = cfg_addr == 13'h0F0;
+    hit_status  = cfg_addr == 13'h0F4;
   end
 
   // REQUEST
@@ -179,6 +181,33 @@ module ecs_config_regs #(
     assign queue_profile[16*k +: 16] = word;
   end
 
+  // CONFIGURATION STATUS
+  // A write that changes no register sets the status bit, and a write of
+  // one to the status register clears it. Both act at the strobe, and every
+  // space is decoded here, since spaces 2, 3 and 5 to 7 take no writes.
+  logic writable;
+  logic ignored_write;
+  logic status_clear;
+  logic status;
+
+  always_comb begin
+    writable      = (cfg_space == 3'd0 && (hit_port || hit_weight || hit_entry || hit_stop || hit_profile || hit_status))
+                 || (cfg_space == 3'd1 && cfg_addr[12:9] == 4'd0)
+                 || (cfg_space == 3'd4 && cfg_addr[12:8] == 5'd0);
+    ignored_write = cfg_req && cfg_write && !writable;
+    status_clear  = cfg_req && cfg_write && cfg_space == 3'd0 && hit_status && cfg_wdata[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      status <= 1'b0;
+    end else if (ignored_write) begin
+      status <= 1'b1;
+    end else if (status_clear) begin
+      status <= 1'b0;
+    end
+  end
+
   // BLOCK IDENTIFICATION
   logic [31:0] block_id;
 
@@ -212,6 +241,9 @@ module ecs_config_regs #(
     end
     if (hit_id) begin
       read_word = block_id;
+    end
+    if (hit_status) begin
+      read_word = {31'd0, status};
     end
   end
 

@@ -93,6 +93,13 @@ module ecs_tb;
   bit            config_open = 0;
   bit [11:0]     next_tag = 12'h5a0;
 
+  // Reads of 0x0F4 that the bench sends with the value that the
+  // specification gives, by tag: the model's value is checked against it when
+  // the read is accepted, and the answer against the model.
+  bit            status_intent [bit [11:0]];
+  int            status_checked = 0;
+  longint        first_accept_after_release = -1;
+
   // reset and sweep
   int     reset_cycles = 7;             // rising edges with rst_n low in the first reset
   int     reset_hold = 0;
@@ -237,6 +244,27 @@ module ecs_tb;
 
   function automatic void read_config(int space, int address);
     send_depth(read_packet(space, address));
+  endfunction
+
+  // CONFIGURATION STATUS (register 0x0F4)
+  function automatic void read_status(bit intent);
+    bit [63:0] packet = read_packet(0, STATUS_ADDRESS);
+    status_intent[packet[43:32]] = intent;
+    send_depth(packet);
+  endfunction
+
+  function automatic void clear_status();
+    write_config(0, STATUS_ADDRESS, random32() | 32'd1);
+  endfunction
+
+  // A write that changes no register, so that it sets the status.
+  function automatic void ignored_write();
+    case (random_range(0, 3))
+      0: write_config(5 + random_range(0, 2), random_range(0, 'h1fff), random32());
+      1: write_config(0, BLOCK_ID_ADDRESS, random32());
+      2: write_config(0, 'h0F8, random32());
+      default: write_config(2, random_range(0, 'h1fff), random32());
+    endcase
   endfunction
 
   function automatic void send_report(int q, int depth);
@@ -449,6 +477,17 @@ module ecs_tb;
       last_depth_accept = cycle;
       model.depth_packet(depth_item.data, cycle);
       if (depth_item.data[63:62] == 2'd1 || depth_item.data[63:62] == 2'd2) config_open = 1;
+      if (release_cycle >= 0 && first_accept_after_release < release_cycle) first_accept_after_release = cycle;
+      if (depth_item.data[63:62] == 2'd2 && status_intent.exists(depth_item.data[43:32])) begin
+        bit intent;
+        intent = status_intent[depth_item.data[43:32]];
+        status_intent.delete(depth_item.data[43:32]);
+        status_checked++;
+        if (rst_n && model.pending.size() > 0 && model.pending[$].expected != {31'd0, intent}) begin
+          fail($sformatf("bench: the model expects 0x%08h from register 0x0F4 (tag 0x%03h), the specification gives %0d",
+                         model.pending[$].expected, depth_item.data[43:32], intent));
+        end
+      end
     end
 
     // request lanes
@@ -757,6 +796,7 @@ module ecs_tb;
              test_name, seed, cycle, model.credits, model.requests, model.reports, model.answers, model.exact_reads, model.skipped_reads);
     $display("request lanes: ready in %0d and %0d cycles, valid in %0d and %0d cycles",
              lane_ready_cycles[0], lane_ready_cycles[1], lane_offered[0], lane_offered[1]);
+    if (status_checked > 0) $display("configuration status: %0d reads of 0x0F4 judged against the specification", status_checked);
     if (model.errors > 0) begin
       $display("%0d errors", model.errors);
       $display("BENCH FAIL");
@@ -1100,6 +1140,7 @@ module ecs_tb;
                  'h0ef, 'h0f1, 'h0f8, 'h1f0, 'h10f0};
 
     // reset values
+    read_status(0);
     read_config(0, BLOCK_ID_ADDRESS);
     foreach (listed[i]) read_config(0, listed[i]);
     foreach (unlisted[i]) read_config(0, unlisted[i]);
@@ -1114,8 +1155,9 @@ module ecs_tb;
     end
     wait_depth_idle();
 
-    // every register with 32 random bits
+    // every register with 32 random bits, which leaves the status clear
     foreach (listed[i]) write_config(0, listed[i], random32());
+    read_status(0);
     foreach (listed[i]) read_config(0, listed[i]);
     wait_depth_idle();
 
@@ -1123,6 +1165,7 @@ module ecs_tb;
     value = random32();
     write_config(0, BLOCK_ID_ADDRESS, value);
     read_config(0, BLOCK_ID_ADDRESS);
+    read_status(1);
     write_config(0, BLOCK_ID_ADDRESS, ~value);
     write_config(0, BLOCK_ID_ADDRESS, 32'd0);
     read_config(0, BLOCK_ID_ADDRESS);
@@ -1131,6 +1174,7 @@ module ecs_tb;
 
     // unlisted registers and spaces 5 to 7 hold nothing and alias nothing
     foreach (unlisted[i]) write_config(0, unlisted[i], random32());
+    read_status(1);
     foreach (unlisted[i]) read_config(0, unlisted[i]);
     for (int space = 5; space < 8; space++) begin
       int addresses [$] = '{'h000, 'h020, 'h040, 'h0a0, 'h100, 'h1ff, 'h005, 'h1fff};
@@ -1236,6 +1280,157 @@ module ecs_tb;
     foreach (listed[i]) read_config(0, listed[i]);
     read_config(0, BLOCK_ID_ADDRESS);
     wait_depth_idle();
+
+    test_status(listed, unlisted);
+  endtask
+
+  // CONFIGURATION STATUS
+  // Register 0x0F4: every case that sets the bit, each listed kind of write
+  // that must not set it nor clear it, clear by a write of one, clear and set
+  // in consecutive packets, and reads that must leave it as it is.
+  task automatic status_sets(int space, int address);
+    clear_status();
+    read_status(0);
+    write_config(space, address, random32());
+    read_status(1);
+  endtask
+
+  task automatic status_keeps(int space, int address, bit [31:0] data);
+    clear_status();
+    write_config(space, address, data);
+    read_status(0);
+    ignored_write();
+    write_config(space, address, data);
+    read_status(1);
+  endtask
+
+  task automatic test_status(int listed [$], int unlisted [$]);
+    int space1 [$] = '{'h200, 'h2ff, 'h300 | 1, 'h400, 'h500 | 9, 'h800, 'h1000, 'h1100 | 255, 'h1e00, 'h1fff};
+    int space4 [$] = '{'h100, 'h100 | 5, 'h1ff, 'h200, 'h400, 'h800, 'h1000, 'h1fff, 'h0300 | 17};
+    int others [$] = '{'h000, 'h00a, 'h0f4, 'h100 | 10, 'h1ff, 'h0f0, 10 * SOURCES + 3, 'h1fff, 'h1000};
+    int kinds [$] = '{'h000, 'h007, 'h01f, 'h020, 'h023, 'h040, 'h046, 'h040 + PROFILE_ENTRIES - 1,
+                      'h080, 'h083, 'h0a0, 'h0a9, 'h0af};
+    int probes [$] = '{'h00a, 'h0f4, 'h100 | 10, 'h200 | 7, 'h1fff};
+    longint start = cycle;
+
+    // space 0: every unlisted address, entries at and above PROFILE_ENTRIES,
+    // the identification and places that alias 0x0F4 in upper bits
+    unlisted.push_back('h040 + PROFILE_ENTRIES);
+    unlisted.push_back('h040 + PROFILE_ENTRIES + 1);
+    unlisted.push_back('h07e);
+    unlisted.push_back('h0f3);
+    unlisted.push_back('h0f5);
+    unlisted.push_back('h0f6);
+    unlisted.push_back('h1f4);
+    unlisted.push_back('h10f4);
+    unlisted.push_back('h08f4);
+    unlisted.push_back('h04f4);
+    unlisted.push_back(BLOCK_ID_ADDRESS);
+    foreach (unlisted[i]) status_sets(0, unlisted[i]);
+    wait_depth_idle();
+
+    // space 1 with address bits 12:9 not zero, space 4 with bits 12:8 not zero
+    foreach (space1[i]) status_sets(1, space1[i]);
+    foreach (space4[i]) status_sets(4, space4[i]);
+    wait_depth_idle();
+
+    // every write to spaces 2, 3 and 5 to 7, at listed-looking addresses too
+    foreach (others[i]) begin
+      status_sets(2, others[i]);
+      status_sets(3, others[i]);
+      for (int space = 5; space < 8; space++) status_sets(space, others[i]);
+    end
+    wait_depth_idle();
+
+    // listed writes of each kind neither set nor clear it: the first and last
+    // of each register kind and some between, with random data and with zero
+    foreach (kinds[i]) begin
+      status_keeps(0, kinds[i], random32());
+      if (i % 3 == 0) status_keeps(0, kinds[i], 32'd0);
+    end
+    wait_depth_idle();
+    for (int n = 0; n < 3; n++) begin
+      int q = (n < 2) ? 255 * n : random_range(0, QUEUES - 1);
+      status_keeps(1, q, random32());
+      status_keeps(1, 'h100 | q, random32());
+      status_keeps(4, q, random32() & 32'hffff_ffe0);
+    end
+    wait_depth_idle();
+
+    // writes to 0x0F4 itself: bit 0 low changes nothing, a write never sets it
+    status_keeps(0, STATUS_ADDRESS, 32'd0);
+    status_keeps(0, STATUS_ADDRESS, 32'hffff_fffe);
+    status_keeps(0, STATUS_ADDRESS, random32() & 32'hffff_fffe);
+    clear_status();
+    clear_status();
+    read_status(0);
+    write_config(0, STATUS_ADDRESS, 32'd1);
+    read_status(0);
+    wait_depth_idle();
+
+    // a clear and an ignored write in consecutive packets, both ways
+    for (int n = 0; n < 4; n++) begin
+      ignored_write();
+      read_status(1);
+      clear_status();
+      ignored_write();
+      read_status(1);
+      ignored_write();
+      clear_status();
+      read_status(0);
+      clear_status();
+      write_config(0, 'h0F0, random32());
+      clear_status();
+      read_status(0);
+    end
+    wait_depth_idle();
+
+    // reads never change it: every listed and unlisted register, every space
+    for (int set = 0; set < 2; set++) begin
+      clear_status();
+      if (set) ignored_write();
+      read_status(set);
+      foreach (unlisted[i]) read_config(0, unlisted[i]);
+      read_status(set);
+      foreach (listed[i]) read_config(0, listed[i]);
+      read_status(set);
+      read_status(set);
+      for (int space = 1; space < 8; space++) begin
+        foreach (probes[i]) read_config(space, probes[i]);
+        read_status(set);
+      end
+      wait_depth_idle();
+    end
+
+    // packets that are no configuration write: reports and dropped packets
+    clear_status();
+    send_report(37, 2500);
+    begin
+      bit [63:0] packet = write_packet(5, 'h020, random32());
+      packet[63:62] = 2'd3;
+      send_depth(packet);
+      packet = write_packet(0, 'h0F0, random32());
+      packet[63:62] = 2'd3;
+      send_depth(packet);
+      packet = write_packet(0, STATUS_ADDRESS, 32'hffff_ffff);
+      packet[63:62] = 2'd3;
+      send_depth(packet);
+    end
+    read_status(0);
+    ignored_write();
+    begin
+      bit [63:0] packet = write_packet(0, STATUS_ADDRESS, 32'hffff_ffff);
+      packet[63:62] = 2'd3;
+      send_depth(packet);
+    end
+    send_report(37, 0);
+    read_status(1);
+    wait_depth_idle();
+
+    // everything listed still holds what the listed writes left
+    foreach (listed[i]) read_config(0, listed[i]);
+    wait_depth_idle();
+    $display("configuration status: %0d cycles for the status cases", cycle - start);
   endtask
 
   // RESET
@@ -1254,10 +1449,13 @@ module ecs_tb;
     generator = GEN_RANDOM;
   endtask
 
-  // After a reset every word that was in use before must read zero.
-  task automatic check_cleared();
+  // After a reset every word that was in use before must read zero. The
+  // configuration status reads status, which is zero unless an ignored write
+  // has been sent since the reset.
+  task automatic check_cleared(bit status = 0);
     int listed [$] = '{'h000, 'h007, 'h01f, 'h020, 'h023, 'h040, 'h040 + PROFILE_ENTRIES - 1, 'h080, 'h083, 'h0a0, 'h0af, 'h0f0};
     int read_queues = 0;
+    read_status(status);
     foreach (listed[i]) read_config(0, listed[i]);
     for (int q = 64; q < 80; q += 3) read_config(4, q);
     for (int q = 0; q < 64 && read_queues < 6; q++) begin
@@ -1304,10 +1502,15 @@ module ecs_tb;
     wait_depth_idle();
 
     // reset of minimum length in mid-traffic, with reads in flight
+    // The configuration status is set during the traffic, and only the reset
+    // clears it.
     start_reset_traffic(queue_list);
     ready_mode = READY_RANDOM;
     ready_percent = 90;
-    step(700);
+    step(300);
+    ignored_write();
+    read_status(1);
+    step(400);
     read_config(1, 'h100 | 3);
     read_config(0, 'h020);
     step(random_range(1, 6));
@@ -1325,12 +1528,14 @@ module ecs_tb;
     // channel otherwise idle, so it must be taken in the cycle the ready rises.
     start_reset_traffic(queue_list);
     step(300);
+    ignored_write();
     ready_mode = READY_LOW;
     step(200);
     generator = GEN_NONE;
     reset_hold = 5;
     step(2);
     read_config(0, BLOCK_ID_ADDRESS);
+    read_status(0);
     step(4);
     wait_ready_after_reset();
     resets_seen++;
@@ -1343,18 +1548,43 @@ module ecs_tb;
     check_cleared();
     quiesce_and_check(64, 16);
 
-    // resets of random length at random points
+    // resets of random length at random points, with the configuration
+    // status set before them
+    // The first is followed by a read of 0x0F4 that waits through the reset
+    // and is taken in the cycle depth_ready rises, the second by an ignored
+    // write taken then and a read of 0x0F4.
     for (int n = 0; n < 2; n++) begin
+      int length;
       start_reset_traffic(queue_list);
       ready_mode = READY_SPELLS;
       step(random_range(200, 800));
+      ignored_write();
+      read_status(1);
+      wait_depth_idle();
+      step(random_range(0, 40));
       if (chance(50)) write_bucket(random_range(0, 63), 1024, 8192);
+      else ignored_write();
       step(random_range(0, 3));
       generator = GEN_NONE;
-      apply_reset(random_range(4, 9));
+      length = random_range(4, 9);
+      reset_hold = length;
+      step(2);
+      if (n == 0) begin
+        read_status(0);
+      end else begin
+        ignored_write();
+        read_status(1);
+      end
+      step(length - 1);
+      wait_ready_after_reset();
+      resets_seen++;
+      if (first_accept_after_release != rise_cycle[0]) begin
+        fail($sformatf("%s waiting through reset accepted in cycle %0d, depth_ready rose in cycle %0d",
+                       (n == 0) ? "read of 0x0F4" : "ignored write", first_accept_after_release, rise_cycle[0]));
+      end
       ready_mode = READY_HIGH;
       step(QUIET_REQUEST + 8);
-      check_cleared();
+      check_cleared(n);
       quiesce_and_check(48, 8);
     end
   endtask
@@ -1696,33 +1926,25 @@ module ecs_tb;
     quiesce_and_check(400, 120);
   endtask
 
-  // ONE HALF AT PORT RATE
-  // Every queue of ports 0 to 15 is kept backlogged with the south half idle,
-  // so every completion goes through the north demand write port. The ports
-  // run at 16 bytes a cycle (100G with the fabric speedup), then at 28 bytes
-  // a cycle, which is 0.875 credits a cycle for the half.
-  task automatic test_half_ports();
-    int rates [2] = '{256, 448};
-    int queue_list [$];
-    int busy;
-    int short_cycles;
-    longint window = 16384;
+  // FRESH START OF ONE HALF
+  // Every queue of the list starts from idle at once, without a ramp: the
+  // generator sends to all of them from the same cycle. Until the half has
+  // run for 2048 cycles after every queue has demand, the round-robin check
+  // takes FRESH_WAIT as its margin, and each queue's first pick must come
+  // within FRESH_WAIT cycles of its first request (interface, "Port rates").
+  task automatic fresh_start(int queue_list [$], string what);
     longint start;
-    longint port_before [PORTS / 2];
-    longint port_credits [PORTS / 2];
-    real expected;
-    string figures;
+    int busy;
+    int worst = -1;
+    int worst_queue = -1;
+    int unseen;
 
-    watchdog_limit = cycle + 80000;
-
-    // neighbours in different banks
-    for (int i = 0; i < QUEUES / 2; i++) queue_list.push_back(16 * (i % 8) + i / 8);
-
-    for (int p = 0; p < PORTS; p++) write_port(p, rates[0], 4096);
-    foreach (queue_list[i]) send_report(queue_list[i], 0);
-    setup_buckets(queue_list, 4096, 16384);
-
-    // warm-up
+    foreach (queue_list[i]) begin
+      if (model.queue_has_demand(queue_list[i])) fail($sformatf("bench: %s, queue %0d has demand before the start", what, queue_list[i]));
+    end
+    model.first_clear();
+    model.settle_clear();
+    model.set_settle = FRESH_WAIT;
     active_queues = queue_list;
     generator_threshold = 6144;
     generator_min_bytes = 512;
@@ -1736,28 +1958,95 @@ module ecs_tb;
       foreach (queue_list[i]) if (model.queue_has_demand(queue_list[i])) busy++;
     end
     step(2048);
+    unseen = int'(model.settle_needed);
+    model.set_settle = SET_SETTLE;
+
+    foreach (queue_list[i]) begin
+      int q = queue_list[i];
+      longint wait_cycles = model.first_pick[q] - model.first_request[q];
+      if (model.first_request[q] < 0) begin
+        fail($sformatf("bench: %s, queue %0d got no request", what, q));
+      end else if (model.first_pick[q] < 0) begin
+        fail($sformatf("%s: queue %0d not picked in the %0d cycles after its first request in cycle %0d, at most %0d allowed",
+                       what, q, cycle - model.first_request[q], model.first_request[q], FRESH_WAIT));
+      end else begin
+        if (wait_cycles > worst) begin
+          worst = int'(wait_cycles);
+          worst_queue = q;
+        end
+        if (wait_cycles > FRESH_WAIT) begin
+          fail($sformatf("%s: queue %0d first requested in cycle %0d and first picked in cycle %0d at the earliest, %0d cycles, at most %0d allowed",
+                         what, q, model.first_request[q], model.first_pick[q], wait_cycles, FRESH_WAIT));
+        end
+      end
+    end
+    $display("banks: %s, longest wait from a queue's first request to its first pick %0d cycles (queue %0d), longest that a request went unseen by the picks of its queue %0d cycles, bound %0d",
+             what, worst, worst_queue, unseen, FRESH_WAIT);
+  endtask
+
+  // ONE HALF AT PORT RATE
+  // Every queue of ports 0 to 15 is kept backlogged with the south half idle,
+  // so every completion goes through the north demand write port. The ports
+  // run at 16 bytes a cycle (100G with the fabric speedup), then at 28 bytes
+  // a cycle, which is 0.875 credits a cycle for the half. Each rate starts
+  // with all 128 queues idle and then starting together.
+  task automatic test_half_ports();
+    int rates [2] = '{256, 448};
+    int queue_list [$];
+    int short_cycles;
+    longint window = 16384;
+    longint port_before [PORTS / 2];
+    longint port_credits [PORTS / 2];
+    longint gap_from [QUEUES];
+    longint longest_gap;
+    int gap_queue;
+    real expected;
+    string figures;
+
+    watchdog_limit = cycle + 90000;
+
+    // neighbours in different banks
+    for (int i = 0; i < QUEUES / 2; i++) queue_list.push_back(16 * (i % 8) + i / 8);
+
+    for (int p = 0; p < PORTS; p++) write_port(p, rates[0], 4096);
+    foreach (queue_list[i]) send_report(queue_list[i], 0);
+    setup_buckets(queue_list, 4096, 16384);
 
     foreach (rates[k]) begin
-      // The second rate follows the first window without a new warm-up.
-      // When all 128 queues of one half start together above half a credit a
-      // cycle, some requests take up to about 210 cycles to show in a pick,
-      // longer than SET_SETTLE, and the round-robin check fails.
-      if (k > 0) begin
-        for (int p = 0; p < PORTS / 2; p++) write_port(p, rates[k], 4096);
-        wait_depth_idle();
-        step(2048);
-      end
+      // Before each rate the half drains, at the first rate, what the earlier
+      // phases or the first rate left, and then idles, so that its port
+      // buckets and class tokens are full when the queues start together.
+      generator = GEN_NONE;
+      wait_lanes_idle();
+      wait_depth_idle();
+      expect_drained(queue_list, 20000, $sformatf("one half before the start at %0d/16 B a cycle", rates[k]));
+      for (int p = 0; p < PORTS / 2; p++) write_port(p, rates[k], 4096);
+      wait_depth_idle();
+      step(4 * REFILL_CYCLES + 88);
+      fresh_start(queue_list, $sformatf("fresh start of the 128 queues of ports 0 to 15 at %0d/16 B a cycle per port", rates[k]));
 
       // measured window
       foreach (port_before[p]) port_before[p] = model.port_out[p];
+      model.settle_clear();
       short_cycles = 0;
       window_credits = 0;
       window_on = 1;
       window_start = cycle;
+      longest_gap = 0;
+      gap_queue = -1;
+      foreach (queue_list[i]) gap_from[queue_list[i]] = cycle;
       for (longint n = 0; n < window; n++) begin
         bit backlogged = 1;
         step(1);
-        foreach (queue_list[i]) if (!model.queue_has_demand(queue_list[i])) backlogged = 0;
+        foreach (queue_list[i]) begin
+          int q = queue_list[i];
+          if (!model.queue_has_demand(q)) backlogged = 0;
+          if (model.last_credit[q] == cycle) gap_from[q] = cycle;
+          else if (cycle - gap_from[q] > longest_gap) begin
+            longest_gap = cycle - gap_from[q];
+            gap_queue = q;
+          end
+        end
         if (!backlogged) short_cycles++;
       end
       window_on = 0;
@@ -1771,6 +2060,11 @@ module ecs_tb;
       end
       $display("banks: one half at %0d/16 B a cycle per port, %0d credits in %0d cycles (%0.4f a cycle), %0.0f expected per port, ports 0 to 15 took%s",
                rates[k], window_credits, window, real'(window_credits) / real'(window), expected, figures);
+      $display("banks: one half at %0d/16 B a cycle per port, longest that a request went unseen by the picks of its queue in the window %0d cycles, margin %0d",
+               rates[k], model.settle_needed, SET_SETTLE);
+      // printed, not judged: see tb/README.rst, "Known limits"
+      $display("banks: one half at %0d/16 B a cycle per port, longest time a backlogged queue went without a credit in the window %0d cycles (queue %0d, port %0d class %0d)",
+               rates[k], longest_gap, gap_queue, gap_queue / CLASSES, gap_queue % CLASSES);
       if (short_cycles > 0) begin
         fail($sformatf("bench: a queue of ports 0 to 15 was out of demand in %0d of %0d cycles, all must stay backlogged", short_cycles, window));
       end
@@ -2095,14 +2389,17 @@ module ecs_tb;
     case (random_range(0, 15))
       0, 1, 2, 3: send_report(q, chance(15) ? random_range(150000, 16777215) : random_range(0, 60000));
       4: write_port(random_range(0, PORTS - 1), random_range(64, 8192), random_range(1024, 65535));
-      5: write_config(0, chance(10) ? BLOCK_ID_ADDRESS : random_range(0, 'h0ff), random32());
+      5: begin
+        if (chance(10)) clear_status();
+        else write_config(0, chance(10) ? BLOCK_ID_ADDRESS : random_range(0, 'h0ff), random32());
+      end
       6: write_bucket(q, random_range(0, 8192), random_range(0, 32768));
       7: write_tokens(q, random_range(0, 20000));
       8: write_state(q, random_range(0, BANDS - 1), chance(30));
       9: write_config(random_range(2, 3), random_range(0, 'h1fff), random32());
       10: write_config(random_range(5, 7), random_range(0, 'h1fff), random32());
       11: read_config(random_range(0, 7), random_range(0, 'h1fff));
-      12: read_config(0, chance(20) ? BLOCK_ID_ADDRESS : random_range(0, 'h0ff));
+      12: read_config(0, chance(20) ? BLOCK_ID_ADDRESS : chance(25) ? STATUS_ADDRESS : random_range(0, 'h0ff));
       13: read_config(3, q * SOURCES + random_range(0, SOURCES - 1));
       14: read_config(2, random_range(0, 'h1ff));
       default: begin
@@ -2118,6 +2415,8 @@ module ecs_tb;
     longint stop_at;
 
     watchdog_limit = 60000;
+    // the configuration status reads zero after the first reset, from any start
+    read_status(0);
     for (int p = 0; p < PORTS; p++) begin
       write_port(p, chance(30) ? random_range(64, 512) : random_range(1024, 8192), random_range(1024, 65535));
     end
