@@ -68,6 +68,22 @@ $(BUILD_DIR)/route/inputs.sha: $(CTS_DB) FORCE
 $(ROUTED_DB): $(BUILD_DIR)/route/inputs.sha
 	$(LAYPNR) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
 	cat $(@D)/reports/summary_global_route.txt $(@D)/reports/summary.txt
+else ifdef ECO_METAL
+$(BUILD_DIR)/route/inputs.sha: $(ECO_METAL) $(BASE_FINAL_DB) $(BASE_FINAL_DEF) FORCE
+	$(call hash_inputs,$(ECO_METAL) $(BASE_FINAL_DB) $(BASE_FINAL_DEF) $(METAL_ECO_FLOW) $(FLOW_SDC) $(SETTINGS),$(TOOL_VERSIONS) $(THREADS))
+
+$(ROUTED_DB): $(BUILD_DIR)/route/inputs.sha
+	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)/reports
+	ECO_BASE=$(BASE_FINAL_DB) ECO_EDITS=$(ECO_METAL) ECO_DIR=$(ECO_DIR) $(LAYPNR) flow/eco_rewire.tcl \
+	  > $(ECO_DIR)/rewire.log 2>&1 || { tail -20 $(ECO_DIR)/rewire.log; exit 1; }
+	ECO_DIR=$(ECO_DIR) $(LAYPNR) flow/eco_hold_route.tcl > $(ECO_DIR)/hold_route.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/hold_route.log; exit 1; }
+	grep '^ECO' $(ECO_DIR)/rewire.log $(ECO_DIR)/hold_route.log
+	cd $(ECO_DIR) && python3 $(CURDIR)/scripts/splice_def.py --base $(CURDIR)/$(BASE_FINAL_DEF) --rewired rewired.def \
+	  --routed routed.def --nets changed_nets.txt --out spliced.def --report reports/layers.txt
+	ECO_DIR=$(ECO_DIR) ECO_OUT=$@ $(LAYPNR) flow/eco_load.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
+	rm $(ECO_DIR)/rewired.def $(ECO_DIR)/routed.def $(ECO_DIR)/spliced.def
+	cat $(ECO_DIR)/reports/eco_summary.txt
 else
 $(BUILD_DIR)/route/inputs.sha: $(ECO_EDITS) FORCE
 	$(call hash_inputs,$(ECO_EDITS) $(BASE_FINAL_DB) flow/eco.tcl flow/clock_procs.tcl $(FLOW_SDC) $(SETTINGS) $(ECO_SPARES),$(TOOL_VERSIONS) $(THREADS) $(ECO_REPAIR))
@@ -149,3 +165,42 @@ $(HANDOFF_DIR)/ecs.lef: $(HANDOFF_DIR)/ecs_slow.lib
 # FOUR-STATE RESET SIMULATION OF A NETLIST
 # $(1) is the folder with files.f; $(2) holds extra plusargs.
 simulate_xreset = poppy sim -f $(1)/files.f --top ecs_xreset_tb --seed 1 --threads $(THREADS) $(2)
+
+# ECO STOP ON A FAILING PATH
+# Only the bad twin sets ECO_SDC. A stray one in the shell is dropped, so it
+# can't change the constraints of a real build.
+unexport ECO_SDC
+.PHONY: eco-stop-bad
+
+ifeq ($(ECO_REPAIR),failing)
+ECO_STOP_DIR    := $(BUILD_DIR)/checks/bad/eco_stop
+ECO_STOP_PERIOD := 900
+
+# With the clock period cut by some 170 ps setup must fail after routing. The
+# stage must then stop, delete its database and leave the failing paths in
+# its reports. The flow SDC sources the functional one by path, so both are
+# copied.
+eco-stop-bad: $(ECO_EDITS) $(BASE_FINAL_DB)
+	rm -rf $(ECO_STOP_DIR) && mkdir -p $(ECO_STOP_DIR)
+	sed -E 's/^(create_clock .*-period )[0-9.]+/\1$(ECO_STOP_PERIOD)/' $(FUNC_SDC) > $(ECO_STOP_DIR)/ecs_func.sdc
+	sed 's|$(FUNC_SDC)|$(ECO_STOP_DIR)/ecs_func.sdc|' constraints/ecs_flow.sdc > $(ECO_STOP_DIR)/ecs_flow.sdc
+	@if cmp -s $(FUNC_SDC) $(ECO_STOP_DIR)/ecs_func.sdc; then echo "no clock period to cut in $(FUNC_SDC)"; exit 1; fi
+	@if cmp -s constraints/ecs_flow.sdc $(ECO_STOP_DIR)/ecs_flow.sdc; then echo "the flow SDC does not source $(FUNC_SDC)"; exit 1; fi
+	cp $(ECO_EDITS) $(ECO_STOP_DIR)/edits.txt
+	@if ECO_BASE=$(BASE_FINAL_DB) ECO_DIR=$(ECO_STOP_DIR) ECO_OUT=$(ECO_STOP_DIR)/$(DESIGN)_route.odb ECO_SPARES=$(ECO_SPARES) \
+	    ECO_REPAIR=$(ECO_REPAIR) ECO_SDC=$(ECO_STOP_DIR)/ecs_flow.sdc $(LAYPNR) flow/eco.tcl > $(ECO_STOP_DIR)/eco.log 2>&1; then \
+	  echo "the ECO stage passed a clock of $(ECO_STOP_PERIOD) ps"; exit 1; \
+	fi
+	@grep '^ECO timing' $(ECO_STOP_DIR)/eco.log || true
+	@grep 'fails after routing' $(ECO_STOP_DIR)/eco.log \
+	  || { tail -20 $(ECO_STOP_DIR)/eco.log; echo "the ECO stage stopped before timing the routed layout"; exit 1; }
+	@if [ -e $(ECO_STOP_DIR)/$(DESIGN)_route.odb ]; then echo "the ECO stage stopped but kept its database"; exit 1; fi
+	@awk '/^Startpoint:/ { start = $$2 } /^Endpoint:/ { end = $$2 } \
+	  / slack \(/ && (worst == "" || $$1 < worst) { worst = $$1; path = start " to " end } \
+	  END { if (worst == "" || worst >= 0) exit 1; print "worst setup path " path ", slack " worst " ps" }' \
+	  $(ECO_STOP_DIR)/reports/setup_slow.rpt || { echo "no failing path in the setup report"; exit 1; }
+	@echo "the ECO stage stopped on the failing path, as it must"
+else
+eco-stop-bad:
+	@echo "release $(RELEASE) has no ECO stage that stops on a failing path"; exit 1
+endif
