@@ -6,7 +6,7 @@ THREADS   := 4
 # 1.0 is built by the whole flow, and each later release is an ECO on the
 # routed database of the one before it. A change's folder under eco/ holds
 # the reverse patch that takes the sources back to the release before it.
-RELEASES := 1.0 1.1 1.2
+RELEASES := 1.0 1.1 1.2 1.3
 LATEST   := $(lastword $(RELEASES))
 RELEASE  ?= $(LATEST)
 
@@ -137,6 +137,12 @@ ECO_EDITS          := $(BUILD_DIR)/eco/edits.txt
 ECO_SPARES         := $(wildcard $(CHANGE_DIR)/spares.txt)
 ECO_REPAIR         := $(if $(filter 1.1,$(RELEASE)),global-route,failing)
 
+# A metal-only change brings its edit list, written by hand, and is routed
+# with every other net held (eco/README.rst).
+ECO_METAL      := $(wildcard $(CHANGE_DIR)/edits.txt)
+ECO_DIR        := $(BUILD_DIR)/eco
+METAL_ECO_FLOW := flow/eco_rewire.tcl flow/eco_hold_route.tcl flow/eco_load.tcl flow/clock_procs.tcl scripts/splice_def.py
+
 base:
 	$(MAKE) --no-print-directory RELEASE=$(BASE_RELEASE) final
 
@@ -211,7 +217,9 @@ picture: $(PLACED_DEF)
 	  -rd target=doc/layout_placed.png -r scripts/picture_legend.py
 
 picture-routed: $(FINAL_DEF)
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_BASE_DEF=$(PICTURE_BASE_DEF) PICTURE_FILE=$(BUILD_DIR)/final/layout_large.png \
+	$(USED_SPARES) > $(BUILD_DIR)/final/spares_used.txt
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_BASE_DEF=$(PICTURE_BASE_DEF) PICTURE_USED=$(BUILD_DIR)/final/spares_used.txt \
+	  PICTURE_FILE=$(BUILD_DIR)/final/layout_large.png \
 	  PICTURE_WIDTH=2400 PICTURE_MARKS_WIDTH=640 $(PICTURE_TCL)
 	klayout -zz -rd source=$(BUILD_DIR)/final/layout_large.png -rd target=doc/layout_routed.png -rd width=640 \
 	  -r scripts/shrink_png.py
@@ -255,9 +263,16 @@ clock-report-bad: $(CHECK_DEF)
 	@grep '^FAULT' $(CHECKS_DIR)/bad/clock_report.log
 	@echo "the clock report refused the RVT tree, as it must"
 
+# Spares in use are those that the edit lists of this release and the ones
+# before it connect.
+USED_SPARES  = awk '$$1 == "connect" && $$2 ~ /^spare_/ { used[$$2] = 1 } $$1 == "rename" { delete used[$$2]; used[$$3] = 1 } \
+  END { for (name in used) print name }' /dev/null $(SPARE_EDITS) | sort
+SPARE_EDITS := $(wildcard $(foreach release,$(filter-out $(call newer,$(RELEASE),$(RELEASES)),$(RELEASES)),$(call change_dir,$(release))/edits.txt))
+
 spare-report: $(CHECK_DEF)
-	mkdir -p $(CHECKS_DIR)
-	SPARE_DEF=$(CHECK_DEF) SPARE_OUT=$(CHECKS_DIR)/spare $(CHECK_TCL) scripts/spare_report.tcl \
+	mkdir -p $(CHECKS_DIR)/spare
+	$(USED_SPARES) > $(CHECKS_DIR)/spare/used.txt
+	SPARE_DEF=$(CHECK_DEF) SPARE_OUT=$(CHECKS_DIR)/spare SPARE_USED=$(CHECKS_DIR)/spare/used.txt $(CHECK_TCL) scripts/spare_report.tcl \
 	  > $(CHECKS_DIR)/spare_report.log 2>&1 || { $(REPORT_LINES) $(CHECKS_DIR)/spare_report.log; exit 1; }
 	$(REPORT_LINES) $(CHECKS_DIR)/spare_report.log
 

@@ -82,6 +82,49 @@ locked, so legalization may move it. That input was tried once, with a
 single line on the layout of release 1.0, before the stage stopped
 repairing by itself.
 
+Metal-only change (release 1.3)
+-------------------------------
+
+Release 1.3 adds the configuration status register (0x0F4) and changes the
+identification value to 0x0EC5_0103 without touching the base layers. Every
+cell, its place and the fill stay as release 1.2 left them, and the logic is
+built from the spare cells by rewiring alone. ``edits.txt`` in the change
+folder is written by hand. It names every spare that it uses, every
+connection that it makes and every pin that it moves from one net to
+another, with a comment on what each group computes. The function is
+decoded from the packet register's address, space and write bits at the
+strobe, as the RTL does, and the read data term goes into the second input
+of the gate that drives ``cfg_rdata[0]``.
+
+The status flop is the spare SDFH of cluster 97. Its clock pin goes to the
+leaf net of the nearest register, a free-running read-data flop of the class
+refill, and its scan enable and chain place are those of that register, so
+the chain of ``scan_in[13]`` grows by one flop to 1,156, the length of the
+longest chains. The identification bit goes back to the TIEHI cell that
+release 1.2 left with an open output.
+
+The stage (``flow/eco_metal.tcl``) runs in three sessions:
+
+- The routed database of release 1.2 is read and the edits are applied. The
+  stage stops if a named cell or pin is missing, a ``connect`` finds its pin
+  on anything but the cluster's tie net or open, a ``move`` finds its pin on
+  another net, a new net lacks a driver or a load, or any cell was added,
+  removed, resized or moved. The wires of every net whose pins changed are
+  destroyed and the layout is written as DEF.
+- A scratch session reads that DEF and makes every other routed net special,
+  with its wires and vias as fixed special shapes. The router then sees them
+  as obstructions and routes only the changed nets, on M2 to M4 for signals
+  and for the clock leaf. The scratch layout is never kept.
+- The routed wiring of the changed nets is copied into the DEF of the first
+  session, which is read back and written as the routed database. Timing
+  after extraction is checked as for release 1.2, and the stage reports the
+  metal and via layers whose shapes differ from those of release 1.2.
+
+Two signals have no net below M5 near the configuration logic (address bit
+5 and the pending flag), so their nets are rerouted in full on M2 to M4 and
+their M5 wires go. Every other layer above M4 is unchanged, which sign-off
+proves with ``[frozen]`` ``base_layers`` and ``layers``.
+
 Spare cells
 -----------
 

@@ -12,7 +12,7 @@ foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
 read_db $::env(ECO_BASE)
 set ::clock_tree_built 1
-read_sdc $sdc(flow)
+read_sdc [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : $sdc(flow)}]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $cts(wire_layer)
 set_routing_layers -signal $route(signal_layers) -clock $cts(layers)

@@ -126,3 +126,9 @@ set route(fillers) {}
 foreach tag {L R SL} {
   lappend route(fillers) FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
 }
+
+# METAL-ONLY ECO
+# Changed nets are routed below M5, so the masks above stay as they are.
+set eco(signal_layers) M2-M4
+set eco(bottom_layer) M2
+set eco(top_layer) M4

@@ -75,11 +75,13 @@ if {[info exists ::env(CLOCK_CORNER)]} {
   set macro_count 0
   foreach inst [$block getInsts] { incr macro_count [[$inst getMaster] isBlock] }
   if {[llength $macro_cells] != $macro_count} { error "[llength $macro_cells] of $macro_count macros have a timing view" }
-  # Spare flops have their clock pin tied until a fix takes them into use
+  # Spare flops have their clock pin tied until a fix takes them into use,
+  # and then they are sinks like any other
   set spare_flops 0
   foreach pin [all_registers -clock_pins] {
     if {[get_cells -of_objects $pin] in $macro_cells} continue
-    if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+    if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]
+        && [string match spare_*_tie0 [get_full_name [get_nets -of_objects $pin]]]} {
       incr spare_flops
       continue
     }

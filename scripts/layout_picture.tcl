@@ -19,15 +19,26 @@ if {$base_def ne ""} {
   if {![array exists in_base]} { error "no components in $base_def" }
 }
 
+# SPARES IN USE
+set in_use {}
+if {[info exists ::env(PICTURE_USED)] && $::env(PICTURE_USED) ne ""} {
+  set channel [open $::env(PICTURE_USED)]
+  foreach name [regexp -inline -all {\S+} [read $channel]] { dict set in_use $name 1 }
+  close $channel
+}
+
 # MARKS
-# The colours are those of the GUI's highlight groups 3 and 1, and the
+# The colours are those of the GUI's highlight groups 3, 2 and 1, and the
 # legend beside the picture names them.
-set marks {spare 3 #ff00ff eco 1 #ffff00}
+set marks {spare 3 #ff00ff used 2 #00ffff eco 1 #ffff00}
 set marked(spare) {}
+set marked(used) {}
 set marked(eco) {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match spare_* $name]} {
+  if {[dict exists $in_use $name]} {
+    lappend marked(used) $name
+  } elseif {[string match spare_* $name]} {
     lappend marked(spare) $name
   } elseif {$base_def ne "" && ![info exists in_base($name)]
             && [[$inst getMaster] getType] ni {CORE_SPACER CORE_WELLTAP}} {
@@ -38,7 +49,7 @@ set legend [open [file rootname $::env(PICTURE_FILE)].legend w]
 foreach {set group colour} $marks {
   set count [llength $marked($set)]
   if {!$count} continue
-  set text [dict get {spare "spare cells" eco "cells added by ECO after release 1.0"} $set]
+  set text [dict get {spare "free spare cells" used "spare cells in use" eco "cells added by ECO after release 1.0"} $set]
   puts $legend "$colour\t$text ($count)"
   puts "marked $count $text in $colour"
 }
@@ -59,7 +70,7 @@ proc draw_picture {} {
   # A marked cell is a pixel or less once the picture is scaled down, so
   # the marks are drawn again alone at the small width, and the legend step
   # paints them over the small picture.
-  if {[llength $::marked(spare)] + [llength $::marked(eco)]} {
+  if {[llength $::marked(spare)] + [llength $::marked(used)] + [llength $::marked(eco)]} {
     gui::set_display_controls * visible false
     save_image -width $::env(PICTURE_MARKS_WIDTH) $::marks_file
   }

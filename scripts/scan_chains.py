@@ -156,7 +156,7 @@ def main():
         table.append((length, inverted))
     # Spare flops join no chain until a fix takes them into use
     flops = [name for name, (master, _) in instances.items() if SCAN_FLOP.match(master)]
-    spares = [name for name in flops if name.startswith("spare_")]
+    spares = [name for name in flops if name.startswith("spare_") and name not in owner]
     outside = [name for name in flops if name not in owner and not name.startswith("spare_")]
     if outside:
         fail(f"{len(outside)} scan flops are on no chain, such as {outside[0]}")

@@ -17,6 +17,15 @@ read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 read_def $def_file
 set block [ord::get_db_block]
+
+# Spares that a change has taken into use, from its edit list
+set used {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  if {![file exists $::env(SPARE_USED)]} { give_up "no file $::env(SPARE_USED)" }
+  set channel [open $::env(SPARE_USED)]
+  foreach name [regexp -inline -all {\S+} [read $channel]] { dict set used $name 1 }
+  close $channel
+}
 set dbu [$block getDbUnitsPerMicron]
 set start [clock milliseconds]
 
@@ -25,6 +34,7 @@ set start [clock milliseconds]
 set cell_area 0.0
 set cells {}
 set spares {}
+set used_spares {}
 set faults {}
 set notes {}
 foreach inst [$block getInsts] {
@@ -41,7 +51,9 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {[$box xMin] + [$box xMax]}]
   set y [expr {[$box yMin] + [$box yMax]}]
-  if {$spare} {
+  if {[dict exists $used $name]} {
+    lappend used_spares $inst
+  } elseif {$spare} {
     lappend spares $inst $area $x $y
   } else {
     lappend cells $x $y $name
@@ -51,6 +63,26 @@ if {![llength $spares]} {
   puts "FAULT: no spare cells (spare_*) in $def_file"
   puts "SPARE REPORT FAIL"
   exit 1
+}
+
+# USED SPARES
+# Each must exist and have a pin off the spare tie nets; they are left out
+# of the checks and distances below, which judge the free spares.
+foreach name [dict keys $used] {
+  if {[$block findInst $name] eq "NULL"} { lappend faults "used spare $name is not in the layout" }
+}
+set used_count {}
+foreach inst $used_spares {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.+?)xp?[0-9]+[a-z]*_ASAP7_75t_(?:R|L|SL)$} $master -> kind]} { set kind $master }
+  dict incr used_count $kind
+  set wired 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}
+        && ![string match spare_*_tie0 [$net getName]]} { set wired 1 }
+  }
+  if {!$wired} { lappend faults "[$inst getName] is listed as used but has every pin tied or open" }
 }
 
 # KINDS
@@ -275,7 +307,7 @@ set search_time [expr {([clock milliseconds] - $search_start) / 1000.0}]
 set lines {}
 lappend lines "Spare cells of $design in [file tail $def_file]"
 lappend lines ""
-lappend lines [format "%-6s %-22s %6s %10s %12s  %-s" Kind Masters Count "Area um2" "Farthest um" "Farthest cell, nearest spare"]
+lappend lines [format "%-6s %-22s %6s %5s %10s %12s  %-s" Kind Masters Free Used "Area um2" "Farthest um" "Farthest cell, nearest free spare"]
 set spare_area 0.0
 set spare_count 0
 foreach kind [concat $kinds [lsort [dict keys $kind_count]]] {
@@ -285,14 +317,16 @@ foreach kind [concat $kinds [lsort [dict keys $kind_count]]] {
   set spare_area [expr {$spare_area + $area}]
   incr spare_count [dict get $kind_count $kind]
   lassign $farthest($kind) distance cell spare
-  lappend lines [format "%-6s %-22s %6d %10.3f %12.2f  %s, %s" $kind [join [dict keys [dict get $kind_masters $kind]] ,] \
-    [dict get $kind_count $kind] $area [expr {$distance / 2.0 / $dbu}] $cell $spare]
+  set in_use [expr {[dict exists $used_count $kind] ? [dict get $used_count $kind] : 0}]
+  lappend lines [format "%-6s %-22s %6d %5d %10.3f %12.2f  %s, %s" $kind [join [dict keys [dict get $kind_masters $kind]] ,] \
+    [dict get $kind_count $kind] $in_use $area [expr {$distance / 2.0 / $dbu}] $cell $spare]
 }
-lappend lines [format "%-6s %-22s %6d %10.3f" all "" $spare_count $spare_area]
+lappend lines [format "%-6s %-22s %6d %5d %10.3f" all "" $spare_count [llength $used_spares] $spare_area]
 lappend lines ""
-lappend lines [format "Spare area %.3f um2 is %.3f%% of the standard-cell area of %.1f um2." \
+lappend lines [format "Free spare area %.3f um2 is %.3f%% of the standard-cell area of %.1f um2." \
   $spare_area [expr {100 * $spare_area / $cell_area}] $cell_area]
 lappend lines "The standard-cell area counts every placed cell but macros and fill, decap and tap cells, spares included."
+lappend lines "Area is that of the free spares. Used spares are those that the change lists name, and count as logic."
 lappend lines "Clusters: [llength $cluster_list], from the names spare_<cluster>_*, of [join $cluster_sizes { or }] cells."
 lappend lines "Farthest is the Manhattan distance between cell centres from a placed standard cell (no spare, fill, decap,"
 lappend lines "tap or macro) to the nearest spare of the kind. [expr {[llength $cells] / 3}] cells were searched in $search_time s."
