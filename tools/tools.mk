@@ -80,7 +80,7 @@ $(ROUTED_DB): $(BUILD_DIR)/route/inputs.sha
 	  || { tail -20 $(ECO_DIR)/hold_route.log; exit 1; }
 	grep '^ECO' $(ECO_DIR)/rewire.log $(ECO_DIR)/hold_route.log
 	cd $(ECO_DIR) && python3 $(CURDIR)/scripts/splice_def.py --base $(CURDIR)/$(BASE_FINAL_DEF) --rewired rewired.def \
-	  --routed routed.def --nets changed_nets.txt --out spliced.def --report reports/layers.txt
+	  --routed routed.def --nets changed_nets.txt --edits $(CURDIR)/$(ECO_METAL) --out spliced.def --report reports/layers.txt
 	ECO_DIR=$(ECO_DIR) ECO_OUT=$@ $(LAYPNR) flow/eco_load.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
 	rm $(ECO_DIR)/rewired.def $(ECO_DIR)/routed.def $(ECO_DIR)/spliced.def
 	cat $(ECO_DIR)/reports/eco_summary.txt
