@@ -69,6 +69,7 @@ def main():
     parser.add_argument("--nets", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--edits", help="edit list, for the cells that it renames")
     args = parser.parse_args()
 
     with open(args.nets) as handle:
@@ -83,8 +84,28 @@ def main():
         if "NETS" not in found or "COMPONENTS" not in found:
             fail(f"the {label} DEF has no NETS or COMPONENTS section")
 
-    # Cells, fill and pins stay exactly as they were
-    for name in ("COMPONENTS", "PINS", "SPECIALNETS"):
+    # Cells, fill and pins stay exactly as they were; a renamed spare is
+    # compared under its old name
+    renames = {}
+    if args.edits:
+        with open(args.edits) as handle:
+            for line in handle:
+                words = line.split("#")[0].split()
+                if words[:1] == ["rename"] and len(words) == 3:
+                    renames[words[2]] = words[1]
+
+    def component_lines(text):
+        lines = []
+        for line in text.splitlines():
+            match = re.match(r"(\s*- )(\S+)(.*)", line)
+            if match and match.group(2) in renames:
+                line = match.group(1) + renames[match.group(2)] + match.group(3)
+            lines.append(line)
+        return sorted(lines)
+
+    if component_lines(base["COMPONENTS"][2]) != component_lines(rewired["COMPONENTS"][2]):
+        fail("the COMPONENTS section differs from the base layout")
+    for name in ("PINS", "SPECIALNETS"):
         if base.get(name, (0, 0, ""))[2] != rewired.get(name, (0, 0, ""))[2]:
             fail(f"the {name} section differs from the base layout")
 
@@ -123,7 +144,8 @@ def main():
         for layer in sorted(layer_changes):
             handle.write(f"layer {layer} {len(layer_changes[layer])} nets\n")
             print(f"layer {layer}: {len(layer_changes[layer])} changed nets with wires there before or after")
-    print(f"splice: {len(changed)} nets routed, {len(order) - len(changed)} kept as in the base layout")
+    print(f"splice: {len(changed)} nets routed, {len(order) - len(changed)} kept as in the base layout, "
+          f"{len(renames)} cells renamed")
 
 
 if __name__ == "__main__":
