@@ -103,27 +103,41 @@ the chain of ``scan_in[13]`` grows by one flop to 1,156, the length of the
 longest chains. The identification bit goes back to the TIEHI cell that
 release 1.2 left with an open output.
 
-The stage (``flow/eco_metal.tcl``) runs in three sessions:
+The flop takes the name of the RTL register
+(``u_config_regs.status$_SDFFE_PP0P_``), because the equivalence check pairs
+registers by name. The name is in no mask.
 
-- The routed database of release 1.2 is read and the edits are applied. The
-  stage stops if a named cell or pin is missing, a ``connect`` finds its pin
+The stage runs in three router sessions and a script:
+
+- ``flow/eco_rewire.tcl`` reads the routed database of release 1.2 and
+  applies the edits. It stops if a named cell or pin is missing, a ``connect`` finds its pin
   on anything but the cluster's tie net or open, a ``move`` finds its pin on
   another net, a new net lacks a driver or a load, or any cell was added,
   removed, resized or moved. The wires of every net whose pins changed are
   destroyed and the layout is written as DEF.
-- A scratch session reads that DEF and makes every other routed net special,
-  with its wires and vias as fixed special shapes. The router then sees them
+- ``flow/eco_hold_route.tcl``, a scratch session, reads that DEF and makes
+  every other routed net special, with its wires and vias as fixed special shapes. The router then sees them
   as obstructions and routes only the changed nets, on M2 to M4 for signals
   and for the clock leaf. The scratch layout is never kept.
-- The routed wiring of the changed nets is copied into the DEF of the first
-  session, which is read back and written as the routed database. Timing
-  after extraction is checked as for release 1.2, and the stage reports the
-  metal and via layers whose shapes differ from those of release 1.2.
+- ``scripts/splice_def.py`` copies the routed wiring of the changed nets
+  into the DEF of the first session. It stops if any other net, cell, pin or
+  special net differs from release 1.2's final DEF, and it lists the metal
+  and via layers on which the changed nets had or have wires.
+- ``flow/eco_load.tcl`` reads the spliced DEF, writes the routed database
+  and checks timing after extraction as the stage of release 1.2 does.
 
-Two signals have no net below M5 near the configuration logic (address bit
-5 and the pending flag), so their nets are rerouted in full on M2 to M4 and
-their M5 wires go. Every other layer above M4 is unchanged, which sign-off
-proves with ``[frozen]`` ``base_layers`` and ``layers``.
+A change made in metal alone has no synthesis-derived edit list, so
+``scripts/eco_patch.py`` does not run for it. ``registers.txt`` still names
+the registers that the change alters, and the equivalence check of the
+final netlist against the 1.3 synthesis is the proof that the edits compute
+them.
+
+Three taps are nets with wires on M5: address bit 5 and the pending flag
+have no net below M5 near the configuration logic, and address bit 7 is
+taken at its flop's output, since its nets below M5 lie three repeaters
+later, too late for the clear path. These nets are rerouted in full on M2 to
+M4 and their M5 wires go. Every layer from V5 up is unchanged, which
+sign-off proves with ``[frozen]`` ``base_layers`` and ``layers``.
 
 Spare cells
 -----------
