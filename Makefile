@@ -489,7 +489,9 @@ endif
 # A release run admits no open item, so SIGNOFF_FLAGS= runs the plain check.
 SIGNOFF_FLAGS ?= --release
 
-signoff: handoff
+# Equivalence reads the synthesis, which a metal-only change does not build
+# on its way to the layout.
+signoff: handoff $(SYNTH_NETLIST)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
