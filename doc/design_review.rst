@@ -359,3 +359,110 @@ bench, sweeping the rate of sixteen backlogged ports of one half.
      - None in 1.2. The bench notes list it, and the one-half phase raises
        the rate from 16 to 28 bytes a cycle without a new warm-up.
      - not covered; seen only on the scratch copy
+
+
+Sixth review
+------------
+
+After release 1.2 the repository was read again without a flow run, and
+release 1.3 takes up its findings (R6-1 to R6-5). The plan of the status
+register and its metal-only ECO was then read, before the edits were
+applied, by a reviewer who had no part in it (R6-6 to R6-9). The bench
+work for R6-3 found R6-10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R6-1
+     - A configuration write that lands on no writable register (an
+       unlisted address, 0x0F0, read-only spaces 2 and 3, spaces 5 to 7) is
+       dropped without trace, so software cannot see a wrong base address
+       during bring-up.
+     - minor
+     - Register 0x0F4, configuration status, set by every such write and
+       cleared by a write of one (interface, configuration space). Built in
+       metal on spare cells in release 1.3.
+     - ``config``, ``reset`` and ``random`` runs; equiv of the final netlist
+       against the 1.3 synthesis
+   * - R6-2
+     - The ECO of 1.2 rerouted 224 nets that it did not touch, so a metal
+       change after tape-out would change masks and couplings that it needs
+       not change.
+     - minor
+     - Release 1.3 routes only the nets whose pins change, with every other
+       net held as fixed shapes, on M2 to M4.
+     - run 20: 89 nets rerouted, all touched by the edits; ``frozen``
+       proves V5 to M9 unchanged
+   * - R6-3
+     - With all 128 queues of one half started together above half a
+       credit per cycle, a request waited up to about 210 cycles for a pick,
+       and the interface gave no bound (R5-7).
+     - minor
+     - The interface gives 640 cycles for a fresh start of one half with
+       every port at rate 256 or more and at most 0.875 credits per cycle,
+       measured, with its runs and seeds.
+     - ``banks``: two fresh starts, first pick and round-robin checked
+       against 640 cycles
+   * - R6-4
+     - The ECO stage's stop on a failing path had never run.
+     - minor
+     - ``make eco-stop-bad`` runs the stage with the clock cut to 900 ps;
+       it must stop on the failing path and keep no database.
+     - run 18 (stopped at -144.7 ps); the 1.3 stage stopped once in
+       development at -39.1 ps
+   * - R6-5
+     - The README called the 98,000-cell ceiling a planned size.
+     - minor
+     - The README gives the estimate, the corrected planned size and the
+       locked ceiling as what each is.
+     - not covered by a run
+   * - R6-6
+     - The status flop's clock leaf also clocks two ``depth_data`` capture
+       registers (``u_ingest.packet[40]`` and ``[43]``), and the leaf is
+       rerouted whole, so their published latency can move.
+     - minor
+     - None: the leaf gains one sink and is rerouted on M2 and M3 as
+       before. The latency report compares every port register with
+       release 1.2.
+     - ``port_registers_change.txt`` of run 20
+   * - R6-7
+     - The sign-off configuration of 1.3 was a copy of 1.2's, with no
+       ``base_layers``, no ``layers`` and ``spare_*`` excepted, so a moved
+       cell or a changed upper layer would have passed.
+     - serious
+     - ``[frozen]`` keeps ``base_layers`` and V5 to M9; only the status
+       flop, under its spare and its RTL name, is excepted.
+     - sign-off ``frozen`` in run 20
+   * - R6-8
+     - The plan named a stage script that did not exist, and the ECO rule
+       still ran the cell-adding stage.
+     - minor
+     - The metal-only stage (rewire, held-net route, splice, load) and its
+       rule were written.
+     - run 20
+   * - R6-9
+     - The status text could be read as clearing on a write of one to
+       0x0F4 of any space, and said that every read after a write returns
+       the written value.
+     - minor
+     - The interface names register 0x0F4 of space 0, exempts 0x0F0 and
+       0x0F4 from read-after-write, and gives the set cases as the whole
+       rule.
+     - ``config`` (0x0F4 in spaces 1, 4 and 5 to 7)
+   * - R6-10
+     - At rate 448 per port with all 128 queues of ports 0 to 15
+       backlogged, one queue of a port went without a credit for 14,022 to
+       15,154 of 16,384 cycles (seeds 1 to 8), while its port still took
+       its rate through its other classes. The interface picks the classes
+       of a port in round-robin order.
+     - serious
+     - None in 1.3, which changes metal only. The class pick needs an RTL
+       change and a new review. The bench prints the longest gap and does
+       not judge it.
+     - open; printed by ``banks``

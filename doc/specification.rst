@@ -218,6 +218,16 @@ shortest chain just ahead of the nearest flop of that chain, as the ECO
 stage does for new registers. Until then spare cells are not covered by the
 scan test.
 
+Release 1.3 is the first change made on the spares, in metal alone. It
+uses 49 of them in eight clusters around the configuration registers and
+the packet register (48 gates and the SDFH of cluster 97 as the status
+flop), and the TIEHI of identification bit 0 that release 1.2 had left
+open. The status flop follows the rule above: the clock leaf and scan
+enable of ``u_shaper.g_refill[0].u_class_refill.cfg_rdata[10]`` (0.6 um
+away), and the chain of ``scan_in[13]`` just ahead of that flop. Used
+spares keep their names, and the spare report lists them apart from the
+free ones.
+
 RTL freeze
 ----------
 
@@ -248,5 +258,8 @@ registers (16 more, the ``pair_last`` flops). The outline and pins are
 those of release 1.0.
 
 Release 1.2 changes only the identification value, to 0x0EC5_0102, and
-adds the spare cells. ``rtl/`` holds the RTL of the newest release, and
-``eco/`` holds the reverse patches that give those of 1.1 and 1.0.
+adds the spare cells. Release 1.3 adds the configuration status register
+(0x0F4), one flop and its decode, and sets the identification value to
+0x0EC5_0103, all built from spare cells in metal. ``rtl/`` holds the RTL of
+the newest release, and ``eco/`` holds the reverse patches that give those
+of 1.2, 1.1 and 1.0.
