@@ -29,8 +29,10 @@ if {[info exists ::env(PICTURE_USED)] && $::env(PICTURE_USED) ne ""} {
 
 # MARKS
 # The colours are those of the GUI's highlight groups 3, 2 and 1, and the
-# legend beside the picture names them.
+# legend beside the picture names them. Spares in use are painted white and
+# larger, since the routing already holds much cyan.
 set marks {spare 3 #ff00ff used 2 #00ffff eco 1 #ffff00}
+set paint {spare {#ff00ff 3} used {#ffffff 5} eco {#ffff00 3}}
 set marked(spare) {}
 set marked(used) {}
 set marked(eco) {}
@@ -50,7 +52,7 @@ foreach {set group colour} $marks {
   set count [llength $marked($set)]
   if {!$count} continue
   set text [dict get {spare "free spare cells" used "spare cells in use" eco "cells added by ECO after release 1.0"} $set]
-  puts $legend "$colour\t$text ($count)"
+  puts $legend "$colour\t[join [dict get $paint $set] \t]\t$text ($count)"
   puts "marked $count $text in $colour"
 }
 close $legend

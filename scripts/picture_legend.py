@@ -4,8 +4,8 @@ entries = []
 with open(legend) as lines:
     for line in lines:
         if line.strip():
-            colour, text = line.rstrip("\n").split("\t")
-            entries.append((pya.QColor(colour), text))
+            colour, paint, size, text = line.rstrip("\n").split("\t")
+            entries.append((pya.QColor(colour), text, pya.QColor(paint), int(size)))
 
 picture = pya.QImage(target)
 if picture.isNull():
@@ -33,7 +33,7 @@ if entries:
     if marks.isNull():
         raise RuntimeError(f"could not read {marks_file}")
     marks = marks.scaled(picture.width(), picture.height()).convertToFormat(pya.QImage.Format_RGB32)
-    shades = [shade(colour.rgb) for colour, text in entries]
+    shades = [shade(colour.rgb) for colour, text, paint, size in entries]
     spots = [[] for entry in entries]
     for y in range(marks.height()):
         for x in range(marks.width()):
@@ -45,9 +45,9 @@ if entries:
     framed.fill(pya.QColor("#000000"))
     painter = pya.QPainter(framed)
     painter.drawImage(0, 0, picture)
-    for (colour, text), points in zip(entries, spots):
+    for (colour, text, paint, size), points in zip(entries, spots):
         for x, y in points:
-            painter.fillRect(x - 1, y - 1, 3, 3, colour)
+            painter.fillRect(x - size // 2, y - size // 2, size, size, paint)
 
     # LEGEND
     font = painter.font
@@ -56,8 +56,8 @@ if entries:
     painter.setPen(pya.QColor("#ffffff"))
     x = 10
     baseline = picture.height() + 17
-    for colour, text in entries:
-        painter.fillRect(x, baseline - 11, 12, 12, colour)
+    for colour, text, paint, size in entries:
+        painter.fillRect(x, baseline - 11, 12, 12, paint)
         painter.drawText(x + 18, baseline, text)
         x += 18 + painter.fontMetrics().horizontalAdvance(text) + 24
     painter.end()
