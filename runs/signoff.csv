@@ -50,3 +50,20 @@ ecs-1.2,setup_slack_ns,0.03534
 ecs-1.2,synth_cells,83097
 ecs-1.2,timed_endpoints,77538
 ecs-1.2,wire_length_um,789993
+ecs-1.3,bench_credits_per_cycle,1
+ecs-1.3,bench_credits_per_cycle_single,1
+ecs-1.3,bench_credits_per_cycle_uniform,1
+ecs-1.3,bench_cycles,23857
+ecs-1.3,bench_requests_per_cycle_uniform,1.2896
+ecs-1.3,cell_area_um2,14799.7
+ecs-1.3,core_area_um2,47113.2
+ecs-1.3,die_area_um2,49007.5
+ecs-1.3,excepted_endpoints,0
+ecs-1.3,exceptions,2
+ecs-1.3,hold_slack_ns,0.006928
+ecs-1.3,period_ns,1.06667
+ecs-1.3,power_mw,106.988
+ecs-1.3,setup_slack_ns,0.03534
+ecs-1.3,synth_cells,86618
+ecs-1.3,timed_endpoints,77542
+ecs-1.3,wire_length_um,790952
