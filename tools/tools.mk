@@ -172,7 +172,7 @@ simulate_xreset = poppy sim -f $(1)/files.f --top ecs_xreset_tb --seed 1 --threa
 unexport ECO_SDC
 .PHONY: eco-stop-bad
 
-ifeq ($(ECO_REPAIR),failing)
+ifeq ($(ECO_REPAIR)$(ECO_METAL),failing)
 ECO_STOP_DIR    := $(BUILD_DIR)/checks/bad/eco_stop
 ECO_STOP_PERIOD := 900
 
@@ -201,6 +201,8 @@ eco-stop-bad: $(ECO_EDITS) $(BASE_FINAL_DB)
 	  $(ECO_STOP_DIR)/reports/setup_slow.rpt || { echo "no failing path in the setup report"; exit 1; }
 	@echo "the ECO stage stopped on the failing path, as it must"
 else
+# Release 1.0 and 1.1 have no such stop, and the metal-only stage of 1.3
+# reads a hand-written edit list, whose stop was met in its development.
 eco-stop-bad:
-	@echo "release $(RELEASE) has no ECO stage that stops on a failing path"; exit 1
+	@echo "release $(RELEASE) has no cell-adding ECO stage that stops on a failing path"; exit 1
 endif
