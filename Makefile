@@ -282,7 +282,10 @@ spare-report-bad: $(CHECK_DEF)
 	mkdir -p $(CHECKS_DIR)/bad
 	awk -f tests/cases/spare_faults.awk $(CHECK_DEF) > $(CHECKS_DIR)/bad/spare_faults.def \
 	  || { echo "no spare NAND2 and flop to plant the faults on in $(CHECK_DEF)"; exit 1; }
-	@if SPARE_DEF=$(CHECKS_DIR)/bad/spare_faults.def SPARE_OUT=$(CHECKS_DIR)/bad/spare $(CHECK_TCL) scripts/spare_report.tcl \
+	mkdir -p $(CHECKS_DIR)/bad/spare
+	$(USED_SPARES) > $(CHECKS_DIR)/bad/spare/used.txt
+	@if SPARE_DEF=$(CHECKS_DIR)/bad/spare_faults.def SPARE_OUT=$(CHECKS_DIR)/bad/spare SPARE_USED=$(CHECKS_DIR)/bad/spare/used.txt \
+	    $(CHECK_TCL) scripts/spare_report.tcl \
 	    > $(CHECKS_DIR)/bad/spare_report.log 2>&1; then \
 	  echo "the spare report passed a floating spare input and a spare flop on a clock net"; exit 1; \
 	fi
