@@ -2,20 +2,30 @@ Integration notes
 =================
 
 ``ecs`` is a flat hard block of 224.64 × 218.16 um with one clock, ``clk``,
-and one synchronous reset, ``rst_n``. Release 1.2 is an ECO on the routed
-layout of release 1.1, which was an ECO on release 1.0: outline, pins,
-ports and clock tree are those of 1.0, with the sixteen flops that 1.1 hung
-on existing clock leaves. Release 1.2 changes the identification value in
-metal and adds spare cells in free sites. Everything below comes from one
-``make signoff`` of a clean checkout, which rebuilds release 1.0, makes 1.1
-and 1.2 from it and fills ``build/ecs-1.2/handoff/``. The figures quoted
-here are those of the release build (run 17 in runs/).
-``make signoff RELEASE=1.1`` and ``RELEASE=1.0`` still build the older
-releases alone into ``build/ecs-1.1/handoff/`` and ``build/ecs/handoff/``.
+and one synchronous reset, ``rst_n``. Release 1.3 is a metal-only ECO on
+the routed layout of release 1.2, which was an ECO on 1.1 and that one on
+1.0: outline, pins, ports, cells and fill are those of release 1.2, and the
+clock tree is that of 1.0 with the sixteen flops that 1.1 hung on existing
+leaves and the one flop that 1.3 took from the spares. Everything below
+comes from one ``make signoff`` of a clean checkout, which rebuilds
+releases 1.0 to 1.2, makes 1.3 from them and fills
+``build/ecs-1.3/handoff/``. The figures quoted here are those of the
+release build (run 20 in runs/). ``make signoff RELEASE=1.2``, ``1.1`` and
+``1.0`` still build the older releases alone.
 
 Software can tell the releases apart by register 0x0F0 of space 0, which
-reads 0x0EC5_0102 in release 1.2, 0x0EC5_0101 in release 1.1 and zero in
-release 1.0.
+reads 0x0EC5_0103 in release 1.3, 0x0EC5_0102 in 1.2, 0x0EC5_0101 in 1.1
+and zero in release 1.0.
+
+From release 1.3, bit 0 of register 0x0F4 of space 0 (configuration
+status) is set by any configuration write that changed no register: an
+address that the tables do not list, the identification register, the
+read-only spaces 2 and 3, or spaces 5 to 7. Bring-up software should clear
+it (write 1), write its configuration, and read it back: a 1 means that at
+least one write went nowhere, typically through a wrong base address or
+space, and the rates or thresholds it meant to set kept their old values.
+Earlier releases read zero there, so the check is only meaningful once
+0x0F0 has shown release 1.3 or later.
 
 Delivered files
 ---------------
@@ -159,14 +169,14 @@ Port                  Direction  Registers  SS (ps)     TT (ps)     FF (ps)
 ``depth_data[63:0]``  in         64         250 to 270  193 to 211  163 to 179
 ``depth_ready``       out        1          252 to 252  195 to 195  165 to 165
 ``depth_valid``       in         64         250 to 270  193 to 211  163 to 179
-``req0_data[47:0]``   in         58         248 to 250  191 to 193  160 to 163
+``req0_data[47:0]``   in         58         248 to 250  191 to 193  161 to 163
 ``req0_ready``        out        1          247 to 247  191 to 191  160 to 160
 ``req0_valid``        in         62         246 to 250  190 to 193  160 to 163
 ``req1_data[47:0]``   in         58         249 to 251  192 to 194  161 to 163
 ``req1_ready``        out        1          247 to 247  191 to 191  160 to 160
 ``req1_valid``        in         62         247 to 251  191 to 194  160 to 163
 ``rst_n``             in         5          247 to 270  191 to 211  160 to 179
-``scan_en``           in         18489      245 to 270  185 to 211  151 to 179
+``scan_en``           in         18490      245 to 270  185 to 211  151 to 179
 ``scan_in[15:0]``     in         16         253 to 257  193 to 196  162 to 164
 ``scan_out[15:0]``    out        16         249 to 268  192 to 209  160 to 178
 ====================  =========  =========  ==========  ==========  ==========
@@ -180,7 +190,7 @@ Reset and test
   port accepts a transfer in between.
 - In mode ``shift`` (100 MHz) ``scan_en`` is high, every clock gate is open
   and the 16 chains run from ``scan_in[i]`` to ``scan_out[i]``, 1,155 or
-  1,156 flops each, since the ECO kept the chains balanced to one flop. The SDFH scan flops have only an inverted output, so
+  1,156 flops each, since the ECOs kept the chains balanced to one flop. The SDFH scan flops have only an inverted output, so
   every second stage inverts and a chain's polarity depends on its length.
   The SRAMs are not on the chains. ``scan_en`` must be low in mode
   ``func``.
@@ -188,7 +198,7 @@ Reset and test
 Spare cells
 -----------
 
-Release 1.2 holds 127 clusters of spare cells, 1,905 cells in all, named
+Release 1.2 placed 127 clusters of spare cells, 1,905 cells in all, named
 ``spare_c000_*`` to ``spare_c126_*``. Each cluster has two INVx2, a BUFx2,
 two NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1, an XOR2x1, an AO22x1, an
 SDFHx1, an ICGx1, a TIEHIx1 and a TIELOx1, all RVT. Every input of a
@@ -199,10 +209,17 @@ them must keep ``spare_*`` out of its optimization and its sweep.
 
 The spare flops and clock gates have their clock pins tied low. They are
 no sinks of the clock tree, join no scan chain and are left out of the
-latency report, so release 1.2 moves no port-register latency
-(``port_registers_change.txt``). The specification gives the plan, and how
-a fix takes a spare flop onto the tree and into a chain. Until a fix uses
-them, spare cells are not covered by the scan test.
+latency report. The specification gives the plan, and how a fix takes a
+spare flop onto the tree and into a chain. Until a fix uses them, spare
+cells are not covered by the scan test.
+
+Release 1.3 uses 49 of them (listed in ``eco/release_1_3/edits.txt``), 1,856
+stay free. The used SDFH became ``u_config_regs.status$_SDFFE_PP0P_`` by
+rename, a sink of the leaf ``clknet_leaf_214_clk`` and a flop of the chain
+of ``scan_in[13]``. That leaf also clocks two ``depth_data`` capture
+registers. It was rerouted on M2 and M3 as before, and the largest change
+of latency at any sink is 0.8 ps at SS (``port_registers_change.txt``), so
+the port table below moved by less than a picosecond.
 
 Known limits
 ------------

@@ -44,6 +44,12 @@ Trial  What happened                                   Change that followed
        synthesis has ``u_config_regs.status``, the     changed by hand passed ``base_layers``.
        layout ``spare_c097_sdfh_1``, and the check
        pairs registers by name.
+6      ``equiv`` paired the flop but found its next    ``make signoff`` now builds the synthesis.
+       state different. The synthesis dated from an    With it rebuilt, the whole sign-off passed
+       earlier RTL, whose clear acted a cycle after    (below).
+       the strobe: a metal-only change never builds
+       the synthesis on its way to the layout, so no
+       rule had rebuilt it after the RTL changed.
 =====  ==============================================  ==============================================
 
 Trial 3 is also the first time the stop of the metal-only stage ran: it
@@ -58,7 +64,7 @@ and kept no database.
 Run 19
 ------
 
-On trial 4 the sign-off command gave::
+On trial 4 the sign-off command (``--only frozen,equiv,rtl``) gave::
 
   PASS  frozen       15 of 15 items passed, 308 s
   PASS  rtl          7 of 7 items passed, 743 s
@@ -72,6 +78,13 @@ resized and moved 0, and 89 nets rerouted. The trial DEF with the flop
 renamed gave cells_added 2 and cells_removed 1, since cells are counted by
 name, with ``base_layers`` at 0 changes.
 
+After trial 6, a whole run of the sign-off command on the development
+build, with ``--record``, gave ``SIGNOFF PASS ecs-1.3: 29 passed`` and wrote
+the rows of ``ecs-1.3`` in ``runs/signoff.csv``; the project's checks passed
+12 of 12. Its frozen figures were cells_added 2, cells_removed 1 (the
+renamed flop, counted by name, and the new sink), resized and moved 0, 89
+nets rerouted.
+
 The stage takes about a minute: rewire 3 s, the held-net route 14 s with 8
 threads (99,555 nets held), the splice 16 s and the load with extraction
 and timing 10 s.
@@ -79,7 +92,5 @@ and timing 10 s.
 Not checked here
 ----------------
 
-- The rest of sign-off, the hand-off and the project's checks, which the
-  release run (run 20) gives.
 - For trial 1 no other NAND2 nearby was tried; the OAI22 of cluster 97 was
   free and met timing.

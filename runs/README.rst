@@ -27,6 +27,9 @@ Run  Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)  No
 15   sign-off    +35.4      0         +6.9 FF    81        0      26,924      ``13_eco.rst``
 16   sign-off    +35.4      0         +6.9 FF    81        0      26,924      ``16_release.rst``
 17   sign-off    +35.3      0         +6.9 FF    0         0      27,159      ``17_release.rst``
+18   ECO stop    -144.7     n/r       +7.0 FF    n/r       n/r    n/r         ``18_eco_stop.rst``
+19   sign-off    +35.3      0         +6.9 FF    0         0      27,159      ``19_metal_eco.rst``
+20   sign-off    +35.3      0         +6.9 FF    0         0      27,159      ``20_release.rst``
 ===  ==========  =========  ========  =========  ========  =====  ==========  ====================
 
 Runs 1 and 2 used the units before they were committed, with
@@ -65,3 +68,12 @@ Run 17 is release 1.2, one ``make signoff`` on a clean checkout of commit
 ``a7273c5`` under the release bars. It rebuilt releases 1.0 and 1.1 with the
 DEFs of run 16 and made 1.2 from 1.1 by ECO: spare cells in free sites and
 the identification value in metal. Its ECO left no global-route overflow.
+
+Run 18 is the ECO stage of release 1.2 on a scratch SDC with a 900 ps
+clock, run once to see it stop on the failing path (setup at SS from the
+stage's own extraction, hold at FF); it kept no database. Run 19 is the
+development of the metal-only ECO of release 1.3, ending with a whole
+sign-off run on its layout. Run 20 is release 1.3, one ``make signoff`` on
+a clean checkout of commit ``77f9f8c`` under the release bars. Its ECO
+routed only the 89 changed nets, so it has no global-route overflow of its
+own.
