@@ -96,9 +96,11 @@ The table of clock latency at each port register, for the neighbours'
 budgets, is in `doc/integration.rst`.
 
 Commits after `77f9f8c` add the documents of the run and the layout
-picture, drawn from a final DEF with the same checksum, and limit the
-`eco-stop-bad` target to cell-adding ECOs; `make signoff` runs none of
-them.
+picture, drawn from a final DEF with the same checksum. They also limit
+the `eco-stop-bad` target, which `make signoff` does not run, to
+cell-adding ECOs, and give the spare report's bad twin the list of used
+spares, so that it reports only its two planted faults (run 20 passed it
+with the used spares' connections among its faults).
 
 ## Release 1.2
 
