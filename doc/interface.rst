@@ -143,8 +143,9 @@ B = ``PROFILE_ENTRIES`` / 4 bands per profile, entry e belongs to profile
 e / B as its band e mod B. Unused bits of a register read as zero.
 
 Register 0x0F0 identifies the block and can only be read. It holds the design
-code 0x0EC5 and the release number, and reads 0x0EC5_0103 in release 1.3
-(0x0EC5_0102 in 1.2, 0x0EC5_0101 in 1.1), always, from the end of reset on.
+code 0x0EC5 and the release number, and reads 0x0EC5_0104 in release 1.4
+(0x0EC5_0103 in 1.3, 0x0EC5_0102 in 1.2, 0x0EC5_0101 in 1.1), always, from
+the end of reset on.
 A write to it is acked and changes nothing. Release 1.0 has no such
 register, so software that reads zero there has release 1.0.
 
@@ -218,25 +219,49 @@ Shaping
     Every queue is refilled once every 128 cycles. A refill adds
     base rate × scale / 16 bytes (rounded down) to the tokens, where scale is
     the scale of the queue's band in its profile, or 0 while the queue is
-    stopped or its band (as written in space 4) is B or more. It takes 512
-    bytes for each credit issued since the last refill, and caps the tokens
-    at the bucket depth. After the refill the queue may
-    take up to min(7, tokens / 512) credits before its next refill. A port's
+    stopped or its band (as written in space 4) is B or more. A refill reads
+    the queue's bucket word and writes it back three cycles later, and the
+    write loads the queue's allowance with min(7, tokens / 512) credits. A
+    credit picked up to two cycles after a read comes off the allowance still
+    standing and is charged at that refill, which takes 512 bytes from the
+    tokens for each credit of that allowance used, adds the gain and caps the
+    tokens at the bucket depth. A credit picked in the cycle of the write
+    comes off the new allowance and is charged at the next refill, or not at
+    all if the new allowance is zero. A queue can be picked in any cycle of
+    its refill, and it takes at most min(7, tokens / 512) credits from one
+    write to the next. A port's
     bucket gains its rate every cycle, is capped at its depth, loses 512 bytes
     for each credit of the port, and lets the port take credits only while it
     is positive. It can fall to at most two credits below zero.
 
 Queue pick
     A queue is picked when it is not stopped, has a source with demand, has
-    credits left in this refill period, its port bucket is positive, and no
-    credit of the queue is still being processed. A credit is being processed
-    from its pick until its balance update has been written back, which takes
-    about 12 cycles. A queue is also not picked in the three cycles that
-    follow the read of its bucket word for a refill; a pick in the cycle of
-    the read counts against the refill that the read starts. Ports are taken in round-robin order
-    port[3:0], port[4]
-    (0, 16, 1, 17, and so on), and within a port the classes in round-robin
-    order. At most one queue is picked per cycle.
+    allowance left, its port bucket is positive, and no credit of the queue
+    is still being processed. A credit is being processed from its pick
+    until its balance update has been written back, which takes 12 cycles
+    or more, and longer while completions of the half wait for its demand
+    write port (the testbench allows 48 cycles). Ports are taken in
+    round-robin order of {port[3:0], port[4]} (0, 16, 1, 17, and so on).
+    Within a port, a turn takes the first class after the port's last
+    pick, in class order, that meets these conditions. At most one queue is
+    picked per cycle.
+
+Class service
+    A class that keeps the conditions of a pick, its port's bucket and pair
+    aside, is picked at the latest in the eighth turn in which its port
+    takes a credit. Its port takes at most seven credits for other classes
+    first, because each of them is a class that lies between the last pick
+    and this class in class order, and the next turn starts after it.
+
+    In cycles, the wait is at most 73728 / R + 272 for a port rate R (in
+    1/16 bytes a cycle). The port must earn its eighth credit from the
+    lowest bucket, two credits below zero, which takes (8 + 1) × 512 × 16 / R
+    cycles, and each of its eight turns comes within 34 cycles of its bucket
+    turning positive (one round of the 32 ports and two cycles of
+    registered eligibility). This holds while ``crd_ready`` is high, a credit
+    slot is free, the port's pair has fewer than three credits in process
+    and no read of a demand word (space 2) holds the picks of its half. At 28 bytes a cycle (R = 448) the bound is 437 cycles, at
+    16 bytes (R = 256) 560 cycles and at 4 bytes (R = 64) 1424 cycles.
 
 Port pairs
     Ports 2m and 2m + 1 share balance bank m, and at most four credits of
@@ -293,18 +318,19 @@ Port rates
     block serves with every port at its rate.
 
     When all 128 queues of one half start together from idle (no demand,
-    port buckets and tokens full), with every port of the half at a rate of
-    256 or more and the rates adding up to at most 7168 over the half, a
-    request that gives a queue its first demand is followed by the queue's
-    first pick within 640 cycles of its acceptance, and it counts in the
-    weighted round-robin of every pick of its queue made 640 cycles or more
-    after its acceptance. The bound is measured, not derived. In
-    ``test=banks``, seeds 1 to 8, the longest wait was 415 cycles at rate 256
-    and 324 at rate 448, and a request went unseen by the picks of its queue
-    for at most 166 cycles. Sixteen further seeds from reset, on a copy of
-    the bench with the same traffic, gave at most 539 and 301 cycles. Slower
-    ports wait longer (575 cycles at rate 128, 1022 at rate 64), so the bound
-    does not hold below rate 256.
+    port buckets and tokens full), a request that gives a queue its first
+    demand counts in the weighted round-robin of every pick of its queue
+    made 256 cycles or more after its acceptance. This part is measured, not
+    derived: the demand write of the request waits behind the completions
+    of the half, and in ``test=banks`` it waited at most 205 cycles (seeds 1
+    to 24). The queue's first pick then follows within the class service
+    bound, which gives 73728 / R + 528 cycles from the request's acceptance
+    for a port rate R (693 cycles at R = 448, 816 at R = 256 and 1680 at
+    R = 64), for every rate that the half's limit admits (sum at most
+    7168). A fresh start of all 128 queues does not keep every condition
+    of that bound, since a pair then has three or more credits in process
+    in about 6% of the cycles, so this figure is also checked by
+    measurement.
 
 Latencies
 ---------
@@ -329,10 +355,9 @@ un-stop                      After a report that clears the stop bit, accepted
                              a + 3 on while its port is being served. A queue
                              that is the only eligible one of its port is
                              picked from cycle a + 5 on, because the port pick
-                             uses eligibility registered a cycle earlier. If
-                             its bucket word is read for a refill in cycle r,
-                             with a ≤ r ≤ a + 4, its first pick can wait
-                             until r + 6, so at most until a + 10.
+                             uses eligibility registered a cycle earlier.
+                             A refill of the queue in these cycles does not
+                             delay the pick.
 request to credit            A request accepted in cycle a that gives an
                              otherwise eligible queue its only demand, with
                              nothing else eligible and the output empty, has

@@ -61,8 +61,7 @@ Pipeline
 ============ ==================================================================
 Stage        Work
 ============ ==================================================================
-P0           per-port any-eligible registered, with queues whose refill read
-             is in this or the next cycle counted as empty
+P0           per-port any-eligible registered
 P1           port pick, 32-way round-robin in the order {port[3:0], port[4]}
 P2           class pick on live eligibility; port bucket debited, allowance
              taken, in-flight bit set, bank and output reservations taken;
@@ -78,22 +77,32 @@ The port pick sees eligibility two cycles before the class pick reads it
 live. A refill of queue q runs as follows, with r the cycle in which the
 engine's address register holds q:
 
-======= ==========================================================
-Cycle   Allowance of q
-======= ==========================================================
-r       unchanged; a pick of q in r is counted by this refill
-r + 1   zero (cleared at the edge that ends r, with the read)
-r + 2   zero
-r + 3   zero; the new allowance is written at the edge that ends r + 3
-r + 4   the new allowance
-======= ==========================================================
+======= ==================================================================
+Cycle   Refill of q, and a pick of q in that cycle
+======= ==================================================================
+r       word read; a pick comes off the allowance and is counted in the
+        stage 1 register ``s1_took``
+r + 1   a pick comes off the allowance and is taken out of ``s2_left``
+r + 2   a pick comes off the allowance and selects ``kept_taken``, the
+        token difference less 512, for ``s3_kept``
+r + 3   word written; the allowance is loaded from the new tokens, one
+        lower if q is picked in this cycle (``reload_taken``)
+======= ==================================================================
 
-A port whose only candidates were read in r or r + 1 therefore used to win
-its turn and then pick nothing. Each refill engine therefore
-also gives ``allowance_ahead``, the allowance bit with the queues of this
-and the next refill read masked, and P0 uses it. With requests to random
-queues, where a port often has one or two queues with demand, this keeps
-the pick at one per cycle.
+The allowance is never cleared, so q stays eligible through its refill.
+In release 1.3 it was zero from r + 1 to r + 3, and a port whose turns
+fell into those cycles at a fixed phase of the refill period passed over
+the same class at every round (sixth review, R6-10). The token difference
+with and without the extra credit is formed in stage 2 from registered
+values, so the pick, which comes late in the cycle, only drives a select.
+In r + 3 the pick selects between the reload value and one less, both
+decoded from stage 3 registers.
+
+In release 1.0 each engine also gave ``allowance_ahead``, the allowance bit
+with the queues of this and the next refill read masked, because a port
+whose only candidates were being read used to win its turn and then pick
+nothing (third review, R3-1). Release 1.4 removes it, since an allowance
+no longer drops at a refill.
 
 Reservations are counted where they are taken. The shaper holds 7 credit
 slots (returned by ``slot_release``) and 4 debit entries a bank (returned by

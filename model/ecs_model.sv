@@ -16,7 +16,7 @@ package ecs_model_pkg;
   localparam longint BALANCE_LIMIT = 64'sd2147483647;
   localparam longint FAR = 64'sd1 << 60;
   localparam int BLOCK_ID_ADDRESS = 'h0F0;
-  localparam bit [31:0] BLOCK_ID = 32'h0EC5_0103;  // design code, release 1.3
+  localparam bit [31:0] BLOCK_ID = 32'h0EC5_0104;  // design code, release 1.4
   localparam int STATUS_ADDRESS = 'h0F4;          // configuration status, bit 0
 
   // TIMING FROM THE INTERFACE
@@ -31,11 +31,18 @@ package ecs_model_pkg;
   // that turned positive within SET_SETTLE cycles may or may not be seen by a
   // pick. A phase may raise the margin in the model's set_settle (see tb/README.rst).
   localparam int SET_SETTLE = 128;
-  // The interface bounds the wait from a request to the pick that sees it
-  // when all 128 queues of one half start together (paragraph "Port rates").
-  // The phases that make that start check the round-robin with this margin
-  // and every queue's first pick against it.
-  localparam int FRESH_WAIT = 640;
+  // The interface gives this settle for a fresh start of one half (paragraph
+  // "Port rates"), and the phases that make that start use it.
+  localparam int FRESH_SETTLE = 256;
+  // The interface gives "about 12 cycles" from a pick to the balance write-back.
+  // The class checks take a queue as busy for this long after its pick.
+  localparam int BUSY_MARGIN = 48;
+  // An un-stop can take until a + 10 to reach the picks (interface, "Latencies").
+  localparam int STATE_MARGIN = 16;
+  // A bucket write waits for the queue's refill, and the refill after that
+  // loads the allowance from the new values.
+  localparam int SURE_SETTLE = 3 * REFILL_CYCLES;
+  localparam int TURN_CYCLES = 34;
   localparam int QUIET_REQUEST = 128;
   localparam int QUIET_CREDIT = 64;
   localparam int READ_SETTLE = 40;
@@ -47,6 +54,17 @@ package ecs_model_pkg;
   localparam int DELAY_BLOCKS = 8;
   localparam int HISTORY = 64;
   localparam int PRINT_LIMIT = 30;
+
+  // CLASS SERVICE BOUNDS (interface, "Class service" and "Port rates")
+  // Rates are in 1/16 B a cycle. The interface rounds the earning time up.
+  function automatic longint class_wait_bound(longint rate);
+    longint earn = longint'(CLASSES + 1) * CREDIT_BYTES * 16;
+    return (earn + rate - 1) / rate + CLASSES * TURN_CYCLES;
+  endfunction
+
+  function automatic longint first_pick_bound(longint rate);
+    return class_wait_bound(rate) + FRESH_SETTLE;
+  endfunction
 
   typedef struct {
     bit [11:0] tag;
@@ -168,6 +186,29 @@ package ecs_model_pkg;
     longint first_request [QUEUES];
     longint first_pick [QUEUES];
 
+    // CLASS ORDER
+    // sure_since is the cycle from which every refill has given the queue an
+    // allowance of seven, and state_change its last stop or un-stop.
+    int     last_class [PORTS];
+    longint sure_since [QUEUES];
+    longint state_change [QUEUES];
+    int     state_write_last;
+    longint class_known;          // classes of a turn known to be eligible
+    longint class_left;           // classes passed over that could not be judged
+
+    // CLASS SERVICE
+    // service_turns counts the port's credits for other classes since the
+    // queue's last credit, while the queue surely kept the pick conditions.
+    bit     service_on;
+    longint service_since;
+    int     service_turns [QUEUES];
+    bit     service_broken [QUEUES];
+    int     service_turns_max;
+    int     service_turns_queue;
+    longint service_wait_max;
+    int     service_wait_queue;
+    longint service_judged;
+
     // OUTPUT DELAY
     int     backlog;
     longint last_empty;
@@ -187,9 +228,34 @@ package ecs_model_pkg;
       reports = 0;
       for (int i = 0; i < QUEUES*SOURCES; i++) touched[i] = 0;
       set_settle = SET_SETTLE;
+      service_on = 0;
+      service_since = FAR;
+      class_known = 0;
+      class_left = 0;
       settle_clear();
       first_clear();
+      service_clear();
       reset(0);
+    endfunction
+
+    function void service_clear();
+      service_turns_max = 0;
+      service_turns_queue = -1;
+      service_wait_max = 0;
+      service_wait_queue = -1;
+      service_judged = 0;
+    endfunction
+
+    // The bench turns the cycle bound on only where the interface's
+    // conditions for it hold (crd_ready high throughout).
+    function void service_start(longint cycle);
+      service_on = 1;
+      service_since = cycle;
+    endfunction
+
+    function void service_stop();
+      service_on = 0;
+      service_since = FAR;
     endfunction
 
     function void first_clear();
@@ -225,6 +291,8 @@ package ecs_model_pkg;
         port_bound[i] = 0;
         port_out[i] = 0;
       end
+      for (int i = 0; i < PORTS; i++) last_class[i] = -1;
+      state_write_last = -1;
       for (int i = 0; i < 4; i++) weight_reg[i] = 0;
       for (int i = 0; i < PROFILE_ENTRIES; i++) profile_reg[i] = 0;
       for (int i = 0; i < PROFILES; i++) stop_threshold[i] = 0;
@@ -252,6 +320,10 @@ package ecs_model_pkg;
         pointer[q] = 0;
         remaining[q] = 16'h0001;
         last_credit[q] = -FAR;
+        sure_since[q] = FAR;
+        state_change[q] = cycle;
+        service_turns[q] = 0;
+        service_broken[q] = 1;
         forbid_start[q][0] = FAR;
         forbid_end[q][0] = FAR;
         forbid_start[q][1] = FAR;
@@ -353,9 +425,25 @@ package ecs_model_pkg;
       return int'((cycle - origin) / REFILL_CYCLES);
     endfunction
 
+    // Lowest refill amount that the queue can earn now.
+    function longint gain_floor(int q);
+      if (stop[q] || stop_rate[q] || band[q] >= BANDS) return 0;
+      return (longint'(base_rate[q]) * min2(scale_latched[q], live_scale(q))) / 16;
+    endfunction
+
+    // Tokens of at least seven credits after every refill: a refill takes off
+    // no more than the tokens held at the write before, so the refill leaves
+    // at least min(depth, gain).
+    function void update_sure(int q);
+      longint floor = REFILL_CAP * CREDIT_BYTES;
+      if (gain_floor(q) < floor || bucket_depth[q] < floor) sure_since[q] = FAR;
+      else if (sure_since[q] == FAR) sure_since[q] = now;
+    endfunction
+
     function void update_rate(int q);
       longint value = rate_now(q);
       int slot;
+      update_sure(q);
       if (value > 0) tokens_rate_since[q] = 1;
       if (value != rate_value[q]) begin
         rate_old[q] = rate_value[q];
@@ -547,6 +635,7 @@ package ecs_model_pkg;
         if (entry_threshold(p * BANDS + b) <= depth) count++;
       end
       stopped = (depth >= stop_threshold[p]);
+      if (stopped != stop[q]) state_change[q] = now;
       if (stopped && !stop[q]) set_stop_timing(q, now + STOP_TO_PICK);
       if (!stopped && stop[q]) clear_stop_timing(q, now + STOP_TO_PICK);
       band[q] = count;
@@ -608,6 +697,7 @@ package ecs_model_pkg;
     endfunction
 
     function void write_bucket(int q, bit high, bit [31:0] data);
+      sure_since[q] = FAR;
       if (high) begin
         base_old[q] = max2(base_rate[q], (now < bucket_change[q] + BUCKET_MARGIN) ? base_old[q] : 0);
         depth_old[q] = max2(bucket_depth[q], (now < bucket_change[q] + BUCKET_MARGIN) ? depth_old[q] : 0);
@@ -639,6 +729,10 @@ package ecs_model_pkg;
 
     function void write_state(int q, bit [31:0] data);
       bit stopped = data[4];
+      if (stopped != stop[q]) begin
+        state_change[q] = now;
+        state_write_last = q;
+      end
       band[q] = data[3:0];
       scale_latched[q] = live_scale(q);
       if (!stopped && stop[q]) clear_stop_timing(q, now + 1);
@@ -659,6 +753,10 @@ package ecs_model_pkg;
     // cycles is answered before the second refill after the write.
     function void config_finished(longint cycle);
       now = cycle;
+      if (state_write_last >= 0) begin
+        state_change[state_write_last] = max2(state_change[state_write_last], cycle);
+        state_write_last = -1;
+      end
       if (tokens_write_queue >= 0) begin
         tokens_write_time[tokens_write_queue] = cycle;
         tokens_write_queue = -1;
@@ -942,6 +1040,100 @@ package ecs_model_pkg;
       end
     endfunction
 
+    // CLASS ORDER
+    // What the model knows of a queue at a pick that came no earlier than
+    // cycle earliest. A class is ready only when every pick condition is
+    // known to hold: its last credit is out of process, it is not stopped and
+    // has not changed state lately, every refill has loaded seven credits and
+    // fewer than seven were picked since the last one, and a source's demand
+    // has settled.
+    localparam int CLASS_OPEN = 0;
+    localparam int CLASS_READY = 1;
+    localparam int CLASS_BUSY = 2;
+
+    function int class_state(int q, longint earliest);
+      int recent = 0;
+      if (earliest < last_credit[q] - PICK_TO_OUTPUT + BUSY_MARGIN) return CLASS_BUSY;
+      if (stop[q] || earliest < state_change[q] + STATE_MARGIN) return CLASS_OPEN;
+      if (earliest < sure_since[q] + SURE_SETTLE) return CLASS_OPEN;
+
+      // The pick may see the allowance of a cycle or two before, so the
+      // window runs four cycles past one refill period.
+      for (int h = 0; h < HISTORY; h++) begin
+        if (out_time[q][h] - PICK_TO_OUTPUT >= earliest - REFILL_CYCLES - 4) recent++;
+      end
+      if (recent >= REFILL_CAP) return CLASS_OPEN;
+
+      for (int s = 0; s < SOURCES; s++) begin
+        int index = q * SOURCES + s;
+        if (balance[index] > 0 && positive_since[index] <= earliest - set_settle) return CLASS_READY;
+      end
+      return CLASS_OPEN;
+    endfunction
+
+    // The turn takes the first class after the port's last pick that meets
+    // the conditions, so no class between the two may be known ready.
+    function void check_class(int q);
+      int p = q / CLASSES;
+      int c = q % CLASSES;
+      int last = last_class[p];
+      int base = (last < 0) ? c : last;
+      bit between = (last >= 0);
+      longint latest = now - PICK_TO_OUTPUT;
+      longint earliest = latest - delay_now();
+      int state;
+
+      for (int k = 1; k <= CLASSES; k++) begin
+        int other = p * CLASSES + (base + k) % CLASSES;
+        if (other == q) begin
+          between = 0;
+          continue;
+        end
+        state = class_state(other, earliest);
+        if (state == CLASS_READY) begin
+          class_known++;
+          service_turns[other]++;
+          if (between) begin
+            fail($sformatf("credit of port %0d class %0d passes over class %0d, which met every pick condition (last pick of the port class %0d, pick in cycles %0d..%0d, last credit of class %0d in cycle %0d, recent credits of queue %0d (source@cycle)%s)",
+                           p, c, other % CLASSES, last, earliest, latest, other % CLASSES, last_credit[other], other, recent_credits(other)));
+          end
+        end else if (state == CLASS_OPEN) begin
+          if (between) class_left++;
+          service_turns[other] = 0;
+          service_broken[other] = 1;
+        end else if (between) begin
+          class_left++;
+        end
+      end
+      last_class[p] = c;
+
+      // class service: turns and cycles since the queue's last credit
+      if (service_on) begin
+        longint previous = last_credit[q] - PICK_TO_OUTPUT;
+        longint rate = port_reg[p][15:0];
+        if (service_turns[q] > service_turns_max) begin
+          service_turns_max = service_turns[q];
+          service_turns_queue = q;
+        end
+        state = class_state(q, earliest);
+        if (state == CLASS_READY && !service_broken[q] && previous >= service_since
+            && port_change[p] + CHANGE_MARGIN <= previous && rate > 0) begin
+          longint wait_cycles = earliest - (previous + BUSY_MARGIN);
+          service_judged++;
+          if (wait_cycles > service_wait_max) begin
+            service_wait_max = wait_cycles;
+            service_wait_queue = q;
+          end
+          if (wait_cycles > class_wait_bound(rate)) begin
+            fail($sformatf("queue %0d (port %0d class %0d) kept the pick conditions from cycle %0d and was picked in cycle %0d at the earliest, %0d cycles and %0d turns of its port later, at most %0d allowed at rate %0d",
+                           q, p, c, previous + BUSY_MARGIN, earliest, wait_cycles, service_turns[q], class_wait_bound(rate), rate));
+          end
+        end
+      end
+      service_turns[q] = 0;
+      service_broken[q] = 0;
+    endfunction
+
     function void check_port(int p);
       longint allowed = port_bound[p] + port_rate_bound(p) * (PORT_LAG - PICK_TO_OUTPUT) + 16 * 2 * CREDIT_BYTES;
       if (16 * CREDIT_BYTES * port_out[p] > allowed) begin
@@ -1003,6 +1195,7 @@ package ecs_model_pkg;
         check_round_robin(q, s);
       end
       check_stop(q);
+      check_class(q);
       if (first_request[q] >= 0 && first_pick[q] < 0) first_pick[q] = now - PICK_TO_OUTPUT - delay_now();
 
       port_out[p]++;

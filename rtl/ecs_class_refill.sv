@@ -13,7 +13,6 @@ module ecs_class_refill #(
   input  logic [15:0]                      take_port,     // picked port of this half
   input  logic [7:0]                       take_class,    // picked class, one-hot
   output logic [127:0]                     allowance_nz,
-  output logic [127:0]                     allowance_ahead, // nonzero two cycles on, as far as the refill reads go
 
   input  logic                             cfg_start,
   input  logic                             cfg_write,
@@ -69,34 +68,46 @@ module ecs_class_refill #(
     end
   end
 
-  // The port pick sees eligibility two cycles late. A queue whose refill read
-  // is in this cycle or the next has no allowance by then, so it is left out
-  // of that view, and a port whose only candidates are being refilled is not
-  // granted a turn that its class pick would waste.
-  logic [6:0] address_next;
+  // The allowance stays usable while the refill is in flight, because a
+  // queue that could not be picked in those cycles was passed over by the
+  // class round-robin at every turn of its port that fell into them. Picks
+  // up to two cycles after the read are charged at this refill. A pick in
+  // the cycle of the write comes off the allowance that the write loads, one
+  // cycle later, which is safe because the queue is then in flight, and it
+  // keeps the late pick out of the reload path.
+  logic       took_s3;
+  logic       s4_took;
+  logic [6:0] s4_address;
+  logic [127:0] charge;
 
-  assign address_next = address + 7'd1;
+  assign took_s3 = take_port[s3_address[6:3]] && take_class[s3_address[2:0]];
 
-  always_comb begin
-    for (int w = 0; w < 128; w++) begin
-      allowance_ahead[w] = allowance_nz[w] && !(reading && (address == 7'(w) || address_next == 7'(w)));
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s4_took <= 1'b0;
+    end else begin
+      s4_took <= s3_valid && took_s3;
     end
   end
 
-  // The allowance is cleared at the refill read and reloaded at the write
-  // three cycles later, so the queue cannot be picked in between. The credits
-  // of the period are then the value loaded from the stored tokens minus what
-  // was left at the read, and no count per queue is kept.
+  always_ff @(posedge clk) begin
+    s4_address <= s3_address;
+  end
+
+  always_comb begin
+    for (int w = 0; w < 128; w++) begin
+      charge[w] = take[w] || (s4_took && s4_address == 7'(w) && allowance_nz[w]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       allowance <= '0;
     end else begin
       for (int w = 0; w < 128; w++) begin
-        if (reading && address == 7'(w)) begin
-          allowance[w] <= 3'd0;
-        end else if (reload && s3_address == 7'(w)) begin
+        if (reload && s3_address == 7'(w)) begin
           allowance[w] <= reload_value;
-        end else if (take[w]) begin
+        end else if (charge[w]) begin
           allowance[w] <= allowance[w] - 3'd1;
         end
       end
@@ -128,6 +139,7 @@ module ecs_class_refill #(
   logic [2:0] s1_left;
   logic       s1_took;
   logic       s1_cfg;
+  logic       took_s1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -148,6 +160,8 @@ module ecs_class_refill #(
     s1_took    <= take_port[address[6:3]] && take_class[address[2:0]];
   end
 
+  assign took_s1 = take_port[s1_address[6:3]] && take_class[s1_address[2:0]];
+
   // STAGE 2: WORD REGISTERED, SCALE SELECTED
   logic [63:0] read_data;
   logic        s2_valid;
@@ -157,6 +171,7 @@ module ecs_class_refill #(
   logic [2:0]  s2_left;
   logic        s2_cfg;
   logic [7:0]  scale;
+  logic        took_s2;
 
   always_comb begin
     scale = '0;
@@ -184,13 +199,17 @@ module ecs_class_refill #(
     s2_address <= s1_address;
     s2_word    <= read_data;
     s2_scale   <= scale;
-    s2_left    <= s1_left - 3'(s1_took);
+    s2_left    <= s1_left - 3'(s1_took) - 3'(s1_valid && took_s1);
   end
+
+  assign took_s2 = take_port[s2_address[6:3]] && take_class[s2_address[2:0]];
 
   // STAGE 3: MULTIPLY, CREDITS TAKEN
   logic [23:0] tokens;
   logic [2:0]  loaded;
   logic [2:0]  picked;
+  logic [23:0] kept;
+  logic [23:0] kept_taken;
   logic [23:0] s3_kept;
   logic [19:0] s3_gain;
   logic [15:0] s3_depth;
@@ -199,6 +218,10 @@ module ecs_class_refill #(
   assign tokens = s2_word[23:0];
   assign loaded = tokens[23:12] != '0 ? 3'd7 : tokens[11:9];
   assign picked = loaded - s2_left;
+
+  // A pick in this cycle selects between two differences worked out ahead of it
+  assign kept       = tokens - {12'd0, picked, 9'd0};
+  assign kept_taken = kept - 24'd512;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -212,7 +235,7 @@ module ecs_class_refill #(
 
   always_ff @(posedge clk) begin
     s3_address <= s2_address;
-    s3_kept    <= tokens - {12'd0, picked, 9'd0};
+    s3_kept    <= s2_valid && took_s2 ? kept_taken : kept;
     s3_gain    <= 20'((24'(s2_word[47:32]) * 24'(s2_scale)) >> 4);
     s3_depth   <= s2_word[63:48];
   end
@@ -290,6 +313,10 @@ module ecs_class_refill #(
     !(reading && write_en && write_addr == address));
   take_with_allowance : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (take & ~allowance_nz) == '0);
+  write_take_in_flight : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    s4_took |-> !take[s4_address]);
+  window_take_covered : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    s2_valid && took_s2 |-> s2_left != 3'd0 && tokens >= {12'd0, picked + 3'd1, 9'd0});
   take_one_queue : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $onehot0(take));
   credits_within_loaded : assert property (@(posedge clk) disable iff (rst !== 1'b0)

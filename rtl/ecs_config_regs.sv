@@ -24,7 +24,7 @@ module ecs_config_regs #(
 );
 
   localparam int PE = PROFILE_ENTRIES;
-  localparam logic [31:0] BLOCK_ID = {16'h0EC5, 8'd1, 8'd3};   // design code, release 1.3
+  localparam logic [31:0] BLOCK_ID = {16'h0EC5, 8'd1, 8'd4};   // design code, release 1.4
 
   logic        pending;           // request seen, acked next cycle
   logic        write_now;

@@ -40,7 +40,6 @@ module ecs_shaper #(
   logic [2:0]        slots_free;
   logic [31:0][2:0]  class_last;   // class of the last pick of each port
   logic [255:0]      allowance_nz;
-  logic [255:0]      allowance_ahead;
   logic [31:0]       bucket_positive;
   logic [15:0]       bank_room;
   logic              slot_free;
@@ -61,7 +60,7 @@ module ecs_shaper #(
 
   always_comb begin
     for (int q = 0; q < 256; q++) begin
-      eligible[q] = !stop[q] && demand_any[q] && allowance_ahead[q] && !in_flight[q] && bucket_positive[q / 8] && bank_room[q / 16];
+      eligible[q] = !stop[q] && demand_any[q] && allowance_nz[q] && !in_flight[q] && bucket_positive[q / 8] && bank_room[q / 16];
     end
   end
 
@@ -282,7 +281,6 @@ module ecs_shaper #(
       .take_port     (take_port[16 * k +: 16]),
       .take_class    (take_class),
       .allowance_nz  (allowance_nz[128 * k +: 128]),
-      .allowance_ahead (allowance_ahead[128 * k +: 128]),
       .cfg_start     (refill_start[k]),
       .cfg_write     (cfg_write),
       .cfg_high      (cfg_addr[8]),

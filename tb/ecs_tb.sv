@@ -797,6 +797,7 @@ module ecs_tb;
     $display("request lanes: ready in %0d and %0d cycles, valid in %0d and %0d cycles",
              lane_ready_cycles[0], lane_ready_cycles[1], lane_offered[0], lane_offered[1]);
     if (status_checked > 0) $display("configuration status: %0d reads of 0x0F4 judged against the specification", status_checked);
+    $display("class order: %0d classes known eligible at a turn, %0d passed over and not judged", model.class_known, model.class_left);
     if (model.errors > 0) begin
       $display("%0d errors", model.errors);
       $display("BENCH FAIL");
@@ -1930,10 +1931,11 @@ module ecs_tb;
   // Every queue of the list starts from idle at once, without a ramp: the
   // generator sends to all of them from the same cycle. Until the half has
   // run for 2048 cycles after every queue has demand, the round-robin check
-  // takes FRESH_WAIT as its margin, and each queue's first pick must come
-  // within FRESH_WAIT cycles of its first request (interface, "Port rates").
-  task automatic fresh_start(int queue_list [$], string what);
+  // takes FRESH_SETTLE as its margin, and each queue's first pick must come
+  // within first_pick_bound cycles of its first request.
+  task automatic fresh_start(int queue_list [$], int rate, string what);
     longint start;
+    longint bound = first_pick_bound(rate);
     int busy;
     int worst = -1;
     int worst_queue = -1;
@@ -1944,7 +1946,7 @@ module ecs_tb;
     end
     model.first_clear();
     model.settle_clear();
-    model.set_settle = FRESH_WAIT;
+    model.set_settle = FRESH_SETTLE;
     active_queues = queue_list;
     generator_threshold = 6144;
     generator_min_bytes = 512;
@@ -1968,85 +1970,104 @@ module ecs_tb;
         fail($sformatf("bench: %s, queue %0d got no request", what, q));
       end else if (model.first_pick[q] < 0) begin
         fail($sformatf("%s: queue %0d not picked in the %0d cycles after its first request in cycle %0d, at most %0d allowed",
-                       what, q, cycle - model.first_request[q], model.first_request[q], FRESH_WAIT));
+                       what, q, cycle - model.first_request[q], model.first_request[q], bound));
       end else begin
         if (wait_cycles > worst) begin
           worst = int'(wait_cycles);
           worst_queue = q;
         end
-        if (wait_cycles > FRESH_WAIT) begin
+        if (wait_cycles > bound) begin
           fail($sformatf("%s: queue %0d first requested in cycle %0d and first picked in cycle %0d at the earliest, %0d cycles, at most %0d allowed",
-                         what, q, model.first_request[q], model.first_pick[q], wait_cycles, FRESH_WAIT));
+                         what, q, model.first_request[q], model.first_pick[q], wait_cycles, bound));
         end
       end
     end
-    $display("banks: %s, longest wait from a queue's first request to its first pick %0d cycles (queue %0d), longest that a request went unseen by the picks of its queue %0d cycles, bound %0d",
-             what, worst, worst_queue, unseen, FRESH_WAIT);
+    $display("banks: %s, longest wait from a queue's first request to its first pick %0d cycles (queue %0d), bound %0d; longest that a request went unseen by the picks of its queue %0d cycles, margin %0d",
+             what, worst, worst_queue, bound, unseen, FRESH_SETTLE);
   endtask
+
+  // Longest class wait since the last service_clear(), in port turns and in
+  // cycles. The model fails a wait over the bound as it happens; a stretch in
+  // which it could judge none fails here.
+  function automatic void report_service(string what, int rate);
+    $display("banks: %s, longest class wait %0d turns of its port (queue %0d) and %0d cycles (queue %0d), bound %0d cycles, %0d waits judged",
+             what, model.service_turns_max, model.service_turns_queue, model.service_wait_max, model.service_wait_queue,
+             class_wait_bound(rate), model.service_judged);
+    if (model.service_judged == 0) fail($sformatf("bench: %s, no class wait could be judged", what));
+  endfunction
 
   // ONE HALF AT PORT RATE
   // Every queue of ports 0 to 15 is kept backlogged with the south half idle,
   // so every completion goes through the north demand write port. The ports
   // run at 16 bytes a cycle (100G with the fabric speedup), then at 28 bytes
-  // a cycle, which is 0.875 credits a cycle for the half. Each rate starts
-  // with all 128 queues idle and then starting together.
+  // a cycle, which is 0.875 credits a cycle for the half, then at 4 bytes a
+  // cycle. Each rate drains the half at that rate, idles, and then starts all
+  // 128 queues together.
   task automatic test_half_ports();
-    int rates [2] = '{256, 448};
+    int rates [3] = '{256, 448, 64};
+    int port_depth = 4096;
     int queue_list [$];
     int short_cycles;
     longint window = 16384;
     longint port_before [PORTS / 2];
     longint port_credits [PORTS / 2];
-    longint gap_from [QUEUES];
-    longint longest_gap;
-    int gap_queue;
+    longint known_before;
     real expected;
     string figures;
 
-    watchdog_limit = cycle + 90000;
+    watchdog_limit = cycle + 250000;
 
     // neighbours in different banks
     for (int i = 0; i < QUEUES / 2; i++) queue_list.push_back(16 * (i % 8) + i / 8);
 
-    for (int p = 0; p < PORTS; p++) write_port(p, rates[0], 4096);
+    for (int p = 0; p < PORTS; p++) write_port(p, rates[0], port_depth);
     foreach (queue_list[i]) send_report(queue_list[i], 0);
     setup_buckets(queue_list, 4096, 16384);
+    model.service_start(cycle);
 
     foreach (rates[k]) begin
-      // Before each rate the half drains, at the first rate, what the earlier
-      // phases or the first rate left, and then idles, so that its port
-      // buckets and class tokens are full when the queues start together.
+      longint drain_cycles = 0;
+      longint idle_cycles;
+
+      // Drain what the earlier phases left at this rate, then idle until the
+      // port buckets and class tokens are full.
       generator = GEN_NONE;
       wait_lanes_idle();
       wait_depth_idle();
-      expect_drained(queue_list, 20000, $sformatf("one half before the start at %0d/16 B a cycle", rates[k]));
-      for (int p = 0; p < PORTS / 2; p++) write_port(p, rates[k], 4096);
+      for (int p = 0; p < PORTS / 2; p++) write_port(p, rates[k], port_depth);
       wait_depth_idle();
-      step(4 * REFILL_CYCLES + 88);
-      fresh_start(queue_list, $sformatf("fresh start of the 128 queues of ports 0 to 15 at %0d/16 B a cycle per port", rates[k]));
+      model.service_clear();
+      for (int p = 0; p < PORTS / 2; p++) begin
+        longint credits = CLASSES;
+        longint needed;
+        for (int c = 0; c < CLASSES; c++) credits += model.queue_total(p * CLASSES + c) / CREDIT_BYTES;
+        needed = credits * 16 * CREDIT_BYTES / rates[k];
+        if (needed > drain_cycles) drain_cycles = needed;
+      end
+      begin
+        longint start = cycle;
+        expect_drained(queue_list, int'(drain_cycles * 5 / 4 + 2000), $sformatf("one half drained at %0d/16 B a cycle", rates[k]));
+        $display("banks: one half drained at %0d/16 B a cycle per port in %0d cycles, %0d expected from the demand", rates[k], cycle - start, drain_cycles);
+      end
+      idle_cycles = (port_depth + 2 * CREDIT_BYTES) * 16 / rates[k];
+      if (idle_cycles < 4 * REFILL_CYCLES) idle_cycles = 4 * REFILL_CYCLES;
+      step(int'(idle_cycles) + 88);
+      fresh_start(queue_list, rates[k], $sformatf("fresh start of the 128 queues of ports 0 to 15 at %0d/16 B a cycle per port", rates[k]));
+      report_service($sformatf("one half at %0d/16 B a cycle per port, drain and fresh start", rates[k]), rates[k]);
 
       // measured window
       foreach (port_before[p]) port_before[p] = model.port_out[p];
+      known_before = model.class_known;
       model.settle_clear();
+      model.service_clear();
       short_cycles = 0;
       window_credits = 0;
       window_on = 1;
       window_start = cycle;
-      longest_gap = 0;
-      gap_queue = -1;
-      foreach (queue_list[i]) gap_from[queue_list[i]] = cycle;
       for (longint n = 0; n < window; n++) begin
         bit backlogged = 1;
         step(1);
-        foreach (queue_list[i]) begin
-          int q = queue_list[i];
-          if (!model.queue_has_demand(q)) backlogged = 0;
-          if (model.last_credit[q] == cycle) gap_from[q] = cycle;
-          else if (cycle - gap_from[q] > longest_gap) begin
-            longest_gap = cycle - gap_from[q];
-            gap_queue = q;
-          end
-        end
+        foreach (queue_list[i]) if (!model.queue_has_demand(queue_list[i])) backlogged = 0;
         if (!backlogged) short_cycles++;
       end
       window_on = 0;
@@ -2062,9 +2083,8 @@ module ecs_tb;
                rates[k], window_credits, window, real'(window_credits) / real'(window), expected, figures);
       $display("banks: one half at %0d/16 B a cycle per port, longest that a request went unseen by the picks of its queue in the window %0d cycles, margin %0d",
                rates[k], model.settle_needed, SET_SETTLE);
-      // printed, not judged: see tb/README.rst, "Known limits"
-      $display("banks: one half at %0d/16 B a cycle per port, longest time a backlogged queue went without a credit in the window %0d cycles (queue %0d, port %0d class %0d)",
-               rates[k], longest_gap, gap_queue, gap_queue / CLASSES, gap_queue % CLASSES);
+      report_service($sformatf("one half at %0d/16 B a cycle per port, window", rates[k]), rates[k]);
+      if (model.class_known == known_before) fail($sformatf("bench: one half at %0d/16 B a cycle per port, the class order could not be judged in the window", rates[k]));
       if (short_cycles > 0) begin
         fail($sformatf("bench: a queue of ports 0 to 15 was out of demand in %0d of %0d cycles, all must stay backlogged", short_cycles, window));
       end
@@ -2075,6 +2095,7 @@ module ecs_tb;
         end
       end
     end
+    model.service_stop();
 
     // The limits take in every nonzero balance of the run (about 870) and the
     // 153 queues that it has used.
@@ -2161,10 +2182,13 @@ module ecs_tb;
     end
 
     // completions piling up after an idle period with full port buckets
+    // Each half starts from idle at once, so requests may go unseen for the
+    // fresh-start settle of the interface.
     write_state(33, 0, 1);
     for (int p = 0; p < PORTS; p++) write_port(p, 256, 8192);
     wait_depth_idle();
     step(1200);
+    model.set_settle = FRESH_SETTLE;
     for (int q = 0; q < 128; q++) begin
       if (q == 33) continue;
       north.push_back(q);
@@ -2182,6 +2206,7 @@ module ecs_tb;
     end
     wait_lanes_idle();
     expect_drained(south, 20000, "south ports after idle");
+    model.set_settle = SET_SETTLE;
 
     quiesce_and_check(128, 32);
   endtask
@@ -2380,7 +2405,88 @@ module ecs_tb;
       expect_count("port 21 after idling with a full 4096-byte bucket", burst, 8, 10);
     end
 
+    test_refill_window();
     quiesce_and_check(64, 32);
+  endtask
+
+  // CREDITS IN THE CYCLES OF A REFILL
+  // One queue of each port runs without gain from written tokens, at port
+  // rates that differ, so its picks drift over every cycle of its refill
+  // period. 65535 tokens give exactly 127 credits wherever the picks fall.
+  // Then tokens of zero are written while the allowance stands: after the
+  // refill that takes the write, the queue takes nothing more.
+  task automatic test_refill_window();
+    int refill_queues [$];
+    longint taken_before [QUEUES];
+    longint finished [QUEUES];
+    longint start;
+    longint last_total;
+    longint total;
+    int rounds = 6;
+    int late;
+
+    watchdog_limit = cycle + 80000;
+    // Writes wait for the queue's refill, so every other port comes first.
+    for (int k = 0; k < PORTS; k++) begin
+      int p = 16 * (k / 16) + 2 * (k % 8) + (k % 16) / 8;
+      if (p == 20 || p == 21 || p == 24) continue;
+      refill_queues.push_back(p * CLASSES + 3);
+      write_port(p, 160 + 4 * p, 2048);
+    end
+    foreach (refill_queues[i]) send_report(refill_queues[i], 24'hffffff);
+    foreach (refill_queues[i]) begin
+      write_bucket(refill_queues[i], 0, 16'hffff);
+      write_tokens(refill_queues[i], 65535);
+    end
+    foreach (refill_queues[i]) begin
+      for (int n = 0; n < 4; n++) send_request(n % 2, refill_queues[i], (refill_queues[i] + 5 + n) % SOURCES, 65535);
+    end
+    wait_lanes_idle();
+    wait_depth_idle();
+    step(2 * REFILL_CYCLES);
+
+    // 127 credits from 65535 tokens
+    foreach (refill_queues[i]) taken_before[refill_queues[i]] = model.queue_out[refill_queues[i]];
+    foreach (refill_queues[i]) send_report(refill_queues[i], 0);
+    start = cycle;
+    last_total = -1;
+    total = 0;
+    while (total != last_total && cycle < start + 20000) begin
+      last_total = total;
+      step(4 * REFILL_CYCLES);
+      total = 0;
+      foreach (refill_queues[i]) total += model.queue_out[refill_queues[i]];
+    end
+    foreach (refill_queues[i]) begin
+      int q = refill_queues[i];
+      expect_count($sformatf("queue %0d without gain from 65535 written tokens", q), int'(model.queue_out[q] - taken_before[q]), 127, 127);
+    end
+    $display("shaping: %0d queues took 127 credits each from written tokens in %0d cycles", refill_queues.size(), cycle - start);
+
+    // zero tokens written while the allowance stands
+    late = 0;
+    for (int round = 0; round < rounds; round++) begin
+      foreach (refill_queues[i]) write_tokens(refill_queues[i], 65535);
+      wait_depth_idle();
+      step(REFILL_CYCLES + 16);
+      clear_log();
+      foreach (refill_queues[i]) write_tokens(refill_queues[i], 0);
+      wait_depth_idle();
+      foreach (refill_queues[i]) finished[refill_queues[i]] = model.tokens_write_time[refill_queues[i]];
+      step(4 * REFILL_CYCLES);
+      foreach (refill_queues[i]) begin
+        int q = refill_queues[i];
+        int count = logged_credits(q, finished[q] + REFILL_CYCLES + PICK_TO_OUTPUT + 8, cycle);
+        if (count > 0) begin
+          late++;
+          fail($sformatf("queue %0d took %0d credits from cycle %0d on, after zero tokens written (finished in cycle %0d) had been taken by a refill",
+                         q, count, first_credit(q, finished[q] + REFILL_CYCLES + PICK_TO_OUTPUT + 8), finished[q]));
+        end
+      end
+    end
+    $display("shaping: zero tokens written %0d times while the allowance stood, %0d queues took credits after it", rounds * refill_queues.size(), late);
+    foreach (refill_queues[i]) send_report(refill_queues[i], 24'hffffff);
+    wait_depth_idle();
   endtask
 
   // RANDOM TRAFFIC
