@@ -3,10 +3,13 @@ THREADS   := 4
 
 # RELEASES
 # rtl/, sim/, tb/, model/ and design.json hold the newest release. Release
-# 1.0 is built by the whole flow, and each later release is an ECO on the
-# routed database of the one before it. A change's folder under eco/ holds
-# the reverse patch that takes the sources back to the release before it.
-RELEASES := 1.0 1.1 1.2 1.3
+# 1.0 is built by the whole flow, and releases 1.1 to 1.3 are ECOs on the
+# routed database of the one before. Release 1.4 is built by the whole flow
+# again, on the frozen outline, pins and floorplan, because its change was
+# too large for an ECO. A change's folder under eco/ holds the reverse patch
+# that takes the sources back to the release before it.
+RELEASES := 1.0 1.1 1.2 1.3 1.4
+REBUILT  := 1.4
 LATEST   := $(lastword $(RELEASES))
 RELEASE  ?= $(LATEST)
 
@@ -26,6 +29,7 @@ endif
 ifneq ($(REVERSE_PATCHES),)
 SOURCE_DIR := $(BUILD_DIR)/source
 endif
+LAYOUT_ECO := $(if $(filter $(RELEASE),$(REBUILT)),,$(CHANGE_DIR))
 ifeq ($(filter $(RELEASE),$(RELEASES)),)
 $(error no release $(RELEASE); the releases are $(RELEASES))
 endif
@@ -137,6 +141,11 @@ ECO_EDITS          := $(BUILD_DIR)/eco/edits.txt
 ECO_SPARES         := $(wildcard $(CHANGE_DIR)/spares.txt)
 ECO_REPAIR         := $(if $(filter 1.1,$(RELEASE)),global-route,failing)
 
+# From release 1.4 the patch holds only the logic that differs, under names
+# of its own. A rebuilt release writes it only to size its change against
+# the layout of the release before (make patch-size).
+ECO_PATCH_MODE := $(if $(filter-out 1.1 1.2,$(RELEASE)),--minimal --prefix eco$(subst .,,$(RELEASE)))
+
 # A metal-only change brings its edit list, written by hand, and is routed
 # with every other net held (eco/README.rst).
 ECO_METAL      := $(wildcard $(CHANGE_DIR)/edits.txt)
@@ -155,9 +164,12 @@ $(BUILD_DIR)/eco/inputs.sha: $(BASE_FINAL_NETLIST) $(SYNTH_NETLIST) FORCE
 $(ECO_EDITS): $(BUILD_DIR)/eco/inputs.sha
 	python3 scripts/eco_patch.py --layout $(BASE_FINAL_NETLIST) --new $(SYNTH_NETLIST) \
 	  --registers $(CHANGE_DIR)/registers.txt --base-synth $(BASE_SYNTH) --inserted 'scan_out[*]' --lef $(STREAM_LEFS) \
-	  --liberty $(call slow_libs,$(LAYOUT_VT)) --out $@ > $(@D)/eco_patch.log 2>&1 || { tail -20 $(@D)/eco_patch.log; exit 1; }
+	  --liberty $(call slow_libs,$(LAYOUT_VT)) $(ECO_PATCH_MODE) --out $@ > $(@D)/eco_patch.log 2>&1 || { tail -20 $(@D)/eco_patch.log; exit 1; }
 	cat $(@D)/eco_patch.log
 	if [ -f $(CHANGE_DIR)/fixes.txt ]; then grep -v '^#' $(CHANGE_DIR)/fixes.txt >> $@; fi
+
+.PHONY: patch-size
+patch-size: $(ECO_EDITS)
 endif
 
 include tools/tools.mk
@@ -165,7 +177,7 @@ include tools/tools.mk
 # CHECKS
 # A release made by ECO is placed by no stage of its own, so its early check
 # reads its synthesis.
-early: $(if $(CHANGE_DIR),$(SYNTH_NETLIST),$(PLACED_DEF))
+early: $(if $(LAYOUT_ECO),$(SYNTH_NETLIST),$(PLACED_DEF))
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
 CHECK_FLOORPLAN = openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
@@ -204,7 +216,7 @@ $(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
 # later release's ECO added over the base layout. The legend runs in
 # klayout -z, because -zz crashes on drawing text, and without a
 # configuration file, which -z would rewrite on exit.
-PICTURE_BASE_DEF ?= $(if $(CHANGE_DIR),$(call build_dir,1.0)/final/$(DESIGN)_final.def)
+PICTURE_BASE_DEF ?= $(if $(LAYOUT_ECO),$(call build_dir,1.0)/final/$(DESIGN)_final.def)
 PICTURE_TCL    := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init scripts/layout_picture.tcl
 PICTURE_LEGEND := QT_QPA_PLATFORM=offscreen klayout -z -nc -rx
 
@@ -267,7 +279,7 @@ clock-report-bad: $(CHECK_DEF)
 # before it connect.
 USED_SPARES  = awk '$$1 == "connect" && $$2 ~ /^spare_/ { used[$$2] = 1 } $$1 == "rename" { delete used[$$2]; used[$$3] = 1 } \
   END { for (name in used) print name }' /dev/null $(SPARE_EDITS) | sort
-SPARE_EDITS := $(wildcard $(foreach release,$(filter-out $(call newer,$(RELEASE),$(RELEASES)),$(RELEASES)),$(call change_dir,$(release))/edits.txt))
+SPARE_EDITS := $(if $(LAYOUT_ECO),$(wildcard $(foreach release,$(filter-out $(call newer,$(RELEASE),$(RELEASES)),$(RELEASES)),$(call change_dir,$(release))/edits.txt)))
 
 spare-report: $(CHECK_DEF)
 	mkdir -p $(CHECKS_DIR)/spare
@@ -409,10 +421,11 @@ SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 function: $(SOURCE_STAMP)
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out build/signoff/function-$(RELEASE)
 
-# The newest release is checked on rtl/ and its synthesis, and release 1.0
-# through placement, from the reverse-patched sources, since every ECO goes
-# back to its layout.
-CI_STEPS      := function equivalence early reset-x reset-x-bad
+# The newest release is checked on rtl/ and its synthesis, and through
+# placement when it is built by the whole flow. Release 1.0 is checked
+# through placement from the reverse-patched sources, since the ECOs of 1.1
+# to 1.3 go back to its layout.
+CI_STEPS      := function equivalence early reset-x reset-x-bad $(if $(filter $(LATEST),$(REBUILT)),check-floorplan check-floorplan-bad)
 CI_BASE_STEPS := place equivalence early check-floorplan check-floorplan-bad
 
 ci:

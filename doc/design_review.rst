@@ -462,7 +462,149 @@ work for R6-3 found R6-10.
        its rate through its other classes. The interface picks the classes
        of a port in round-robin order.
      - serious
-     - None in 1.3, which changes metal only. The class pick needs an RTL
-       change and a new review. The bench prints the longest gap and does
-       not judge it.
-     - open; printed by ``banks``
+     - None in 1.3, which changes metal only. Fixed in release 1.4
+       (R7-1).
+     - ``banks``, judged from release 1.4
+
+Seventh review
+--------------
+
+After release 1.3 the repository was read again without a flow run
+(R7-1 to R7-7). The fix of R7-1 and its ECO plan were then read, before
+any layout edit, by a reviewer who had no part in them (R7-8 to R7-11).
+The layout work found R7-12 to R7-15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R7-1
+     - R6-10: a refill cleared the allowance for the three cycles after the
+       read. When a port's turns fell at a fixed phase of the 128-cycle
+       refill period, the class that the round-robin reached in those
+       cycles was passed over, and it was reached again one period later
+       in the same place (seven turns of a port at 28 B a cycle take
+       exactly 128 cycles).
+     - serious
+     - The allowance stays usable through the refill, and the refill
+       charges what was taken from it (specification, Release 1.4). The
+       longest wait at 28 B a cycle fell from 14,228 to 123 to 155 cycles.
+     - ``banks`` (class service judged at 4, 16 and 28 B a cycle, seeds 1
+       to 8), ``shaping`` (charge phases)
+   * - R7-2
+     - Escape: the model checked each credit's legality (stop, demand,
+       buckets) but never which class a port turn should take, so a
+       design that never served a class still passed. The gap was printed
+       and not judged.
+     - serious
+     - The model follows the interface's class order on its own: a credit
+       that passes over a class known to meet every pick condition fails.
+       Classes whose conditions the model cannot know for certain are left
+       out, as the testbench notes list.
+     - every run (class order check), ``banks``
+   * - R7-3
+     - The drain before each fresh start ran at 16 B a cycle because at
+       28 B it broke the 2,000-cycle starvation limit.
+     - minor
+     - Each phase drains at its own rate, with the limit judged.
+     - ``banks``
+   * - R7-4
+     - The first-pick bound after a fresh start was measured on 24 seeds
+       and did not hold below 16 B a cycle (1,022 cycles at rate 64).
+     - minor
+     - The interface derives it from the class service bound
+       (73728 / R + 528 cycles) with a measured demand delay of 256
+       cycles, and says that a fresh start of 128 queues does not keep
+       every condition of the bound, so the figure is also measured.
+     - ``banks`` at R = 64, 256 and 448
+   * - R7-5
+     - The ECO of release 1.1 copied each changed cone whole (4,208 cells)
+       and its repair added 455 cells.
+     - minor
+     - The patch script copies only gates without an equal laid-out net
+       (1,879 cells on the 1.1 change). For 1.4 it sizes the change at
+       4,039 cells; see R7-13 for why 1.4 was not made by ECO.
+     - ``make patch-size``, run 21
+   * - R7-6
+     - After 1.3 the farthest free NOR2 and AOI22 were 27.2 and 27.6 um
+       from a cell, above the 25 um of the spare plan.
+     - minor
+     - The spare stage adds clusters until every kind is within 25 um.
+     - ``make spare-report``, run 22
+   * - R7-7
+     - The ECO stop had been shown on a failing setup path only. The
+       interface's Queue pick paragraph held a stray line.
+     - minor
+     - ``eco-stop-hold-bad`` makes the 1.2 stage stop on a hold
+       uncertainty of 300 ps. The line is gone.
+     - run 21
+   * - R7-8
+     - The interface quoted 166 cycles for the demand delay of a fresh
+       start, while the fix gives up to 205 (seed 3), and the bench still
+       judged 640.
+     - minor
+     - The interface gives 205 over seeds 1 to 24, and the bench judges
+       256.
+     - ``banks``
+   * - R7-9
+     - The class service bound assumes that the port's pair has fewer than
+       three credits in process, which a fresh start of 128 queues breaks
+       in about 6% of the cycles, so the first-pick figure is not derived
+       in that case.
+     - minor
+     - The interface says that the figure is also measured there.
+     - ``banks``
+   * - R7-10
+     - A read of a demand word (space 2) holds the picks of its half, so a
+       stream of such reads stretches every turn, which the bound did not
+       name.
+     - minor
+     - The condition is added to the bound.
+     - not covered by a run of its own
+   * - R7-11
+     - The write-cycle pick steered the reloaded allowance of 128 queues
+       late in the cycle, on the class pick's path (not timed in the
+       review).
+     - minor
+     - Found in layout as R7-12.
+     - R7-12
+   * - R7-12
+     - With the write-cycle select in the reload path, the first ECO timing
+       of the patch was 754 ps short at SS, with 727 slew violations.
+     - serious
+     - A pick in the write cycle is charged one cycle later from two new
+       registers, while the queue is in flight.
+     - assertion ``write_take_in_flight``, ``shaping``, sign-off
+   * - R7-13
+     - The ECO on release 1.3 did not close. With every other net held as
+       fixed metal, 7,327 nets were to be routed and new cells' pins were
+       shut in. Routed with their neighbours free, the patch needed 2,618
+       repair cells (6,657 with the patch, 6.8% of the cells) and left
+       router markers.
+     - serious
+     - Release 1.4 is built by the whole flow again on the frozen outline,
+       pins and floorplan, as the change's plan allowed. The clock tree is
+       new, and the integration notes give the new port latencies.
+     - sign-off ``frozen`` (outline, pins, pin order, ports, M8 and M9),
+       run 22
+   * - R7-14
+     - The patch script first reused one leaf of the reset tree for every
+       new gate, which put 961 ps on one inverter.
+     - minor
+     - Among equal nets the script takes one of the root's old cone, then
+       the least loaded.
+     - run 21
+   * - R7-15
+     - Two of the hand-made mutants of the changed logic survive some
+       seeds: the port view with the refill mask restored (caught by
+       ``banks`` on seed 2, not seed 1), and the zero guard of the charge
+       removed (stopped by an RTL assertion, not by a bench check).
+     - minor
+     - Listed. The bench gets no check that would need the RTL's
+       internals.
+     - listed in the testbench notes

@@ -260,6 +260,70 @@ those of release 1.0.
 Release 1.2 changes only the identification value, to 0x0EC5_0102, and
 adds the spare cells. Release 1.3 adds the configuration status register
 (0x0F4), one flop and its decode, and sets the identification value to
-0x0EC5_0103, all built from spare cells in metal. ``rtl/`` holds the RTL of
-the newest release, and ``eco/`` holds the reverse patches that give those
-of 1.2, 1.1 and 1.0.
+0x0EC5_0103, all built from spare cells in metal. Release 1.4 corrects the
+class pick (sixth review, R6-10, and the seventh review) and sets the
+identification value to 0x0EC5_0104. ``rtl/`` holds the RTL of the newest
+release, and ``eco/`` holds the reverse patches that give those of 1.3,
+1.2, 1.1 and 1.0.
+
+Release 1.4
+-----------
+
+In release 1.3 a refill cleared the queue's allowance at the read of its
+bucket word and loaded the new one three cycles later, so the queue could
+not be picked in those cycles. When a port's turns came at a fixed phase of
+the 128-cycle refill period, a class whose refill covered the turn in which
+the round-robin reached it was passed over, and the next turn that reached
+it came exactly one period later, in the same place. At 28 bytes a cycle a
+port takes seven credits every 128 cycles, and eight classes then lock in
+that pattern, so one class of a port went 14,000 of 16,384 cycles without a
+credit. At 16 bytes a cycle eight turns take two periods, and at 4 bytes one
+turn takes one, so the same lock can occur at those rates.
+
+We remove the cause instead of changing the pick order. The allowance now
+stays in place through the refill, and the refill charges what was taken
+from it:
+
+- a pick in the cycle of the read, or one or two cycles after it, comes off
+  the old allowance and is charged at this refill (through the stage 2
+  count of credits left, and through a choice between two token
+  differences worked out in stage 2, so that the late pick signal only
+  drives a select);
+- a pick in the cycle of the write comes off the allowance that the write
+  loads. It is charged one cycle later from two new registers of each
+  engine (the pick and its word), which is safe because the queue is then
+  in flight, and it keeps the pick out of the reload path;
+- the port pick's view no longer leaves out queues under refill
+  (``allowance_ahead`` goes), because their allowance no longer drops.
+
+The class round-robin is unchanged. With no blind cycles left, every class
+that meets the pick conditions is reached within seven credits of its port,
+which the interface states with its bound in cycles. The 768 allowance
+registers (three bits for each of the 256 queues), the stage 2 and stage 3
+registers of both refill engines (six and 48) and the 32 registers of the
+port view change their next state, and 16 registers are added. Synthesis
+of the 1.4 RTL gives 83,116 cells with 18,506 registers, against 86,638
+cells and 18,490 registers for 1.3, because the refill masks of the port
+view go.
+
+The change was first made by ECO on the routed database of release 1.3,
+and that did not close (run 21, design review R7-13):
+
+- The patch script, which copies only the gates without an equal
+  laid-out net, gave 4,039 cells with the 16 registers, 4.1% of the 98,407
+  cells of the 1.3 layout. It rebuilds the next-state logic of every
+  allowance register, so the old logic (4,122 cells) is swept.
+- With every other net held as fixed metal, 7,327 nets had to be routed
+  and held metal shut in the pins of new cells.
+- Routed with their neighbours free, as releases 1.1 and 1.2 were, the
+  patch needed 2,618 repair cells at global route (6,657 cells with the
+  patch, 6.8%), and the router left markers after three calls.
+
+Release 1.4 is therefore built by the whole flow again from its RTL, on
+the frozen outline, pins and floorplan, with the scripts of release 1.0.
+The clock tree is new, so the latency at the port registers moves, and the
+integration notes give the new table and its change against 1.3. The spare
+clusters of the plan are added to the routed layout by the ECO stage with
+an empty edit list, and further clusters go where a kind would still be
+more than 25 um from a cell. Sign-off keeps the outline, the pin shapes and
+order, the ports and the M8 and M9 power mesh against release 1.3.

@@ -1,10 +1,11 @@
 ECO changes
 ===========
 
-Release 1.0 is built by the whole flow. Every later release is made by ECO
-on the routed database of the release before it, so that the clock tree,
+Release 1.0 is built by the whole flow. Releases 1.1 to 1.3 are made by
+ECO on the routed database of the release before, so that the clock tree,
 and with it the latency at the port registers that the neighbours time
-against, stays as it was. ``rtl/``, ``sim/``, ``tb/``, ``model/`` and
+against, stays as it was. Release 1.4 is built by the whole flow again, on
+the frozen outline, pins and floorplan (below). ``rtl/``, ``sim/``, ``tb/``, ``model/`` and
 ``design.json`` hold the newest release. Each change has a folder here,
 named after the release that it makes:
 
@@ -31,7 +32,7 @@ newer release are applied, newest first; the copy's ``design.json`` points
 at the copied files. The 1.0 sources made so equal those of its own commit,
 and the rebuilt layouts of 1.0 and 1.1 equal those of their releases.
 
-For a release after 1.0, in ``build/ecs-X.Y``:
+For a release made by ECO (1.1 to 1.3), in ``build/ecs-X.Y``:
 
 - the RTL is synthesized with the script of release 1.0;
 - ``scripts/eco_patch.py`` compares the final netlist of the release before
@@ -138,6 +139,31 @@ taken at its flop's output, since its nets below M5 lie three repeaters
 later, too late for the clear path. These nets are rerouted in full on M2 to
 M4 and their M5 wires go. Every layer from V5 up is unchanged, which
 sign-off proves with ``[frozen]`` ``base_layers`` and ``layers``.
+
+Release 1.4, built again
+------------------------
+
+Release 1.4 changes the allowance logic of all 256 queues, and the ECO
+on release 1.3 did not close, so it is built by the whole flow from its RTL
+on the frozen outline, pins and floorplan (``REBUILT`` in the Makefile). Its
+folder still holds the reverse patch to 1.3 and the register list, and its
+sign-off configuration keeps the outline, the pins, their order, the ports
+and the M8 and M9 power mesh against release 1.3's final DEF.
+
+``make patch-size`` writes the patch that an ECO would need, for the run
+record: ``scripts/eco_patch.py --minimal`` matches every net of the new
+synthesis in a changed register's cone to a laid-out net of equal value
+(confirmed on a second pattern set and on equal support) and copies only
+the gates without one. Among equal nets it takes one of the register's old
+cone, then the least loaded one, so that a buffered net such as a reset
+keeps its tree. Before writing the edit list it simulates the patched
+netlist again over a third pattern set at every register, macro input and
+output. New cells and nets are named ``eco14_cell_N`` and ``eco14_net_N``.
+
+After routing, the ECO stage with an empty edit list adds the spare
+clusters of release 1.2's plan (``spares.txt`` of that folder), and then
+adds clusters where a kind is still more than the plan's cover (25 um)
+from a placed cell, measured as the spare report does, until none is.
 
 Spare cells
 -----------

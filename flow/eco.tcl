@@ -63,6 +63,116 @@ foreach net [$block getNets] {
 }
 puts "ECO start: [dict size $start_cells] cells, [dict size $start_nets] nets"
 
+# SPARE COVER
+# Each spare kind must lie within the cover distance of every placed
+# standard cell, counting free spares only. The distance is that of
+# scripts/spare_report.tcl: Manhattan, between cell centres, which are kept
+# doubled in DBU. Used spares count neither as cells nor as spares.
+proc spare_kind {master} {
+  if {[regexp {^(.+?)xp?[0-9]+[a-z]*_ASAP7_75t_(?:R|L|SL)$} $master -> kind]} { return $kind }
+  return $master
+}
+
+# The farthest cell from the spares of one kind. A square of cells whose
+# farthest corner lies nearer to a spare than the worst cell found so far
+# is not searched cell by cell.
+proc farthest_cell {squares spares} {
+  set order {}
+  dict for {key square} $squares {
+    lassign [dict get $square box] x0 y0 x1 y1
+    set upper -1
+    foreach {sx sy -} $spares {
+      set distance [expr {max(abs($sx - $x0), abs($sx - $x1)) + max(abs($sy - $y0), abs($sy - $y1))}]
+      if {$upper < 0 || $distance < $upper} { set upper $distance }
+    }
+    lappend order [list $key $upper]
+  }
+  lassign {-1 {} {}} worst worst_cell worst_spare
+  foreach entry [lsort -integer -decreasing -index 1 $order] {
+    lassign $entry key upper
+    if {$upper <= $worst} break
+    lassign [dict get $squares $key box] x0 y0 x1 y1
+    set near {}
+    foreach {sx sy spare} $spares {
+      if {max(0, $x0 - $sx, $sx - $x1) + max(0, $y0 - $sy, $sy - $y1) <= $upper} { lappend near $sx $sy $spare }
+    }
+    foreach {x y name} [dict get $squares $key cells] {
+      set best -1
+      foreach {sx sy spare} $near {
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$best < 0 || $distance < $best} {
+          set best $distance
+          set nearest $spare
+        }
+      }
+      if {$best > $worst} {
+        set worst $best
+        set worst_cell [list $name $x $y]
+        set worst_spare $nearest
+      }
+    }
+  }
+  list $worst $worst_cell $worst_spare
+}
+
+# Farthest distance of each kind: kind, then distance, cell and spare
+proc spare_cover {used} {
+  set size [expr {10 * [$::block getDbUnitsPerMicron]}]
+  set squares {}
+  set spares {}
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || ![$inst isPlaced]} continue
+    set name [$inst getName]
+    if {[dict exists $used $name]} continue
+    set box [$inst getBBox]
+    set x [expr {[$box xMin] + [$box xMax]}]
+    set y [expr {[$box yMin] + [$box yMax]}]
+    if {[string match spare_* $name]} {
+      dict lappend spares [spare_kind [$master getName]] $x $y $name
+      continue
+    }
+    set key [expr {$x / $size}],[expr {$y / $size}]
+    if {[dict exists $squares $key]} {
+      lassign [dict get $squares $key box] x0 y0 x1 y1
+      dict set squares $key box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+      dict with squares $key { lappend cells $x $y $name }
+    } else {
+      dict set squares $key [dict create box [list $x $y $x $y] cells [list $x $y $name]]
+    }
+  }
+  set result {}
+  foreach kind [lsort [dict keys $spares]] {
+    dict set result $kind [farthest_cell $squares [dict get $spares $kind]]
+  }
+  return $result
+}
+
+proc cover_microns {distance} { format %.2f [expr {$distance / 2.0 / [$::block getDbUnitsPerMicron]}] }
+
+set spare_plan [expr {[info exists ::env(ECO_SPARE_PLAN)] ? $::env(ECO_SPARE_PLAN) : ""}]
+if {$spare_plan ne ""} {
+  set plan_kinds {}
+  set channel [open $spare_plan]
+  while {[gets $channel line] >= 0} {
+    set words [regexp -inline -all {\S+} [lindex [split $line "#"] 0]]
+    switch [lindex $words 0] {
+      cell { lappend plan_kinds [lrange $words 1 3] }
+      cover { set cover_limit [expr {round(2 * [lindex $words 1] * [$block getDbUnitsPerMicron])}] }
+    }
+  }
+  close $channel
+  set used_spares {}
+  set channel [open $::env(ECO_SPARES_USED)]
+  foreach name [regexp -inline -all {\S+} [read $channel]] { dict set used_spares $name 1 }
+  close $channel
+  foreach name [dict keys $used_spares] { find_object Inst $name }
+  set cover_before [spare_cover $used_spares]
+  dict for {kind entry} $cover_before {
+    puts "ECO cover before: $kind [cover_microns [lindex $entry 0]] um, [lindex $entry 1 0] to [lindex $entry 2]"
+  }
+}
+
 global_route -start_incremental
 remove_fillers
 
@@ -81,10 +191,12 @@ while {[gets $channel line] >= 0} {
     cell {
       lassign $words - name master
       set inst [odb::dbInst_create $block [find_master $master] $name]
+      if {$inst eq "NULL"} { error "a cell named $name exists already" }
       lappend new_cells $inst
     }
     net {
-      odb::dbNet_create $block [lindex $words 1]
+      set net [odb::dbNet_create $block [lindex $words 1]]
+      if {$net eq "NULL"} { error "a net named [lindex $words 1] exists already" }
     }
     connect {
       lassign $words - name pin net
@@ -492,6 +604,79 @@ foreach inst [$block getInsts] {
   if {[is_kept $inst]} { $inst setPlacementStatus LOCKED }
 }
 detailed_placement
+
+# New clusters for cover
+# A cluster goes at the farthest cell of each kind beyond the cover distance,
+# unless one placed in the same round lies within it. Placement may move its
+# cells, so the cover is measured again after each round.
+proc add_cluster {cluster x y kinds} {
+  set tie [odb::dbInst_create $::block [find_master TIELOx1_ASAP7_75t_R] ${cluster}_tielo]
+  set tie_net [odb::dbNet_create $::block ${cluster}_tie0]
+  [$tie findITerm L] connect $tie_net
+  set members [list $tie]
+  foreach kind $kinds {
+    lassign $kind label master count
+    for {set copy 1} {$copy <= $count} {incr copy} {
+      set inst [odb::dbInst_create $::block [find_master $master] ${cluster}_${label}_$copy]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+          $iterm connect $tie_net
+        }
+      }
+      lappend members $inst
+    }
+  }
+  set width 0
+  foreach inst $members { incr width [[$inst getMaster] getWidth] }
+  set offset [expr {$x - $width / 2}]
+  foreach inst $members {
+    $inst setLocation $offset [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    incr offset [[$inst getMaster] getWidth]
+  }
+  return $members
+}
+
+if {$spare_plan ne ""} {
+  set next_cluster 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_c(\d+)_} [$inst getName] -> number]} {
+      set next_cluster [expr {max($next_cluster, [scan $number %d] + 1)}]
+    }
+  }
+  for {set round 1} {1} {incr round} {
+    set cover_after [spare_cover $used_spares]
+    set beyond {}
+    dict for {kind entry} $cover_after {
+      if {[lindex $entry 0] > $cover_limit} { lappend beyond [concat $kind $entry] }
+    }
+    if {![llength $beyond]} break
+    if {$round > 4} { error "spare cover beyond [cover_microns $cover_limit] um after 4 rounds: $beyond" }
+    foreach inst [$block getInsts] {
+      if {[$inst isPlaced] && ![is_fill $inst]} { $inst setPlacementStatus LOCKED }
+    }
+    set sites {}
+    foreach entry [lsort -integer -decreasing -index 1 $beyond] {
+      lassign $entry kind distance cell
+      lassign $cell name x y
+      set taken 0
+      foreach site $sites {
+        if {abs([lindex $site 0] - $x) + abs([lindex $site 1] - $y) <= $cover_limit} { set taken 1 }
+      }
+      if {$taken} continue
+      lappend sites [list $x $y]
+      set cluster [format spare_c%03d $next_cluster]
+      incr next_cluster
+      lappend spares {*}[add_cluster $cluster [expr {$x / 2}] [expr {$y / 2}] $plan_kinds]
+      puts "ECO cover: $cluster at $name for $kind, [cover_microns $distance] um from the nearest free one"
+    }
+    detailed_placement
+  }
+  dict for {kind entry} $cover_after {
+    puts "ECO cover after: $kind [cover_microns [lindex $entry 0]] um, [lindex $entry 1 0] to [lindex $entry 2]"
+  }
+}
+
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![is_fill $inst]} { $inst setPlacementStatus PLACED }
 }
@@ -629,6 +814,12 @@ puts $channel "nets_rerouted $rerouted"
 puts $channel "nets_new $new_nets"
 puts $channel "repair_cells $repair_cells"
 puts $channel "spare_cells [llength $spares]"
+if {$spare_plan ne ""} {
+  dict for {kind entry} $cover_after {
+    set before [expr {[dict exists $cover_before $kind] ? [cover_microns [lindex [dict get $cover_before $kind] 0]] : "none"}]
+    puts $channel "spare_cover $kind $before [cover_microns [lindex $entry 0]]"
+  }
+}
 puts $channel "run_time_s [expr {[clock seconds] - $started}]"
 close $channel
 timing_summary $report_dir/eco_summary.txt

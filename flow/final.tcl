@@ -8,7 +8,8 @@ file mkdir $report_dir
 define_corners slow fast
 foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
-read_db $db(route)
+# A rebuilt release gains its spare cells after routing, in a stage of its own
+read_db [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : $db(route)}]
 
 # WRITE
 # Extraction drops the router's patches, so the views are written first.
