@@ -51,10 +51,12 @@ $(PLACED_DB) $(PLACED_DEF) $(PLACED_NETLIST) &: $(BUILD_DIR)/place/inputs.sha
 	cat $(@D)/reports/summary.txt
 
 # CLOCK TREE, ROUTING AND FINAL VIEWS
-# Not part of CI: these run by hand once the placement is current. A later
-# release takes the routed database of 1.0 through the ECO stage in place of
-# the tree and routing.
-ifndef CHANGE_DIR
+# Not part of CI: these run by hand once the placement is current. A release
+# made by ECO takes the routed database of the release before through the
+# ECO stage in place of the tree and routing.
+FINAL_INPUT := $(ROUTED_DB)
+
+ifndef LAYOUT_ECO
 $(BUILD_DIR)/cts/inputs.sha: $(PLACED_DB) FORCE
 	$(call hash_inputs,$(PLACED_DB) flow/cts.tcl flow/clock_procs.tcl $(FLOW_SDC) $(SETTINGS),$(TOOL_VERSIONS) $(THREADS))
 
@@ -68,6 +70,24 @@ $(BUILD_DIR)/route/inputs.sha: $(CTS_DB) FORCE
 $(ROUTED_DB): $(BUILD_DIR)/route/inputs.sha
 	$(LAYPNR) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
 	cat $(@D)/reports/summary_global_route.txt $(@D)/reports/summary.txt
+
+# A rebuilt release gets the spare clusters of release 1.2's plan on its
+# routed layout, by the ECO stage with an empty edit list, and new clusters
+# where a kind is still beyond the plan's cover.
+ifdef CHANGE_DIR
+REBUILT_SPARES := eco/release_1_2/spares.txt
+FINAL_INPUT    := $(BUILD_DIR)/spares/$(DESIGN)_spares.odb
+
+$(BUILD_DIR)/spares/inputs.sha: $(ROUTED_DB) FORCE
+	$(call hash_inputs,$(ROUTED_DB) flow/eco.tcl flow/clock_procs.tcl $(FLOW_SDC) $(SETTINGS) $(REBUILT_SPARES),$(TOOL_VERSIONS) $(THREADS))
+
+$(FINAL_INPUT): $(BUILD_DIR)/spares/inputs.sha
+	rm -rf $(@D)/eco && mkdir -p $(@D)/eco && touch $(@D)/eco/edits.txt $(@D)/eco/spares_used.txt
+	ECO_BASE=$(ROUTED_DB) ECO_DIR=$(@D)/eco ECO_OUT=$@ ECO_SPARES=$(REBUILT_SPARES) ECO_SPARE_PLAN=$(REBUILT_SPARES) \
+	  ECO_SPARES_USED=$(@D)/eco/spares_used.txt ECO_REPAIR=failing $(LAYPNR) flow/eco.tcl > $(@D)/spares.log 2>&1 \
+	  || { tail -20 $(@D)/spares.log; exit 1; }
+	cat $(@D)/eco/reports/eco_summary.txt
+endif
 else ifdef ECO_METAL
 $(BUILD_DIR)/route/inputs.sha: $(ECO_METAL) $(BASE_FINAL_DB) $(BASE_FINAL_DEF) FORCE
 	$(call hash_inputs,$(ECO_METAL) $(BASE_FINAL_DB) $(BASE_FINAL_DEF) $(METAL_ECO_FLOW) $(FLOW_SDC) $(SETTINGS),$(TOOL_VERSIONS) $(THREADS))
@@ -86,20 +106,23 @@ $(ROUTED_DB): $(BUILD_DIR)/route/inputs.sha
 	cat $(ECO_DIR)/reports/eco_summary.txt
 else
 $(BUILD_DIR)/route/inputs.sha: $(ECO_EDITS) FORCE
-	$(call hash_inputs,$(ECO_EDITS) $(BASE_FINAL_DB) flow/eco.tcl flow/clock_procs.tcl $(FLOW_SDC) $(SETTINGS) $(ECO_SPARES),$(TOOL_VERSIONS) $(THREADS) $(ECO_REPAIR))
+	$(call hash_inputs,$(ECO_EDITS) $(BASE_FINAL_DB) flow/eco.tcl flow/clock_procs.tcl $(FLOW_SDC) $(SETTINGS) $(ECO_SPARES) \
+	  $(if $(SPARE_PLAN),$(SPARE_PLAN) $(SPARE_EDITS)),$(TOOL_VERSIONS) $(THREADS) $(ECO_REPAIR))
 
 $(ROUTED_DB): $(BUILD_DIR)/route/inputs.sha
+	$(if $(SPARE_PLAN),$(USED_SPARES) > $(dir $(ECO_EDITS))spares_used.txt)
 	ECO_BASE=$(BASE_FINAL_DB) ECO_DIR=$(dir $(ECO_EDITS)) ECO_OUT=$@ ECO_SPARES=$(ECO_SPARES) ECO_REPAIR=$(ECO_REPAIR) \
+	  $(if $(SPARE_PLAN),ECO_SPARE_PLAN=$(SPARE_PLAN) ECO_SPARES_USED=$(dir $(ECO_EDITS))spares_used.txt ECO_PREFIX=$(ECO_PREFIX)) \
 	  $(LAYPNR) flow/eco.tcl > $(@D)/eco.log 2>&1 \
 	  || { tail -20 $(@D)/eco.log; exit 1; }
 	cat $(dir $(ECO_EDITS))reports/eco_summary.txt
 endif
 
-$(BUILD_DIR)/final/inputs.sha: $(ROUTED_DB) FORCE
-	$(call hash_inputs,$(ROUTED_DB) flow/final.tcl flow/clock_procs.tcl $(FUNC_SDC) $(SETTINGS),$(TOOL_VERSIONS) $(THREADS))
+$(BUILD_DIR)/final/inputs.sha: $(FINAL_INPUT) FORCE
+	$(call hash_inputs,$(FINAL_INPUT) flow/final.tcl flow/clock_procs.tcl $(FUNC_SDC) $(SETTINGS),$(TOOL_VERSIONS) $(THREADS))
 
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(BUILD_DIR)/final/inputs.sha
-	$(LAYPNR) flow/final.tcl > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }
+	FINAL_SOURCE=$(FINAL_INPUT) $(LAYPNR) flow/final.tcl > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }
 	cat $(@D)/reports/latency.rpt $(@D)/reports/summary.txt
 
 # EQUIVALENCE
@@ -109,7 +132,7 @@ EQCHECK_DIR := $(shell mkdir -p $(BUILD_DIR)/eqcheck && realpath $(BUILD_DIR)/eq
 
 # A release made by ECO has no placement of its own, so its synthesis is
 # proved against its RTL.
-EQ_NETLIST := $(if $(CHANGE_DIR),$(SYNTH_NETLIST),$(PLACED_NETLIST))
+EQ_NETLIST := $(if $(LAYOUT_ECO),$(SYNTH_NETLIST),$(PLACED_NETLIST))
 
 $(BUILD_DIR)/eqcheck/inputs.sha: $(EQ_NETLIST) $(SYNTH_NETLIST) FORCE
 	$(call hash_inputs,$(EQ_NETLIST) $(RTL) $(BUILD_DIR)/synth/stages/ladder.txt tools/eqcheck_job.py,$(TOOL_VERSIONS) $(THREADS))
@@ -170,9 +193,9 @@ simulate_xreset = poppy sim -f $(1)/files.f --top ecs_xreset_tb --seed 1 --threa
 # Only the bad twin sets ECO_SDC. A stray one in the shell is dropped, so it
 # can't change the constraints of a real build.
 unexport ECO_SDC
-.PHONY: eco-stop-bad
+.PHONY: eco-stop-bad eco-stop-hold-bad
 
-ifeq ($(ECO_REPAIR)$(ECO_METAL),failing)
+ifeq ($(ECO_REPAIR)$(ECO_METAL)$(if $(LAYOUT_ECO),,rebuilt),failing)
 ECO_STOP_DIR    := $(BUILD_DIR)/checks/bad/eco_stop
 ECO_STOP_PERIOD := 900
 
@@ -200,9 +223,37 @@ eco-stop-bad: $(ECO_EDITS) $(BASE_FINAL_DB)
 	  END { if (worst == "" || worst >= 0) exit 1; print "worst setup path " path ", slack " worst " ps" }' \
 	  $(ECO_STOP_DIR)/reports/setup_slow.rpt || { echo "no failing path in the setup report"; exit 1; }
 	@echo "the ECO stage stopped on the failing path, as it must"
+
+# With 300 ps of hold uncertainty in place of 8 ps, hold must fail at the fast
+# corner after routing while setup is unchanged. The stage must then stop for
+# hold alone, delete its database and name the failing hold path.
+ECO_HOLD_DIR         := $(BUILD_DIR)/checks/bad/eco_hold
+ECO_HOLD_UNCERTAINTY := 300
+
+eco-stop-hold-bad: $(ECO_EDITS) $(BASE_FINAL_DB)
+	rm -rf $(ECO_HOLD_DIR) && mkdir -p $(ECO_HOLD_DIR)
+	cp constraints/ecs_flow.sdc $(ECO_HOLD_DIR)/ecs_flow.sdc
+	echo 'set_clock_uncertainty -hold $(ECO_HOLD_UNCERTAINTY) [get_clocks clk]' >> $(ECO_HOLD_DIR)/ecs_flow.sdc
+	cp $(ECO_EDITS) $(ECO_HOLD_DIR)/edits.txt
+	@if ECO_BASE=$(BASE_FINAL_DB) ECO_DIR=$(ECO_HOLD_DIR) ECO_OUT=$(ECO_HOLD_DIR)/$(DESIGN)_route.odb ECO_SPARES=$(ECO_SPARES) \
+	    ECO_REPAIR=$(ECO_REPAIR) ECO_SDC=$(ECO_HOLD_DIR)/ecs_flow.sdc $(LAYPNR) flow/eco.tcl > $(ECO_HOLD_DIR)/eco.log 2>&1; then \
+	  echo "the ECO stage passed a hold uncertainty of $(ECO_HOLD_UNCERTAINTY) ps"; exit 1; \
+	fi
+	@grep '^ECO timing' $(ECO_HOLD_DIR)/eco.log || true
+	@grep -E 'ECO: hold at fast \([-0-9.]+ ps\) fails after routing' $(ECO_HOLD_DIR)/eco.log \
+	  || { tail -20 $(ECO_HOLD_DIR)/eco.log; echo "the ECO stage did not stop for hold alone"; exit 1; }
+	@if [ -e $(ECO_HOLD_DIR)/$(DESIGN)_route.odb ]; then echo "the ECO stage stopped but kept its database"; exit 1; fi
+	@awk '/^Startpoint:/ { start = $$2 } /^Endpoint:/ { end = $$2 } \
+	  / slack \(/ && (worst == "" || $$1 < worst) { worst = $$1; path = start " to " end } \
+	  END { if (worst == "" || worst >= 0) exit 1; print "worst hold path " path ", slack " worst " ps" }' \
+	  $(ECO_HOLD_DIR)/reports/hold_fast.rpt || { echo "no failing path in the hold report"; exit 1; }
+	@echo "the ECO stage stopped on the failing hold path, as it must"
 else
 # Release 1.0 and 1.1 have no such stop, and the metal-only stage of 1.3
 # reads a hand-written edit list, whose stop was met in its development.
 eco-stop-bad:
+	@echo "release $(RELEASE) has no cell-adding ECO stage that stops on a failing path"; exit 1
+
+eco-stop-hold-bad:
 	@echo "release $(RELEASE) has no cell-adding ECO stage that stops on a failing path"; exit 1
 endif
