@@ -30,6 +30,7 @@ ifneq ($(REVERSE_PATCHES),)
 SOURCE_DIR := $(BUILD_DIR)/source
 endif
 LAYOUT_ECO := $(if $(filter $(RELEASE),$(REBUILT)),,$(CHANGE_DIR))
+FROZEN_PINS := $(if $(filter $(RELEASE),$(REBUILT)),$(BUILD_DIR)/floorplan/frozen_pins.def)
 ifeq ($(filter $(RELEASE),$(RELEASES)),)
 $(error no release $(RELEASE); the releases are $(RELEASES))
 endif
@@ -170,6 +171,22 @@ $(ECO_EDITS): $(BUILD_DIR)/eco/inputs.sha
 
 .PHONY: patch-size
 patch-size: $(ECO_EDITS)
+endif
+
+# FROZEN PINS
+# A rebuilt release places its pins as release 1.0 did, from the pin
+# section of that release's floorplan.
+ifdef FROZEN_PINS
+FROZEN_PINS_SOURCE := $(call build_dir,1.0)/floorplan/$(DESIGN)_floorplan.def
+
+$(FROZEN_PINS_SOURCE): FORCE
+	$(MAKE) --no-print-directory RELEASE=1.0 $@
+
+$(FROZEN_PINS): $(FROZEN_PINS_SOURCE)
+	mkdir -p $(@D)
+	awk '/^(VERSION|DIVIDERCHAR|BUSBITCHARS|DESIGN|UNITS|DIEAREA) / { print; next } /^PINS / { pins = 1 } pins { print } \
+	  /^END PINS/ { pins = 0 } END { print "END DESIGN" }' $< > $@
+	@grep -q '^END PINS' $@ || { echo "no pin section in $<"; exit 1; }
 endif
 
 include tools/tools.mk

@@ -158,12 +158,18 @@ set south_pins [lsearch -all -inline -not -exact $south_pins $pins(clock)]
 set band [format "%.3f-%.3f" [expr {$band_low + $floorplan(halo)}] [expr {$band_high - $floorplan(halo)}]]
 set gap [format "%.3f-%.3f" [expr {$centre_x - $half_gap + 1}] [expr {$centre_x + $half_gap - 1}]]
 
-place_pin -pin_name $pins(clock) -layer [lindex $pins(ver_layers) 0] \
-  -location [list $centre_x 0] -force_to_die_boundary
-set_io_pin_constraint -pin_names [ports_like $pins(west)] -region left:$band
-set_io_pin_constraint -pin_names [ports_like $pins(east)] -region right:$band
-set_io_pin_constraint -pin_names $south_pins -region bottom:$gap
-place_pins -hor_layers $pins(hor_layers) -ver_layers $pins(ver_layers)
+# A release built again after the freeze takes the pins of release 1.0,
+# since the pin placer would choose their order again from the new netlist.
+if {[info exists ::env(FLOORPLAN_PINS)]} {
+  read_def -floorplan_initialize $::env(FLOORPLAN_PINS)
+} else {
+  place_pin -pin_name $pins(clock) -layer [lindex $pins(ver_layers) 0] \
+    -location [list $centre_x 0] -force_to_die_boundary
+  set_io_pin_constraint -pin_names [ports_like $pins(west)] -region left:$band
+  set_io_pin_constraint -pin_names [ports_like $pins(east)] -region right:$band
+  set_io_pin_constraint -pin_names $south_pins -region bottom:$gap
+  place_pins -hor_layers $pins(hor_layers) -ver_layers $pins(ver_layers)
+}
 
 # WRITE
 file mkdir [file dirname $db(floorplan)]
