@@ -24,11 +24,12 @@ $(SYNTH_NETLIST): $(BUILD_DIR)/synth/inputs.sha
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own.
-$(BUILD_DIR)/floorplan/inputs.sha: $(SYNTH_NETLIST) FORCE
-	$(call hash_inputs,$(SYNTH_NETLIST) flow/floorplan.tcl $(SETTINGS),$(TOOL_VERSIONS) $(THREADS))
+$(BUILD_DIR)/floorplan/inputs.sha: $(SYNTH_NETLIST) $(FROZEN_PINS) FORCE
+	$(call hash_inputs,$(SYNTH_NETLIST) flow/floorplan.tcl $(SETTINGS) $(FROZEN_PINS),$(TOOL_VERSIONS) $(THREADS))
 
 $(FLOORPLAN_DB) $(FLOORPLAN_DEF) &: $(BUILD_DIR)/floorplan/inputs.sha
-	$(LAYPNR) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
+	$(if $(FROZEN_PINS),FLOORPLAN_PINS=$(FROZEN_PINS)) $(LAYPNR) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 \
+	  || { tail -20 $(@D)/floorplan.log; exit 1; }
 
 $(BUILD_DIR)/scan/inputs.sha: $(FLOORPLAN_DB) FORCE
 	$(call hash_inputs,$(FLOORPLAN_DB) flow/scan_swap.tcl $(SETTINGS),$(TOOL_VERSIONS) $(THREADS))
