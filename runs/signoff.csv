@@ -67,3 +67,20 @@ ecs-1.3,setup_slack_ns,0.03534
 ecs-1.3,synth_cells,86618
 ecs-1.3,timed_endpoints,77542
 ecs-1.3,wire_length_um,790952
+ecs-1.4,bench_credits_per_cycle,1
+ecs-1.4,bench_credits_per_cycle_single,1
+ecs-1.4,bench_credits_per_cycle_uniform,1
+ecs-1.4,bench_cycles,23872
+ecs-1.4,bench_requests_per_cycle_uniform,1.2551
+ecs-1.4,cell_area_um2,14636.6
+ecs-1.4,core_area_um2,47113.2
+ecs-1.4,die_area_um2,49007.5
+ecs-1.4,excepted_endpoints,0
+ecs-1.4,exceptions,2
+ecs-1.4,hold_slack_ns,0.009062
+ecs-1.4,period_ns,1.06667
+ecs-1.4,power_mw,106.609
+ecs-1.4,setup_slack_ns,0.028005
+ecs-1.4,synth_cells,83096
+ecs-1.4,timed_endpoints,77606
+ecs-1.4,wire_length_um,670305
