@@ -535,14 +535,14 @@ The layout work found R7-12 to R7-15.
        from a cell, above the 25 um of the spare plan.
      - minor
      - The spare stage adds clusters until every kind is within 25 um.
-     - ``make spare-report``, run 22
+     - ``make spare-report``, run 24
    * - R7-7
      - The ECO stop had been shown on a failing setup path only. The
        interface's Queue pick paragraph held a stray line.
      - minor
      - ``eco-stop-hold-bad`` makes the 1.2 stage stop on a hold
        uncertainty of 300 ps. The line is gone.
-     - run 21
+     - run 22
    * - R7-8
      - The interface quoted 166 cycles for the demand delay of a fresh
        start, while the fix gives up to 205 (seed 3), and the bench still
@@ -591,7 +591,7 @@ The layout work found R7-12 to R7-15.
        pins and floorplan, as the change's plan allowed. The clock tree is
        new, and the integration notes give the new port latencies.
      - sign-off ``frozen`` (outline, pins, pin order, ports, M8 and M9),
-       run 22
+       runs 23 and 24
    * - R7-14
      - The patch script first reused one leaf of the reset tree for every
        new gate, which put 961 ps on one inverter.

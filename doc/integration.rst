@@ -2,20 +2,21 @@ Integration notes
 =================
 
 ``ecs`` is a flat hard block of 224.64 × 218.16 um with one clock, ``clk``,
-and one synchronous reset, ``rst_n``. Release 1.3 is a metal-only ECO on
-the routed layout of release 1.2, which was an ECO on 1.1 and that one on
-1.0: outline, pins, ports, cells and fill are those of release 1.2, and the
-clock tree is that of 1.0 with the sixteen flops that 1.1 hung on existing
-leaves and the one flop that 1.3 took from the spares. Everything below
-comes from one ``make signoff`` of a clean checkout, which rebuilds
-releases 1.0 to 1.2, makes 1.3 from them and fills
-``build/ecs-1.3/handoff/``. The figures quoted here are those of the
-release build (run 20 in runs/). ``make signoff RELEASE=1.2``, ``1.1`` and
-``1.0`` still build the older releases alone.
+and one synchronous reset, ``rst_n``. Release 1.4 is built by the whole
+flow from its RTL on the outline, pins and floorplan of release 1.0, which
+releases 1.1 to 1.3 kept. Its placement and clock tree are new, so the
+latency at the registers of the functional ports moved earlier by 5 to
+21 ps at SS against release 1.3 (table below). Everything below comes from
+one ``make signoff`` of a clean checkout, which rebuilds releases 1.0 to
+1.3, builds 1.4 and fills ``build/ecs-1.4/handoff/``. The figures quoted here are those of the
+release build (run 24 in runs/). ``make signoff RELEASE=1.3``, ``1.2``,
+``1.1`` and ``1.0`` still build the older releases alone.
 
 Software can tell the releases apart by register 0x0F0 of space 0, which
-reads 0x0EC5_0103 in release 1.3, 0x0EC5_0102 in 1.2, 0x0EC5_0101 in 1.1
-and zero in release 1.0.
+reads 0x0EC5_0104 in release 1.4, 0x0EC5_0103 in 1.3, 0x0EC5_0102 in 1.2,
+0x0EC5_0101 in 1.1 and zero in release 1.0. Release 1.4 serves the classes
+of a port in round-robin order at every port rate, which release 1.3 did
+not (design review R6-10). Software needs no change for it.
 
 From release 1.3, bit 0 of register 0x0F4 of space 0 (configuration
 status) is set by any configuration write that changed no register: an
@@ -122,13 +123,13 @@ Power
 The grid below them runs M8, M7, M6 and M5 straps down to M1 and M2 rails,
 with M5 straps over each SRAM's M4 supply pins.
 
-Power at the workload run is 107.0 mW at SS. The SRAMs take 92.0 mW of it
+Power at the workload run is 106.6 mW at SS. The SRAMs take 92.0 mW of it
 (about 4.2 mW a bank macro and 6.4 mW a register file): the power that
 their Liberty views give at the workload's activity, plus the 1.5 mW a
 single-port macro and 1.2 mW a 1R1W macro that the specification sets for
 IR analysis. The static IR drop, computed by the sign-off command at that
-power with the supply ideal along every M9 strap, was 1.54% on ``VDD`` and
-1.47% on ``VSS`` (limit 3% per rail). The SRAM views are typical-only, so
+power with the supply ideal along every M9 strap, was 1.57% on ``VDD`` and
+1.50% on ``VSS`` (limit 3% per rail). The SRAM views are typical-only, so
 both figures are estimates. The chip's bumps and any drop above M9 add to
 the drop.
 
@@ -139,17 +140,17 @@ The neighbours time their port flops against our insertion delay, which is
 capped at 350 ps at every flop and SRAM clock pin at SS, with 80 ps of skew.
 The summary of ``latency_report.txt``::
 
-  SS latest sink      269.8 ps  u_ingest.answer_rdata[30]$_DFFE_PP_/CLK
-  SS earliest sink    211.2 ps  g_bank[4].u_bank.u_memory.u_macro/clk
-  SS skew              58.6 ps with the SRAMs, 24.9 ps flops only
-  TT latest sink      210.7 ps  u_ingest.answer_rdata[30]$_DFFE_PP_/CLK
-  TT earliest sink    163.9 ps  g_bank[4].u_bank.u_memory.u_macro/clk
-  TT skew              46.8 ps with the SRAMs, 26.1 ps flops only
-  FF latest sink      179.4 ps  u_ingest.answer_rdata[30]$_DFFE_PP_/CLK
-  FF earliest sink    138.4 ps  g_bank[4].u_bank.u_memory.u_macro/clk
-  FF skew              40.9 ps with the SRAMs, 28.0 ps flops only
+  SS latest sink      276.0 ps  g_bank[2].u_bank.read_data[32]$_DFF_P_/CLK
+  SS earliest sink    206.8 ps  g_bank[1].u_bank.u_memory.u_macro/clk
+  SS skew              69.2 ps with the SRAMs, 38.8 ps flops only
+  TT latest sink      211.4 ps  g_bank[2].u_bank.read_data[32]$_DFF_P_/CLK
+  TT earliest sink    158.8 ps  g_bank[10].u_bank.u_memory.u_macro/clk
+  TT skew              52.6 ps with the SRAMs, 30.6 ps flops only
+  FF latest sink      177.0 ps  g_bank[1].u_bank.u_events.entry[46]$_DFFE_PP_/CLK
+  FF earliest sink    131.9 ps  g_bank[10].u_bank.u_memory.u_macro/clk
+  FF skew              45.2 ps with the SRAMs, 27.6 ps flops only
 
-  Hold buffers: 2475 cells, 192.4 of 14799.7 um2, 1.30% of the standard-cell area
+  Hold buffers: 2708 cells, 219.8 of 14636.6 um2, 1.50% of the standard-cell area
 
 The SRAM clock pins are tapped about 30 ps ahead of the flops on purpose,
 since the SRAM inputs need 50 ps of hold. The table gives the clock latency
@@ -163,23 +164,29 @@ a bus are taken together.
 ====================  =========  =========  ==========  ==========  ==========
 Port                  Direction  Registers  SS (ps)     TT (ps)     FF (ps)
 ====================  =========  =========  ==========  ==========  ==========
-``crd_data[47:0]``    out        48         248 to 250  191 to 193  161 to 163
-``crd_ready``         in         61         248 to 268  191 to 209  161 to 177
-``crd_valid``         out        1          248 to 248  192 to 192  161 to 161
-``depth_data[63:0]``  in         64         250 to 270  193 to 211  163 to 179
-``depth_ready``       out        1          252 to 252  195 to 195  165 to 165
-``depth_valid``       in         64         250 to 270  193 to 211  163 to 179
-``req0_data[47:0]``   in         58         248 to 250  191 to 193  161 to 163
-``req0_ready``        out        1          247 to 247  191 to 191  160 to 160
-``req0_valid``        in         62         246 to 250  190 to 193  160 to 163
-``req1_data[47:0]``   in         58         249 to 251  192 to 194  161 to 163
-``req1_ready``        out        1          247 to 247  191 to 191  160 to 160
-``req1_valid``        in         62         247 to 251  191 to 194  160 to 163
-``rst_n``             in         5          247 to 270  191 to 211  160 to 179
-``scan_en``           in         18490      245 to 270  185 to 211  151 to 179
-``scan_in[15:0]``     in         16         253 to 257  193 to 196  162 to 164
-``scan_out[15:0]``    out        16         249 to 268  192 to 209  160 to 178
+``crd_data[47:0]``    out        48         238 to 242  183 to 187  154 to 158
+``crd_ready``         in         61         238 to 247  183 to 191  154 to 161
+``crd_valid``         out        1          239 to 239  183 to 183  154 to 154
+``depth_data[63:0]``  in         64         244 to 265  188 to 201  158 to 167
+``depth_ready``       out        1          247 to 247  191 to 191  162 to 162
+``depth_valid``       in         64         244 to 265  188 to 201  158 to 167
+``req0_data[47:0]``   in         58         238 to 239  183 to 184  154 to 155
+``req0_ready``        out        1          237 to 237  183 to 183  154 to 154
+``req0_valid``        in         62         237 to 239  183 to 184  154 to 155
+``req1_data[47:0]``   in         58         238 to 239  183 to 184  154 to 155
+``req1_ready``        out        1          237 to 237  183 to 183  154 to 154
+``req1_valid``        in         62         237 to 239  183 to 184  154 to 155
+``rst_n``             in         5          237 to 247  183 to 191  154 to 162
+``scan_en``           in         18506      237 to 276  181 to 211  149 to 177
+``scan_in[15:0]``     in         16         243 to 259  183 to 196  152 to 164
+``scan_out[15:0]``    out        16         238 to 267  184 to 205  153 to 172
 ====================  =========  =========  ==========  ==========  ==========
+
+Against release 1.3 (``port_registers_change.txt``), the ranges at SS moved
+as follows: ``crd_*`` and ``req*`` from 246 to 268 ps to 237 to 247 ps,
+``depth_*`` from 250 to 270 ps to 244 to 265 ps, and ``rst_n`` from 247 to
+270 ps to 237 to 247 ps. The TT and FF columns moved alike. Budgets that
+were set from release 1.3's table must be taken from this one.
 
 Reset and test
 --------------
@@ -189,8 +196,8 @@ Reset and test
   270 cycles after it is released, once every memory has been cleared. No
   port accepts a transfer in between.
 - In mode ``shift`` (100 MHz) ``scan_en`` is high, every clock gate is open
-  and the 16 chains run from ``scan_in[i]`` to ``scan_out[i]``, 1,155 or
-  1,156 flops each, since the ECOs kept the chains balanced to one flop. The SDFH scan flops have only an inverted output, so
+  and the 16 chains run from ``scan_in[i]`` to ``scan_out[i]``, 1,156 or
+  1,157 flops each. The SDFH scan flops have only an inverted output, so
   every second stage inverts and a chain's polarity depends on its length.
   The SRAMs are not on the chains. ``scan_en`` must be low in mode
   ``func``.
@@ -198,28 +205,24 @@ Reset and test
 Spare cells
 -----------
 
-Release 1.2 placed 127 clusters of spare cells, 1,905 cells in all, named
-``spare_c000_*`` to ``spare_c126_*``. Each cluster has two INVx2, a BUFx2,
-two NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1, an XOR2x1, an AO22x1, an
-SDFHx1, an ICGx1, a TIEHIx1 and a TIELOx1, all RVT. Every input of a
-cluster is on the net ``spare_c<N>_tie0`` of its TIELO, and every output is
-open. The cells are dont_touch and locked in the delivered database. The
-DEF and the netlist carry no such flag, so a flow at the top that reads
-them must keep ``spare_*`` out of its optimization and its sweep.
+Release 1.4 holds 127 clusters of spare cells, 1,905 cells in all, named
+``spare_c000_*`` to ``spare_c126_*``, placed on its routed layout by the
+plan of release 1.2 with one more cluster for cover. Their names and places
+differ from those of releases 1.2 and 1.3, and every spare is free. Each
+cluster has two INVx2, a BUFx2, two NAND2x1, two NOR2x1, an AOI22x1, an
+OAI22x1, an XOR2x1, an AO22x1, an SDFHx1, an ICGx1, a TIEHIx1 and a
+TIELOx1, all RVT. Every input of a cluster is on the net
+``spare_c<N>_tie0`` of its TIELO, and every output is open. The cells are
+dont_touch and locked in the delivered database. The DEF and the netlist
+carry no such flag, so a flow at the top that reads them must keep
+``spare_*`` out of its optimization and its sweep. Every kind lies within
+24.6 um of every standard cell.
 
 The spare flops and clock gates have their clock pins tied low. They are
 no sinks of the clock tree, join no scan chain and are left out of the
 latency report. The specification gives the plan, and how a fix takes a
 spare flop onto the tree and into a chain. Until a fix uses them, spare
 cells are not covered by the scan test.
-
-Release 1.3 uses 49 of them (listed in ``eco/release_1_3/edits.txt``), 1,856
-stay free. The used SDFH became ``u_config_regs.status$_SDFFE_PP0P_`` by
-rename, a sink of the leaf ``clknet_leaf_214_clk`` and a flop of the chain
-of ``scan_in[13]``. That leaf also clocks two ``depth_data`` capture
-registers. It was rerouted on M2 and M3 as before, and the largest change
-of latency at any sink is 0.8 ps at SS (``port_registers_change.txt``), so
-the port table below moved by less than a picosecond.
 
 Known limits
 ------------

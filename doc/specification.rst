@@ -204,8 +204,10 @@ passes, each for its own reason:
 That gives 127 clusters and 1,905 cells of 235 um², 1.6% of the
 standard-cell area. We chose the upper half of the usual 1 to 2% because
 the pitch has to be short for a fix to stay on local wires, and the macros
-take a quarter of the core. Every standard cell then has a spare of each kind
-within 27 um (Manhattan, cell centres), as the spare report measures.
+take a quarter of the core. Every standard cell then had a spare of each kind
+within 27.6 um (Manhattan, cell centres), as the spare report measures.
+From release 1.4 the spare stage adds a cluster wherever a kind is still
+farther than 25 um from a cell, until none is.
 
 Every input of a cluster is tied low by its own TIELO, every output is left
 open, and the cells are set dont_touch and named ``spare_c<N>_<cell>``. No
@@ -227,6 +229,10 @@ enable of ``u_shaper.g_refill[0].u_class_refill.cfg_rdata[10]`` (0.6 um
 away), and the chain of ``scan_in[13]`` just ahead of that flop. Used
 spares keep their names, and the spare report lists them apart from the
 free ones.
+
+Release 1.4 is built again by the whole flow, so its layout holds a new
+set of clusters, placed by the same plan on the routed layout, with every
+spare free.
 
 RTL freeze
 ----------

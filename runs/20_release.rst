@@ -62,17 +62,17 @@ the 8 tie nets of the clusters used, and 31 nets that gained or lost a pin
 clock leaf and the read data and identification inputs). The splice lists
 the layers on which these nets had or have wires:
 
-==========  ============================  =====================================
+==========  =============================  =====================================
 Layer       Changed nets with wires there  Note
-==========  ============================  =====================================
-M1, VIA12   89                            pin access of every routed net
+==========  =============================  =====================================
+M1, VIA12   89                             pin access of every routed net
 M2, VIA23   89 and 83
 M3, VIA34   83 and 63
 M4          63
-M5, VIA45   3                             old wires of ``net150``, ``_017384_``
-                                          and ``_000297_`` removed
-V5 to M9    0                             proved unchanged by ``frozen``
-==========  ============================  =====================================
+M5, VIA45   3                              old wires of ``net150``, ``_017384_``
+                                           and ``_000297_`` removed
+V5 to M9    0                              proved unchanged by ``frozen``
+==========  =============================  =====================================
 
 The new wiring is on M2 to M4 only (the router's limit in this stage).
 Address bit 5 and the pending flag have no net below M5 near the logic, and

@@ -30,6 +30,10 @@ Run  Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)  No
 18   ECO stop    -144.7     n/r       +7.0 FF    n/r       n/r    n/r         ``18_eco_stop.rst``
 19   sign-off    +35.3      0         +6.9 FF    0         0      27,159      ``19_metal_eco.rst``
 20   sign-off    +35.3      0         +6.9 FF    0         0      27,159      ``20_release.rst``
+21   ECO         +13.6      0         +6.5 FF    n/r       819    n/r         ``21_eco_1_4.rst``
+22   ECO stop    +22.0      0         -285.0 FF  n/r       n/r    n/r         ``22_eco_hold_stop.rst``
+23   sign-off    +28.0      0         +9.1 FF    0         0      26,996      ``23_rebuild.rst``
+24   sign-off    +28.0      0         +9.1 FF    0         0      26,996      ``24_release.rst``
 ===  ==========  =========  ========  =========  ========  =====  ==========  ====================
 
 Runs 1 and 2 used the units before they were committed, with
@@ -77,3 +81,13 @@ sign-off run on its layout. Run 20 is release 1.3, one ``make signoff`` on
 a clean checkout of commit ``77f9f8c`` under the release bars. Its ECO
 routed only the 89 changed nets, so it has no global-route overflow of its
 own.
+
+Run 21 is the ECO of release 1.4 on release 1.3, which did not close: its
+row gives the fifth trial's slack on global-route parasitics after repair
+and the router markers left. Run 22
+is the ECO stage of release 1.2 on a scratch SDC with 300 ps of hold
+uncertainty, run once to see it stop on a failing hold path. Run 23 is the
+development of release 1.4 built by the whole flow, ending with a whole
+sign-off run with ``--record``, and run 24 is release 1.4, one ``make
+signoff`` on a clean checkout of commit ``fab0ddf`` under the release
+bars.
