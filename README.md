@@ -32,8 +32,9 @@ in the RTL and takes up the findings of the seventh design review:
 - The change was first made by ECO on release 1.3 (run 21). The patch
   script now copies only the gates without an equal laid-out net (4,039
   cells against a synthesis difference of 14,824), but the patch needed
-  2,618 repair cells, 6.8% of the layout with it, the held-net route of 1.3
-  could not route its 7,327 nets, and the free route left 286 markers.
+  2,618 repair cells (6.8% of the layout with the patch), the held-net
+  route of 1.3 could not route the 7,327 nets of its first form, and the
+  free route left 286 router markers.
   Release 1.4 is therefore built by the whole flow from its RTL on the
   frozen outline, pins and floorplan, and sign-off keeps the outline, pin
   shapes and order, ports and the M8 and M9 power mesh of release 1.3. The
@@ -71,7 +72,7 @@ picture therefore marks no patch cells.
 | Hold buffers | under 10% of cell area | 1.50% | latency report |
 | SLVT cells | 35% or less | 7.0% | `make cell-report` |
 | Static IR drop | 3% per rail | 1.57% (VDD), 1.50% (VSS) | sign-off |
-| Spare cells | about 1 to 2% of the cell area, every kind within 25 um of every cell | SPAREAREA, every kind within 24.6 um | `make spare-report` |
+| Spare cells | about 1 to 2% of the cell area, every kind within 25 um of every cell | 1,905 free, 1.61% of the cell area; every kind within 24.6 um | `make spare-report` |
 | Sustained credits per cycle, every queue backlogged, 512 B to 8 KB requests | 1.0 | 1.0000 | bench `workload` |
 | Credits per cycle, 512-byte requests spread over the banks in turn | 1.0 (own goal) | 1.0000 | bench `single` |
 | Credits per cycle, 512-byte requests to uniformly random queues and sources, both lanes busy | 1.0 (own goal) | 1.0000, with 1.26 requests a cycle taken | bench `uniform` |
