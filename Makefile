@@ -6,12 +6,22 @@ THREADS   := 4
 # 1.0 is built by the whole flow, and releases 1.1 to 1.3 are ECOs on the
 # routed database of the one before. Release 1.4 is built by the whole flow
 # again, on the frozen outline, pins and floorplan, because its change was
-# too large for an ECO. A change's folder under eco/ holds the reverse patch
-# that takes the sources back to the release before it.
-RELEASES := 1.0 1.1 1.2 1.3 1.4
-REBUILT  := 1.4
+# too large for an ECO. Release 1.5 is the 1.0 GHz grade of release 1.4,
+# built by the same flow on the same outline, pins and power mesh. A
+# change's folder under eco/ holds the reverse patch that takes the sources
+# back to the release before it, where the sources changed.
+RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5
+REBUILT  := 1.4 1.5
 LATEST   := $(lastword $(RELEASES))
 RELEASE  ?= $(LATEST)
+
+# SPEED GRADES
+# A grade has its own limits and sign-off configuration, and sets the clock
+# period of the functional SDC and the grade's flow settings. The period is
+# always exported, so that a stray one in the shell can't change a build.
+GRADE        := $(if $(filter 1.5,$(RELEASE)),g1000)
+CLOCK_PERIOD := $(if $(GRADE),1000,1066.667)
+export GRADE CLOCK_PERIOD
 
 # Releases after $(1), newest first, and the one before $(1)
 newer  = $(if $(filter-out $(1),$(lastword $(2))),$(lastword $(2)) $(call newer,$(1),$(filter-out $(lastword $(2)),$(2))))
@@ -21,7 +31,7 @@ build_dir  = build/$(DESIGN)$(if $(filter-out 1.0,$(1)),-$(1))
 
 BUILD_DIR       := $(call build_dir,$(RELEASE))
 BASE_RELEASE    := $(call before,$(RELEASE))
-REVERSE_PATCHES := $(foreach newer_release,$(call newer,$(RELEASE),$(RELEASES)),$(call change_dir,$(newer_release))/reverse.patch)
+REVERSE_PATCHES := $(wildcard $(foreach newer_release,$(call newer,$(RELEASE),$(RELEASES)),$(call change_dir,$(newer_release))/reverse.patch))
 ifneq ($(BASE_RELEASE),)
 CHANGE_DIR := $(call change_dir,$(RELEASE))
 BASE_DIR   := $(call build_dir,$(BASE_RELEASE))
@@ -34,7 +44,7 @@ FROZEN_PINS := $(if $(filter $(RELEASE),$(REBUILT)),$(BUILD_DIR)/floorplan/froze
 ifeq ($(filter $(RELEASE),$(RELEASES)),)
 $(error no release $(RELEASE); the releases are $(RELEASES))
 endif
-SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(CHANGE_DIR),-$(RELEASE)).toml
+SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(GRADE),_$(GRADE),$(if $(CHANGE_DIR),-$(RELEASE))).toml
 export BUILD_DIR THREADS
 
 SHELL := /bin/bash
@@ -105,7 +115,7 @@ equivalence: $(EQUIVALENCE)
 # rewritten when that hash changes, so a stage reruns on content, not dates.
 define hash_inputs
 @mkdir -p $(@D)
-@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+@{ sha256sum $(1); echo '$(2) $(GRADE) $(CLOCK_PERIOD)'; } | sha256sum > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -189,12 +199,23 @@ $(FROZEN_PINS): $(FROZEN_PINS_SOURCE)
 	@grep -q '^END PINS' $@ || { echo "no pin section in $<"; exit 1; }
 endif
 
+# GRADE DESIGN DESCRIPTION
+# Sign-off reads a grade's design description, which is design.json with the
+# grade's clock period.
+ifdef GRADE
+GRADE_DESIGN := $(BUILD_DIR)/design.json
+
+$(GRADE_DESIGN): design.json scripts/grade_design.py
+	mkdir -p $(@D)
+	python3 scripts/grade_design.py design.json $(CLOCK_PERIOD) > $@
+endif
+
 include tools/tools.mk
 
 # CHECKS
 # A release made by ECO is placed by no stage of its own, so its early check
 # reads its synthesis.
-early: $(if $(LAYOUT_ECO),$(SYNTH_NETLIST),$(PLACED_DEF))
+early: $(if $(LAYOUT_ECO),$(SYNTH_NETLIST),$(PLACED_DEF)) $(GRADE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
 CHECK_FLOORPLAN = openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
@@ -435,7 +456,7 @@ project-checks:
 # Each step runs even when an earlier one failed, so one run shows every miss.
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
-function: $(SOURCE_STAMP)
+function: $(SOURCE_STAMP) $(GRADE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out build/signoff/function-$(RELEASE)
 
 # The newest release is checked on rtl/ and its synthesis, and through
@@ -524,7 +545,7 @@ SIGNOFF_FLAGS ?= --release
 
 # Equivalence reads the synthesis, which a metal-only change does not build
 # on its way to the layout.
-signoff: handoff $(SYNTH_NETLIST)
+signoff: handoff $(SYNTH_NETLIST) $(GRADE_DESIGN)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \

@@ -1,5 +1,8 @@
 # CLOCK
-create_clock -name clk -period 1066.667 [get_ports clk]
+# The speed grade sets the period in ps through CLOCK_PERIOD: 1066.667 for
+# the 937.5 MHz grade and 1000 for the 1.0 GHz one (ecs_g1000).
+set clock_period [expr {[info exists ::env(CLOCK_PERIOD)] ? $::env(CLOCK_PERIOD) : 1066.667}]
+create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 32 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

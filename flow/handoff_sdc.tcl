@@ -139,11 +139,20 @@ $table}
 set $variable \[list -clock $clock -reference_pin \[get_pins \$reference_pin\]\]}]]
   set lines [lreplace $lines $index $index $block]
 
+  # The stand-alone SDC reads no environment, so the grade's period is
+  # written in.
+  set period_lines [lsearch -all -regexp $lines {^\s*set\s+clock_period\s}]
+  if {[llength $period_lines] > 1} { error "[llength $period_lines] lines set clock_period in $mode" }
+  if {[llength $period_lines]} {
+    if {![info exists ::env(CLOCK_PERIOD)]} { error "CLOCK_PERIOD is not set for the $mode SDC" }
+    set lines [lreplace $lines $period_lines $period_lines "set clock_period $::env(CLOCK_PERIOD)"]
+  }
+
   set helper [lsearch -all -regexp $lines {^\s*source\s+\S*sdc\.tcl\s*$}]
   if {[llength $helper] != 1} { error "[llength $helper] lines source sdc.tcl, not one" }
   set lines [lreplace $lines $helper $helper]
   set text [join $lines \n]
-  foreach word {sdc.tcl at_mean_arrival mean_clock_arrival} {
+  foreach word {sdc.tcl at_mean_arrival mean_clock_arrival env(} {
     if {[string first $word $text] >= 0} { error "the stand-alone SDC of $mode still names $word" }
   }
 

@@ -132,3 +132,9 @@ foreach tag {L R SL} {
 set eco(signal_layers) M2-M4
 set eco(bottom_layer) M2
 set eco(top_layer) M4
+
+# SPEED GRADE
+# The 1.0 GHz grade (ecs_g1000) runs the same stages with these changes.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
+if {$grade ni {"" g1000}} { error "unknown speed grade $grade" }
+
