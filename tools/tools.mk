@@ -120,7 +120,7 @@ $(ROUTED_DB): $(BUILD_DIR)/route/inputs.sha
 endif
 
 $(BUILD_DIR)/final/inputs.sha: $(FINAL_INPUT) FORCE
-	$(call hash_inputs,$(FINAL_INPUT) flow/final.tcl flow/clock_procs.tcl $(FUNC_SDC) $(SETTINGS),$(TOOL_VERSIONS) $(THREADS))
+	$(call hash_inputs,$(FINAL_INPUT) flow/final.tcl flow/extract.tcl flow/clock_procs.tcl $(FUNC_SDC) $(SETTINGS),$(TOOL_VERSIONS) $(THREADS))
 
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(BUILD_DIR)/final/inputs.sha
 	FINAL_SOURCE=$(FINAL_INPUT) $(LAYPNR) flow/final.tcl > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }
@@ -206,7 +206,7 @@ ECO_STOP_PERIOD := 900
 # copied.
 eco-stop-bad: $(ECO_EDITS) $(BASE_FINAL_DB)
 	rm -rf $(ECO_STOP_DIR) && mkdir -p $(ECO_STOP_DIR)
-	sed -E 's/^(create_clock .*-period )[0-9.]+/\1$(ECO_STOP_PERIOD)/' $(FUNC_SDC) > $(ECO_STOP_DIR)/ecs_func.sdc
+	sed -E 's/^(set clock_period ).*/\1$(ECO_STOP_PERIOD)/' $(FUNC_SDC) > $(ECO_STOP_DIR)/ecs_func.sdc
 	sed 's|$(FUNC_SDC)|$(ECO_STOP_DIR)/ecs_func.sdc|' constraints/ecs_flow.sdc > $(ECO_STOP_DIR)/ecs_flow.sdc
 	@if cmp -s $(FUNC_SDC) $(ECO_STOP_DIR)/ecs_func.sdc; then echo "no clock period to cut in $(FUNC_SDC)"; exit 1; fi
 	@if cmp -s constraints/ecs_flow.sdc $(ECO_STOP_DIR)/ecs_flow.sdc; then echo "the flow SDC does not source $(FUNC_SDC)"; exit 1; fi
