@@ -23,10 +23,17 @@ detailed_route -check_only -output_drc $report_dir/drc.rpt -verbose 1
 set violations [regexp -all -line {^\s*violation type} [read_file $report_dir/drc.rpt]]
 
 # PARASITICS
+# Extracted as sign-off extracts, so that the flow's final slack is the one
+# that closure steers by. The kit has one set of rules for every corner.
+set spef [file rootname $def(final)].spef
+set ::env(EXTRACT_DEF) $def(final)
+set ::env(EXTRACT_SPEF) $spef
+exec openroad -exit -no_splash -no_init flow/extract.tcl >& [file dirname $def(final)]/extract.log
 set ::clock_tree_built 1
 read_sdc $sdc(func)
-source $platform_dir/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
 
 # REPORTS
 report_tree $report_dir/latency.rpt
@@ -36,6 +43,8 @@ foreach corner {slow fast} {
   report_checks -path_delay min -scenes $corner -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $report_dir/hold_$corner.rpt
 }
+report_checks -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 60 \
+  -format full_clock_expanded -fields {input_pins} -digits 1 > $report_dir/paths_slow.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/limits.rpt
 report_design_area
 set block [ord::get_db_block]

@@ -127,6 +127,12 @@ foreach tag {L R SL} {
   lappend route(fillers) FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
 }
 
+# EXTRACTION
+# OpenROAD's extractor reads the routed layout for the final timing, with
+# the platform's resistance per cut in ohms. The router's own extraction
+# reads some 10% more capacitance than sign-off on this layout.
+set extract(cut_ohms) {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
 # METAL-ONLY ECO
 # Changed nets are routed below M5, so the masks above stay as they are.
 set eco(signal_layers) M2-M4
