@@ -41,6 +41,11 @@ puts $channel [format "hold_buffer_area_um2 %.1f" $hold_area]
 close $channel
 timing_summary $summary
 
+# Every setup path within 60 ps of failing, one for each endpoint, for the
+# path classes and their correlation with the final extraction
+report_checks -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 60 \
+  -format full_clock_expanded -fields {input_pins} -digits 1 > $report_dir/paths_slow.rpt
+
 # Detailed routing starts only from a route that nearly meets timing.
 set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 if {$worst < $route(setup_floor)} {
