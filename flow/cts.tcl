@@ -80,22 +80,31 @@ dict for {macro iterms} $macro_taps {
 }
 detailed_placement
 
+# The buffer's size is tried as well where the grade lists several, since
+# levels of the tree lie too far apart in time for one size to come near.
+set tap_masters [lmap name $cts(tap_buffers) { [ord::get_db] findMaster $name }]
 foreach tap $taps {
   lassign $tap buffer iterm x y
   set input [buffer_input $buffer]
   set best {}
+  set best_master {}
   set best_error Inf
   foreach candidate [tap_candidates $drivers $x $y [expr {$target - $cts(tap_delay)}] $cts(macro_reach) $cts(tap_trials)] {
     if {[$input getNet] ne "NULL"} { $input disconnect }
     $input connect $candidate
-    estimate_parasitics -placement
-    set error [expr {abs([mid_arrival [sta::db_to_sta_pin $iterm] slow] - $target)}]
-    if {$error < $best_error} {
-      set best $candidate
-      set best_error $error
+    foreach master $tap_masters {
+      if {[llength $tap_masters] > 1} { $buffer swapMaster $master }
+      estimate_parasitics -placement
+      set error [expr {abs([mid_arrival [sta::db_to_sta_pin $iterm] slow] - $target)}]
+      if {$error < $best_error} {
+        set best $candidate
+        set best_master $master
+        set best_error $error
+      }
     }
   }
   if {![llength $best]} { error "no tree net within $cts(macro_reach) um of [$buffer getName]" }
+  if {[llength $tap_masters] > 1} { $buffer swapMaster $best_master }
   $input disconnect
   $input connect $best
 }
@@ -103,8 +112,8 @@ estimate_parasitics -placement
 foreach tap $taps {
   lassign $tap buffer iterm
   set net [[buffer_input $buffer] getNet]
-  puts [format "%s on %s, SRAM clock %.1f ps" [[$iterm getInst] getName] [$net getName] \
-    [mid_arrival [sta::db_to_sta_pin $iterm] slow]]
+  puts [format "%s on %s by %s, SRAM clock %.1f ps" [[$iterm getInst] getName] [$net getName] \
+    [[$buffer getMaster] getName] [mid_arrival [sta::db_to_sta_pin $iterm] slow]]
 }
 
 # PORT BUDGETS FROM THE TREE

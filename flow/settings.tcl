@@ -111,6 +111,7 @@ set cts(setup_margin) 0
 set cts(hold_margin) 5
 set cts(hold_area_max) 0.10                   ;# of standard-cell area
 set cts(tap_buffer) BUFx8_ASAP7_75t_SL
+set cts(tap_buffers) $cts(tap_buffer)         ;# sizes tried for each SRAM tap
 set cts(tap_delay) 50                         ;# ps, first guess for the SRAM tap buffer and its wire
 set cts(tap_trials) 8                         ;# tree nets timed for each SRAM tap
 
@@ -144,3 +145,16 @@ set eco(top_layer) M4
 set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
 if {$grade ni {"" g1000}} { error "unknown speed grade $grade" }
 
+# With a skew limit of 50 ps the tree builder kept most of it back for
+# routing and left the ungated leaves a level shallower than the branches
+# behind the clock gates, some 40 ps apart at the flops once routed. At
+# 15 ps it balances them. The SRAM read paths have over 250 ps to spare at
+# 1.0 GHz while the write data is among the latest paths, so the SRAM clock
+# leads by half as much, and each tap tries four sizes of buffer.
+if {$grade eq "g1000"} {
+  set cts(max_skew) 15
+  set cts(macro_lead) 15
+  set cts(macro_reach) 150
+  set cts(tap_trials) 12
+  set cts(tap_buffers) {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+}
