@@ -55,7 +55,7 @@
       "+test=config",
       "+test=reset",
       "+test=output_stall",
-      "+test=banks",
+      "+test=banks +seed=2",
       "+test=order",
       "+test=shaping",
       "+test=random +seed=1",
