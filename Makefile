@@ -94,7 +94,7 @@ HANDOFF_SDC    := $(BUILD_DIR)/handoff/ecs_func.sdc $(BUILD_DIR)/handoff/ecs_shi
 GATE_LIB_DIR   := $(BUILD_DIR)/views/liberty
 GATE_LIBS      := $(foreach corner,SS TT FF,$(foreach vt,LVT RVT SLVT,$(GATE_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 
-.PHONY: handoff signoff all synth floorplan place cts route final gds early check-floorplan check-floorplan-bad picture picture-routed \
+.PHONY: handoff signoff all synth floorplan place cts route final gds early check-floorplan check-floorplan-bad picture picture-routed picture-congestion \
   clean FORCE equivalence reset-x reset-x-bad ci function
 
 all: place check-floorplan
@@ -256,6 +256,7 @@ $(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
 # configuration file, which -z would rewrite on exit.
 PICTURE_BASE_DEF ?= $(if $(LAYOUT_ECO),$(call build_dir,1.0)/final/$(DESIGN)_final.def)
 PICTURE_TCL    := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init scripts/layout_picture.tcl
+PICTURE_NAME   := layout$(if $(GRADE),_$(GRADE))
 PICTURE_LEGEND := QT_QPA_PLATFORM=offscreen klayout -z -nc -rx
 
 picture: $(PLACED_DEF)
@@ -271,10 +272,17 @@ picture-routed: $(FINAL_DEF)
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_BASE_DEF=$(PICTURE_BASE_DEF) PICTURE_USED=$(BUILD_DIR)/final/spares_used.txt \
 	  PICTURE_FILE=$(BUILD_DIR)/final/layout_large.png \
 	  PICTURE_WIDTH=2400 PICTURE_MARKS_WIDTH=640 $(PICTURE_TCL)
-	klayout -zz -rd source=$(BUILD_DIR)/final/layout_large.png -rd target=doc/layout_routed.png -rd width=640 \
+	klayout -zz -rd source=$(BUILD_DIR)/final/layout_large.png -rd target=doc/$(PICTURE_NAME)_routed.png -rd width=640 \
 	  -r scripts/shrink_png.py
 	$(PICTURE_LEGEND) -rd legend=$(BUILD_DIR)/final/layout_large.legend -rd marks_file=$(BUILD_DIR)/final/layout_large_marks.png \
-	  -rd target=doc/layout_routed.png -r scripts/picture_legend.py
+	  -rd target=doc/$(PICTURE_NAME)_routed.png -r scripts/picture_legend.py
+
+# The wire density map of the routed layout, beside its picture
+picture-congestion: $(FINAL_DEF)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(BUILD_DIR)/final/congestion_large.png PICTURE_WIDTH=1600 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init scripts/congestion_picture.tcl
+	klayout -zz -rd source=$(BUILD_DIR)/final/congestion_large.png -rd target=doc/$(PICTURE_NAME)_congestion.png \
+	  -rd width=640 -r scripts/shrink_png.py
 
 clean:
 	rm -rf $(BUILD_DIR)

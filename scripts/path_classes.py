@@ -128,6 +128,7 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--endpoints", help="write endpoint, class and slack per line to this file")
     parser.add_argument("--failing-only", action="store_true")
+    parser.add_argument("--against", help="endpoints file of another timing of the same layout, to compare by class")
     args = parser.parse_args()
     paths = list(parse(open(args.report).read()))
     if not paths:
@@ -152,6 +153,27 @@ def main():
               f"{worst['wire']:5.1f} "
               f"{worst['setup']:5.1f} {worst['uncertainty']:4.1f} {worst['external']:5.1f}")
         print(f"{'':28s} worst: {worst['start']} to {worst['end']}")
+    if args.against:
+        compare(paths, args.against)
+
+
+def compare(paths, other_file):
+    other = {}
+    for line in open(other_file):
+        end, name, slack = line.rstrip("\n").split("\t")[:3]
+        other[end] = (name, float(slack))
+    if not other:
+        raise SystemExit(f"path_classes: no endpoint in {other_file}")
+    differences = {}
+    for path in paths:
+        if path["end"] in other:
+            differences.setdefault(class_name(path), []).append(path["slack"] - other[path["end"]][1])
+    if not differences:
+        raise SystemExit(f"path_classes: no endpoint in common with {other_file}")
+    print(f"\nslack here less slack in {other_file}, for the endpoints in both")
+    print(f"{'class':28s} {'ends':>5s} {'mean':>7s} {'least':>7s} {'most':>7s}")
+    for name, values in sorted(differences.items()):
+        print(f"{name:28s} {len(values):5d} {sum(values) / len(values):7.1f} {min(values):7.1f} {max(values):7.1f}")
 
 
 if __name__ == "__main__":
