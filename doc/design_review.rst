@@ -565,7 +565,8 @@ The layout work found R7-12 to R7-15.
        name.
      - minor
      - The condition is added to the bound.
-     - not covered by a run of its own
+     - not covered by a run of its own; the bench is locked while the
+       1.0 GHz grade is closed, so it stays a listed weakness (R8-5)
    * - R7-11
      - The write-cycle pick steered the reloaded allowance of 128 queues
        late in the cycle, on the class pick's path (not timed in the
@@ -607,4 +608,82 @@ The layout work found R7-12 to R7-15.
      - minor
      - Listed. The bench gets no check that would need the RTL's
        internals.
+     - listed in the testbench notes
+
+Eighth review
+-------------
+
+Release 1.4 was read again without a flow run (main at ``30d1346``) for
+the 1.0 GHz grade (R8-1 to R8-5). The bench work for R8-4 found R8-6, and
+the grade's first sign-off found R8-7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R8-1
+     - At 1.000 ns the worst setup path of release 1.4 is a bank's write
+       data into its macro (``g_bank[4].u_bank.write_delta[0]`` to
+       ``wd_in[23]``, -38.7 ps), and 79 of the 92 failing endpoints end at
+       an SRAM input.
+     - serious for the grade
+     - Synthesis and repair aim at 1.000 ns, the SRAM clock leads by 15 ps
+       in place of 30, and the taps land within a few picoseconds of
+       their aim (specification, Release 1.5). The class has +53.4 ps in
+       the flow's final check of the grade.
+     - run 25 (classes), sign-off ``slack`` of the grade
+   * - R8-2
+     - The tree of release 1.4 has 69.2 ps of skew with the SRAMs and
+       38.8 ps at the flops (58.6 and 24.9 in 1.3), with no cause given.
+     - minor
+     - Cause: at a skew limit of 50 ps the tree builder built the ungated
+       leaves a level shallower than the gated branches, and the SRAM
+       taps had fewer tree nets to choose from. The grade builds its tree
+       at 15 ps and tries four tap sizes: 38.6 ps with the SRAMs, 21.6 ps
+       at the flops.
+     - run 25, latency report of the grade
+   * - R8-3
+     - The flow's final check gave +17.4 ps at SS where sign-off gave
+       +28.0 ps on the same layout.
+     - minor
+     - The router's extraction read 10% more capacitance. The final stage
+       now extracts as sign-off does and reads +26.9 ps on release 1.4.
+     - run 25 (correlation by class)
+   * - R8-4
+     - The port-view mutant of R7-15 is caught by ``banks`` on seed 2, and
+       the sign-off bench ran ``banks`` on seed 1, so the fault that 1.4
+       fixed could come back unseen.
+     - minor
+     - Of seeds 1 to 200 only seed 2 catches it. The bench list holds the
+       twelve runs that sign-off allows, so ``banks`` runs on seed 2 in
+       place of seed 1, with the same coverage and mutant figures. The
+       catch rests on one seed and on the round-robin check, so the
+       mutant stays listed.
+     - bench list, testbench notes
+   * - R8-5
+     - R7-10: a stream of demand-word reads stretches every port turn and
+       has no run.
+     - minor
+     - None. The bench and model are locked while the grade is closed.
+     - listed
+   * - R8-6
+     - On ``banks`` seed 24 the model reports that a class was passed over
+       although it met every pick condition, on release 1.4 and on the
+       grade alike. The class had no source with demand in the RTL: the
+       credit's debit had taken the only positive balance to -5 at the
+       pick, and a request accepted three cycles later was still on its
+       way to the bank. The model applies a debit when the credit is
+       output, after that request, so it never saw the balance reach
+       zero. The interface leaves open the order of a request and a debit
+       on one balance word.
+     - minor
+     - None in the RTL, which keeps the interface. The model fix (a
+       debit counted at its pick, before the requests accepted since)
+       passed seeds 1 to 200 in a scratch copy, and is not applied while
+       the model is locked. Seed 24 is not in the bench list.
      - listed in the testbench notes

@@ -333,3 +333,61 @@ clusters of the plan are added to the routed layout by the ECO stage with
 an empty edit list, and further clusters go where a kind would still be
 more than 25 um from a cell. Sign-off keeps the outline, the pin shapes and
 order, the ports and the M8 and M9 power mesh against release 1.3.
+
+Release 1.5, the 1.0 GHz grade
+------------------------------
+
+Release 1.5 is a faster grade of release 1.4, ``ecs_g1000``, for the same
+place on the chip floorplan. It has the RTL, function, ports and registers
+of release 1.4 (0x0F0 still reads 0x0EC5_0104), the outline, pin shapes
+and order and the M8 and M9 power mesh of release 1.4, and is timed at
+1.000 ns in mode ``func``. Release 1.4 stays the 937.5 MHz grade. The
+project's one flow builds both: the functional SDC takes its period from
+``CLOCK_PERIOD``, and the grade's settings change only the clock tree.
+
+At 1.000 ns a register-to-register stage keeps about 775 ps for logic and
+wire at SS:
+
+========================================= ==========
+Item                                      ps
+========================================= ==========
+period                                    1000
+setup uncertainty                         32
+skew, clock-path variation                25 + 20
+scan flop clock-to-Q and setup            94 + 15
+data-path variation (5%)                  40
+logic and wire                            about 775
+========================================= ==========
+
+The skew line is the grade's tree, whose flops lie within about 25 ps of
+each other. An SRAM input needs 50 ps of setup and its clock leads the
+flop mean by 15 ps in this grade, which leaves about 725 ps into an SRAM.
+The SRAM read paths keep over 250 ps at this period, since their data is
+registered beside the macro, so the smaller lead costs them nothing that
+matters and gives the write data 15 ps.
+
+The port budgets outside the block are the same in picoseconds as in
+release 1.4 (425 ps for depth reports, 530 ps for credit requests and
+credit messages), so the block's own share of the period shrinks to 575
+and 470 ps. The other targets are unchanged: insertion delay of 350 ps or
+less and skew of 80 ps or less at every flop and SRAM clock pin, hold at
+SS and FF, hold buffers under 10% of the cell area, SLVT at most 35% of
+the cells, static IR drop of 3% per rail with the SRAM powers scaled with
+the clock (1.6 mW a bank macro and 1.28 mW a register file), and 16 scan
+chains at 100 MHz.
+
+The grade differs from release 1.4 in three ways:
+
+- Synthesis and every repair aim at 1.000 ns. Synthesis gives 82,522 cells
+  with the same 18,506 registers, 594 fewer than at 1066.7 ps.
+- The clock tree is built with a skew limit of 15 ps in place of 50, which
+  makes the tree builder add the level that the ungated leaves lacked in
+  release 1.4 (run 25).
+- The SRAM clocks lead the flop mean by 15 ps in place of 30, and each tap
+  picks its buffer among four sizes.
+
+Timing closure steers by the flow's final check, which extracts the
+routed layout as sign-off does (OpenROAD's extractor with the kit's rules
+and the platform's cut resistances). The router's own extraction, used
+before, read about 10% more capacitance and put the flow's slack 6 to
+10 ps below sign-off's.

@@ -5,7 +5,8 @@ Release 1.0 is built by the whole flow. Releases 1.1 to 1.3 are made by
 ECO on the routed database of the release before, so that the clock tree,
 and with it the latency at the port registers that the neighbours time
 against, stays as it was. Release 1.4 is built by the whole flow again, on
-the frozen outline, pins and floorplan (below). ``rtl/``, ``sim/``, ``tb/``, ``model/`` and
+the frozen outline, pins and floorplan, and release 1.5 is its 1.0 GHz
+grade, built the same way (below). ``rtl/``, ``sim/``, ``tb/``, ``model/`` and
 ``design.json`` hold the newest release. Each change has a folder here,
 named after the release that it makes:
 
@@ -164,6 +165,21 @@ After routing, the ECO stage with an empty edit list adds the spare
 clusters of release 1.2's plan (``spares.txt`` of that folder), and then
 adds clusters where a kind is still more than the plan's cover (25 um)
 from a placed cell, measured as the spare report does, until none is.
+
+Release 1.5, the 1.0 GHz grade
+------------------------------
+
+Release 1.5 has the sources of release 1.4 and no folder here, since it
+changes no source. It is the grade ``ecs_g1000``, built by the whole flow
+like 1.4 (``REBUILT``), with ``GRADE=g1000`` and ``CLOCK_PERIOD=1000``,
+which the Makefile sets for it and exports. The functional SDC reads the
+period, and the grade's block at the end of ``flow/settings.tcl`` changes
+the clock tree. Every stage hashes the grade and the period with its
+inputs, so the grade's build folder (``build/ecs-1.5``) never mixes with
+that of 1.4. Its sign-off configuration, ``signoff/ecs_g1000.toml``, keeps
+the outline, the pins, their order, the ports and the M8 and M9 power mesh
+against release 1.4's final DEF, so ``make signoff`` builds release 1.4
+first, as the base of 1.5.
 
 Spare cells
 -----------

@@ -34,6 +34,7 @@ Run  Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)  No
 22   ECO stop    +22.0      0         -285.0 FF  n/r       n/r    n/r         ``22_eco_hold_stop.rst``
 23   sign-off    +28.0      0         +9.1 FF    0         0      26,996      ``23_rebuild.rst``
 24   sign-off    +28.0      0         +9.1 FF    0         0      26,996      ``24_release.rst``
+25   sign-off    +21.6      0         +8.8 FF    0         0      27,062      ``25_grade.rst``
 ===  ==========  =========  ========  =========  ========  =====  ==========  ====================
 
 Runs 1 and 2 used the units before they were committed, with
@@ -91,3 +92,9 @@ development of release 1.4 built by the whole flow, ending with a whole
 sign-off run with ``--record``, and run 24 is release 1.4, one ``make
 signoff`` on a clean checkout of commit ``fab0ddf`` under the release
 bars.
+
+Run 25 is the 1.0 GHz grade (release 1.5): the sign-off command's timing
+of release 1.4's layout at 1.000 ns, two builds of the grade by the flow,
+and a whole sign-off run with ``--record`` on the second. Its row is that
+sign-off, at the grade's period of 1.000 ns; every row before is at
+1066.7 ps.
