@@ -615,7 +615,7 @@ Eighth review
 
 Release 1.4 was read again without a flow run (main at ``30d1346``) for
 the 1.0 GHz grade (R8-1 to R8-5). The bench work for R8-4 found R8-6, and
-the grade's first sign-off found R8-7.
+the grade's first sign-off led to R8-7.
 
 .. list-table::
    :header-rows: 1
@@ -687,3 +687,15 @@ the grade's first sign-off found R8-7.
        passed seeds 1 to 200 in a scratch copy, and is not applied while
        the model is locked. Seed 24 is not in the bench list.
      - listed in the testbench notes
+   * - R8-7
+     - A mutant of the sign-off draw of release 1.4 and the grade survives:
+       the reservation flag of event slot 0 of the south source
+       round-robin held at zero, so bank 8's reservations are never
+       returned, the count wraps, and a pending set can be dropped (the
+       hazard of DR-6). Only the RTL assertion sees it, and the mutation
+       run has none. The notes of 1.4 had listed release 1.3's survivors.
+     - minor
+     - ``order`` runs on seed 3 in place of seed 1, which drops a set in
+       its south fresh start; the mutant then fails and 29 of 30 are
+       caught. The catch rests on a few seeds, so it stays listed.
+     - bench list, testbench notes
