@@ -290,7 +290,7 @@ clean:
 # PROJECT CHECKS
 # Figures that sign-off does not judge, on the final layout by default. Each
 # check has a -bad twin that plants a fault in a scratch copy and must fail.
-.PHONY: project-checks clock-report clock-report-bad cell-report cell-report-bad scan-shift scan-shift-bad \
+.PHONY: project-checks clock-report clock-report-bad clock-slew clock-slew-bad cell-report cell-report-bad scan-shift scan-shift-bad \
   reset-x-netlist reset-x-netlist-bad handoff-sdc handoff-sdc-bad spare-report spare-report-bad
 
 CHECKS_DIR   := $(BUILD_DIR)/checks
@@ -320,6 +320,39 @@ clock-report-bad: $(CHECK_DEF)
 	fi
 	@grep '^FAULT' $(CHECKS_DIR)/bad/clock_report.log
 	@echo "the clock report refused the RVT tree, as it must"
+
+# CLOCK SLEW
+# The slew at every pin of the clock tree, in both modes at SS, TT and FF on
+# the final extraction, must stay within 10% of the functional period.
+FINAL_SPEF := $(BUILD_DIR)/final/$(DESIGN)_final.spef
+$(FINAL_SPEF): $(FINAL_DEF) ;
+SLEW_LIMIT := $(shell awk 'BEGIN { print $(CLOCK_PERIOD) / 10 }')
+clock_slew  = SLEW_DEF=$(1) SLEW_SPEF=$(FINAL_SPEF) SLEW_MODE=$(3) SLEW_CORNER=$(4) SLEW_LIMIT=$(SLEW_LIMIT) \
+  SLEW_OUT=$(2)/$(3)_$(4).tsv $(CHECK_TCL) scripts/clock_slew.tcl > $(2)/$(3)_$(4).log 2>&1
+
+clock-slew: $(CHECK_DEF) $(FINAL_SPEF)
+	rm -rf $(CHECKS_DIR)/slew && mkdir -p $(CHECKS_DIR)/slew
+	@status=0; \
+	for mode in func shift; do for corner in SS TT FF; do \
+	  $(call clock_slew,$(CHECK_DEF),$(CHECKS_DIR)/slew,$${mode},$${corner}) & \
+	done; done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for mode in func shift; do for corner in SS TT FF; do \
+	  grep -h '^CLOCK SLEW [a-z]\|^FAULT' $(CHECKS_DIR)/slew/$${mode}_$$corner.log || status=1; \
+	done; done; \
+	exit $$status
+
+# A tree of BUFx2 in place of its buffers must break the limit.
+clock-slew-bad: $(CHECK_DEF) $(FINAL_SPEF)
+	rm -rf $(CHECKS_DIR)/bad/slew && mkdir -p $(CHECKS_DIR)/bad/slew
+	sed -E '/^COMPONENTS/,/^END COMPONENTS/ { /^ *- clkbuf_/ s/ BUFx[0-9]+f?_ASAP7_75t_SL / BUFx2_ASAP7_75t_SL / }' \
+	  $(CHECK_DEF) > $(CHECKS_DIR)/bad/slew/weak_tree.def
+	@if cmp -s $(CHECK_DEF) $(CHECKS_DIR)/bad/slew/weak_tree.def; then echo "no clock buffer to swap"; exit 1; fi
+	@if $(call clock_slew,$(CHECKS_DIR)/bad/slew/weak_tree.def,$(CHECKS_DIR)/bad/slew,func,SS); then \
+	  echo "the slew check passed a tree of BUFx2"; exit 1; \
+	fi
+	@grep -m1 '^FAULT' $(CHECKS_DIR)/bad/slew/func_SS.log
+	@echo "the slew check refused the tree of BUFx2, as it must"
 
 # Spares in use are those that the edit lists of this release and the ones
 # before it connect.
@@ -447,7 +480,7 @@ handoff-sdc-bad: $(HANDOFF_SDC) $(GATE_LIBS) $(BUILD_DIR)/handoff/latency_report
 	@echo "$$(grep -c '^FAULT' $(CHECKS_DIR)/bad/handoff_sdc.log) faults in all"
 	@echo "the hand-off SDC check refused the far reference pin, as it must"
 
-PROJECT_CHECKS := clock-report clock-report-bad cell-report cell-report-bad scan-shift scan-shift-bad \
+PROJECT_CHECKS := clock-report clock-report-bad clock-slew clock-slew-bad cell-report cell-report-bad scan-shift scan-shift-bad \
   reset-x-netlist reset-x-netlist-bad handoff-sdc handoff-sdc-bad \
   $(if $(filter-out 1.0 1.1,$(RELEASE)),spare-report spare-report-bad)
 
