@@ -122,6 +122,10 @@ Clock, reset and test
   hold with few buffers. The tree buffers are SLVT, which keeps the latest
   flop at 269 ps at SS (run 10). The same tree with RVT buffers reads
   402 ps, over the limit, in the clock report's bad case.
+- At every pin of the tree (buffers, clock gates, flop and SRAM clock
+  pins) the slew stays within 10% of the functional period at SS, TT and
+  FF in both modes, 106.7 ps (100 ps in the 1.0 GHz grade). ``make
+  clock-slew`` reads it on the final extraction.
 - ``rst_n`` is synchronous. It is registered at the pin and fanned out
   through a register for each unit.
 - Every flop is a scan flop, on 16 chains balanced to one flop and stitched
@@ -384,7 +388,9 @@ The grade differs from release 1.4 in three ways:
   makes the tree builder add the level that the ungated leaves lacked in
   release 1.4 (run 25).
 - The SRAM clocks lead the flop mean by 15 ps in place of 30, and each tap
-  picks its buffer among four sizes.
+  picks its buffer among four sizes on up to twelve tree nets within
+  110 um, the reach of release 1.4. A reach of 150 um gave a tap an input
+  wire that slowed the clock edge to 103 ps at SS, over the slew limit.
 
 Timing closure steers by the flow's final check, which extracts the
 routed layout as sign-off does (OpenROAD's extractor with the kit's rules

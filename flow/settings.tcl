@@ -150,11 +150,12 @@ if {$grade ni {"" g1000}} { error "unknown speed grade $grade" }
 # behind the clock gates, some 40 ps apart at the flops once routed. At
 # 15 ps it balances them. The SRAM read paths have over 250 ps to spare at
 # 1.0 GHz while the write data is among the latest paths, so the SRAM clock
-# leads by half as much, and each tap tries four sizes of buffer.
+# leads by half as much, and each tap tries four sizes of buffer on up to
+# twelve tree nets within the reach of release 1.4. A reach of 150 um gave
+# a tap input wire that slowed the clock edge to 103 ps at SS.
 if {$grade eq "g1000"} {
   set cts(max_skew) 15
   set cts(macro_lead) 15
-  set cts(macro_reach) 150
   set cts(tap_trials) 12
   set cts(tap_buffers) {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 }
