@@ -3,9 +3,9 @@ Run 25: the 1.0 GHz grade, from the gap to a signed-off layout
 
 The grade ``ecs_g1000`` times the design of release 1.4 at 1.000 ns. Run 25
 first timed the routed layout of release 1.4 against the grade's
-constraints, then built the grade twice with the project's flow (attempts A
-and B) and signed off the second. The commits are ``d295eda`` to
-``286b146``; the sign-off of attempt B wrote the ``ecs_g1000`` rows of
+constraints, then built the grade three times with the project's flow
+(attempts A to C) and signed off the last two. The commits are ``d295eda``
+to ``24ed38e``; the sign-off of attempt C wrote the ``ecs_g1000`` rows of
 ``signoff.csv``.
 
 The gap on release 1.4
@@ -73,16 +73,16 @@ release 1.0. The latency report of each layout, with every flop's clock
 path traced to its leaf buffer and to any clock gate on the way, gives:
 
 ==============================  ===========  ===========  ===========  ===========
-Figure (SS, routed)             1.0          1.4          grade, A     grade, B
+Figure (SS, routed)             1.0          1.4          grade, A     grade, C
 ==============================  ===========  ===========  ===========  ===========
 tree buffers, leaf buffers      900, 794     703, 601     675, 564     732, 612
 levels to an ungated leaf       8            7            7            8 to 10
-ungated flops, mean (ps)        250.7        244.3        243.3        261.5
-gated flops, mean (ps)          254.4        255.0        250.6        260.7
-flops, earliest to latest (ps)  24.8         38.8         42.7         21.6
-SRAM clock pins (ps)            210.7 to     206.8 to     201.0 to     235.8 to
-                                249.4        255.8        234.0        252.5
-skew with the SRAMs (ps)        58.7         69.2         76.8         38.6
+ungated flops, mean (ps)        250.7        244.3        243.3        260.2
+gated flops, mean (ps)          254.4        255.0        250.6        260.0
+flops, earliest to latest (ps)  24.8         38.8         42.7         19.9
+SRAM clock pins (ps)            210.7 to     206.8 to     201.0 to     226.5 to
+                                249.4        255.8        234.0        250.6
+skew with the SRAMs (ps)        58.7         69.2         76.8         45.5
 ==============================  ===========  ===========  ===========  ===========
 
 Two things changed between 1.0 and 1.4.
@@ -104,9 +104,9 @@ Two things changed between 1.0 and 1.4.
   23.3 ps in 1.0), and the earliest sink became an SRAM clock pin.
 
 The grade's tree takes a skew limit of 15 ps, at which the builder adds the
-level (8 to 10 levels) and balances gated against ungated leaves to 0.8 ps
+level (8 to 10 levels) and balances gated against ungated leaves to 0.2 ps
 on average. Each SRAM tap tries four buffer sizes on twelve nets within
-150 um, and the lead is 15 ps, since the SRAM read paths have over 250 ps
+110 um, and the lead is 15 ps, since the SRAM read paths have over 250 ps
 to spare while the write paths are among the latest. Release 1.4 keeps its
 own settings and its layout.
 
@@ -126,8 +126,8 @@ class as follows (router's file less sign-off's):
 ==================  ====  =========  =========  =========
 Class               Ends  Mean (ps)  Least      Most
 ==================  ====  =========  =========  =========
+flop into SRAM      122   -7.8       -12.0      -5.5
 flop to flop        133   -6.4       -15.6      -1.8
-flop into SRAM      6     -3.0       -10.1      +4.8
 input port to flop  2     -2.4       -2.7       -2.2
 ==================  ====  =========  =========  =========
 
@@ -135,11 +135,18 @@ The final stage now extracts as sign-off does: OpenROAD's extractor with
 the kit's rules and the platform's resistance per cut (``flow/extract.tcl``),
 read at both corners. On release 1.4, rebuilt with the same DEF checksum,
 the flow's final check then reads +26.9 ps at SS and +9.1 ps at FF, against
-sign-off's +28.0 and +9.06. The estimates on global routes, which decide
-the repair before detailed routing, stay below the final figure: on
-attempt B by 10.4 ps on average for flop to flop paths (1.5 to 24.4),
-17.4 for input ports and 6.9 into the SRAMs. That leaves the repair some
-margin and is kept.
+sign-off's +28.0 and +9.06. On the grade (attempt C, below) the flow's
+final check less sign-off is, by class for the endpoints within 60 ps,
+-1.0 ps into the SRAMs (-1.1 to 0), -2.5 ps for flop to flop paths (-4.0
+to 0) and +13.3 ps on the one input port path in both lists
+(``crd_ready``). The router runs its own form of the helper that picks
+the port budgets' reference register, and with both corners loaded it
+picks another register than sign-off does at SS; the stand-alone SDC of
+the hand-off is therefore resolved in OpenROAD, and the port classes are
+judged by sign-off. The estimates on global routes, which decide the
+repair before detailed routing, stay below sign-off: by 15.5 ps on average
+into the SRAMs (5.9 to 37.4), 25.1 ps for flop to flop paths and 1.8 ps
+for input ports. That leaves the repair some margin and is kept.
 
 Attempts
 --------
@@ -152,22 +159,54 @@ A        Synthesis and every repair at 1.000 ns, the flow    Synthesis 82,522 ce
          the gap lost its time to logic and buffers laid     sign-off slack 36 of 36 (+24.8 ps SS, +10.2 FF).
          out for the longer period.                          Skew with the SRAMs 76.8 ps, flops 42.7, against
                                                              the 80 ps limit.
-B        The tree and tap changes above, and the final       Flow +20.9 ps at SS, +8.8 at FF. Skew with the
-         extraction of sign-off.                             SRAMs 38.6 ps, flops 21.6; latest sink 274.3 ps.
+B        The tree and tap changes above, with taps reaching  Flow +20.9 ps at SS, +8.8 at FF; sign-off PASS.
+         150 um, and the final extraction of sign-off.       Skew with the SRAMs 38.6 ps, flops 21.6; latest
+                                                             sink 274.3 ps. The new slew check (every tree
+                                                             pin within 10% of the period) read 103.1 ps at
+                                                             SS at the input of bank 7's tap, over 100 ps.
+C        The taps keep release 1.4's reach of 110 um, whose  Flow +26.4 ps at SS, +8.3 at FF; sign-off PASS.
+         worst tap input read 85.9 ps on 1.4.                Skew with the SRAMs 45.5 ps, flops 19.9; latest
+                                                             sink 272.0 ps; worst tree pin 76.8 ps at SS.
 =======  ==================================================  =================================================
 
 After attempt A the near-critical classes at SS on sign-off's parasitics
 were flop to flop (+24.8 ps, with 29.0 ps of skew), flop into SRAM
 (+27.3 ps, with 45.0 ps of skew) and input ports (+32.1 ps, with 43.6 ps of
-skew). After attempt B the flow's final report gives flop to flop +20.9 ps
+skew). After attempt B the flow's final report gave flop to flop +20.9 ps
 (the port bucket's level update, ``u_shaper.u_port_bucket.level[2][0]`` to
-``level[2][21]``), input ports +40.7 ps and flop into SRAM +53.4 ps. The
-SRAM write paths gained from the later SRAM clock and now carry more hold
-buffers (120 ps on the worst), which the FF corner needs. Hold buffers are
-1.83% of the cell area.
+``level[2][21]``), input ports +40.7 ps and flop into SRAM +53.4 ps. After
+attempt C it gives flop into SRAM +26.4 ps (``g_bank[15].u_bank.write_delta[40]``
+to the bank's macro, with 32.1 ps of skew and 44.6 ps of hold buffers),
+input ports +49.1 ps and flop to flop +55.2 ps. The SRAM write paths carry
+more hold buffers than in release 1.4 because the SRAM clock comes later,
+which the FF corner needs. Hold buffers are 1.69% of the cell area.
+
+Sign-offs
+---------
+
+``signoff run signoff/ecs_g1000.toml --record`` on the layout of attempt
+C, which wrote the ``ecs_g1000`` rows of ``signoff.csv``::
+
+  PASS  frozen       7 of 7 items passed, 488 s
+  PASS  mutants      2 of 2 items passed, 493 s
+  PASS  slack        36 of 36 items passed, 977 s
+  PASS  rtl          7 of 7 items passed, 1057 s
+  PASS  ir           2 of 2 items passed, 1509 s
+  PASS  routing      6 of 6 items passed, 1776 s
+  PASS  clocks       10 of 10 items passed, 1813 s
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS ecs_g1000: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup at SS is +27.5 ps, where the flow's final check read +26.4 ps, and
+hold at FF is +8.3 ps in both. IR drop is 1.68% on VDD and 1.60% on VSS,
+at the bucket register file of refill engine 0, with the SRAM powers of
+the grade. The mutant draw (with ``order`` on seed 3, R8-7) left
+survivors 17 and 109, 29 of 30 and 19 of 20 caught. The project's slew
+check read 76.8 ps at worst (SS, at the output of refill engine 1's tap),
+within the 100 ps limit, and ``make clock-slew-bad`` failed on a tree of
+BUFx2 with 15,067 pins over it.
 
 Sign-off of attempt B
----------------------
 
 ``signoff run signoff/ecs_g1000.toml --record`` on the layout of attempt
 B (checks in the order the command ran them)::
@@ -182,8 +221,9 @@ B (checks in the order the command ran them)::
   N/A   record       17 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS ecs_g1000: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Setup at SS is +21.6 ps, where the flow's final check read +20.9 ps, and
-hold at FF is +8.8 ps in both. By class, for the endpoints within 60 ps
+Its rows were later replaced by those of attempt C. Setup at SS is
++21.6 ps, where the flow's final check read +20.9 ps, and hold at FF is
++8.8 ps in both. By class, for the endpoints within 60 ps
 that both list, the flow's final check less sign-off is -1.4 ps on
 average for flop to flop paths (0 to -6.0), +0.4 ps for input ports and
 -1.1 ps into the SRAMs. The skew columns above count the 5% derates of
@@ -199,5 +239,6 @@ bank 8's read enable that the testbench notes list, and 3 holds the
 reservation flag of a source round-robin's event slot at 0 (design review
 R8-7).
 
-Not run here: a third attempt, since B met every target of the grade; the
-held-net ECO of release 1.4; flat timing of a top that holds the block.
+Not run here: the held-net ECO of release 1.4, flat timing of a top that
+holds the block, and a sign-off of release 1.4 alone with the flow scripts
+of this run (its final DEF was rebuilt with the run-24 checksum).

@@ -34,7 +34,7 @@ Run  Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)  No
 22   ECO stop    +22.0      0         -285.0 FF  n/r       n/r    n/r         ``22_eco_hold_stop.rst``
 23   sign-off    +28.0      0         +9.1 FF    0         0      26,996      ``23_rebuild.rst``
 24   sign-off    +28.0      0         +9.1 FF    0         0      26,996      ``24_release.rst``
-25   sign-off    +21.6      0         +8.8 FF    0         0      27,062      ``25_grade.rst``
+25   sign-off    +27.5      0         +8.3 FF    0         0      27,134      ``25_grade.rst``
 ===  ==========  =========  ========  =========  ========  =====  ==========  ====================
 
 Runs 1 and 2 used the units before they were committed, with

@@ -89,15 +89,15 @@ ecs_g1000,bench_credits_per_cycle_single,1
 ecs_g1000,bench_credits_per_cycle_uniform,1
 ecs_g1000,bench_cycles,23872
 ecs_g1000,bench_requests_per_cycle_uniform,1.2551
-ecs_g1000,cell_area_um2,14703.3
+ecs_g1000,cell_area_um2,14774.8
 ecs_g1000,core_area_um2,47113.2
 ecs_g1000,die_area_um2,49007.5
 ecs_g1000,excepted_endpoints,0
 ecs_g1000,exceptions,2
-ecs_g1000,hold_slack_ns,0.008792
+ecs_g1000,hold_slack_ns,0.008273
 ecs_g1000,period_ns,1
-ecs_g1000,power_mw,114.218
-ecs_g1000,setup_slack_ns,0.021621
+ecs_g1000,power_mw,114.554
+ecs_g1000,setup_slack_ns,0.027496
 ecs_g1000,synth_cells,82502
 ecs_g1000,timed_endpoints,77606
-ecs_g1000,wire_length_um,684986
+ecs_g1000,wire_length_um,683251

@@ -24,7 +24,7 @@ def parse(text):
         end = next(line.split()[1] for line in lines if line.startswith("Endpoint: "))
         path = {"start": start, "end": end, "sram": 0.0, "logic": 0.0, "wire": 0.0, "uncertainty": 0.0,
                 "pessimism": 0.0, "setup": 0.0, "hold_buffers": 0.0, "external": 0.0, "launch": None, "capture": None,
-                "start_kind": "flop", "end_kind": "flop", "slack": None}
+                "start_kind": "flop", "end_kind": "flop", "slack": None, "end_pin": None}
         section = "launch"
         period = None
         started = False
@@ -84,6 +84,10 @@ def parse(text):
                     continue
                 if cell == "in":
                     continue
+                if cell == "out":
+                    path["end_pin"] = pin
+                    path["end_kind"] = "output port"
+                    continue
                 kind = pin_name(pin)
                 if cell in MACROS and kind not in ("clk",) and last_pin is not None and last_pin.rsplit("/", 1)[0] == pin.rsplit("/", 1)[0]:
                     path["sram"] += delay
@@ -96,6 +100,7 @@ def parse(text):
                 else:
                     path["wire"] += delay
                 last_pin = pin
+                path["end_pin"] = pin
                 if cell in MACROS and pin.rsplit("/", 1)[0] == end:
                     path["end_kind"] = "SRAM"
                 elif cell.startswith("ICG") and pin_name(pin) == "ENA":
@@ -104,7 +109,7 @@ def parse(text):
                     path["end_kind"] = "output port"
             elif section == "capture" and cell != "in" and pin.rsplit("/", 1)[0] == end:
                 path["capture"] = time - period
-        if path["slack"] is None or path["launch"] is None:
+        if path["slack"] is None or path["launch"] is None or path["end_pin"] is None:
             raise SystemExit(f"path_classes: could not read the path from {start} to {end}")
         if path["capture"] is None:
             path["capture"] = 0.0
@@ -141,7 +146,7 @@ def main():
     if args.endpoints:
         with open(args.endpoints, "w") as out:
             for path in paths:
-                out.write(f"{path['end']}\t{class_name(path)}\t{path['slack']:.1f}\t{path['start']}\n")
+                out.write(f"{path['end_pin']}\t{class_name(path)}\t{path['slack']:.1f}\t{path['start']}\n")
     print(f"{'class':28s} {'ends':>5s} {'worst':>7s} {'total':>8s}   worst path: {'launch':>6s} {'capture':>7s} "
           f"{'skew':>5s} {'SRAM':>5s} {'logic':>6s} {'hold':>5s} {'wire':>5s} {'setup':>5s} {'unc':>4s} {'ext':>5s}")
     for name, members in sorted(classes.items(), key=lambda item: min(p["slack"] for p in item[1])):
@@ -166,8 +171,8 @@ def compare(paths, other_file):
         raise SystemExit(f"path_classes: no endpoint in {other_file}")
     differences = {}
     for path in paths:
-        if path["end"] in other:
-            differences.setdefault(class_name(path), []).append(path["slack"] - other[path["end"]][1])
+        if path["end_pin"] in other:
+            differences.setdefault(class_name(path), []).append(path["slack"] - other[path["end_pin"]][1])
     if not differences:
         raise SystemExit(f"path_classes: no endpoint in common with {other_file}")
     print(f"\nslack here less slack in {other_file}, for the endpoints in both")
