@@ -634,8 +634,8 @@ the grade's first sign-off led to R8-7.
      - serious for the grade
      - Synthesis and repair aim at 1.000 ns, the SRAM clock leads by 15 ps
        in place of 30, and the taps land within a few picoseconds of
-       their aim (specification, Release 1.5). The class has +53.4 ps in
-       the flow's final check of the grade.
+       their aim (specification, Release 1.5). The class has +27.5 ps at
+       sign-off of the grade, its worst class.
      - run 25 (classes), sign-off ``slack`` of the grade
    * - R8-2
      - The tree of release 1.4 has 69.2 ps of skew with the SRAMs and
@@ -644,7 +644,7 @@ the grade's first sign-off led to R8-7.
      - Cause: at a skew limit of 50 ps the tree builder built the ungated
        leaves a level shallower than the gated branches, and the SRAM
        taps had fewer tree nets to choose from. The grade builds its tree
-       at 15 ps and tries four tap sizes: 38.6 ps with the SRAMs, 21.6 ps
+       at 15 ps and tries four tap sizes: 45.5 ps with the SRAMs, 19.9 ps
        at the flops.
      - run 25, latency report of the grade
    * - R8-3
@@ -652,7 +652,10 @@ the grade's first sign-off led to R8-7.
        +28.0 ps on the same layout.
      - minor
      - The router's extraction read 10% more capacitance. The final stage
-       now extracts as sign-off does and reads +26.9 ps on release 1.4.
+       now extracts as sign-off does and reads +26.9 ps on release 1.4 and
+       +26.4 ps on the grade (sign-off +27.5 ps). Input port paths still
+       differ by up to 13 ps, since the router picks the budgets'
+       reference register its own way; sign-off judges them.
      - run 25 (correlation by class)
    * - R8-4
      - The port-view mutant of R7-15 is caught by ``banks`` on seed 2, and

@@ -2,18 +2,31 @@ Integration notes
 =================
 
 ``ecs`` is a flat hard block of 224.64 × 218.16 um with one clock, ``clk``,
-and one synchronous reset, ``rst_n``. Release 1.4 is built by the whole
-flow from its RTL on the outline, pins and floorplan of release 1.0, which
-releases 1.1 to 1.3 kept. Its placement and clock tree are new, so the
-latency at the registers of the functional ports moved earlier by 5 to
-21 ps at SS against release 1.3 (table below). Everything below comes from
-one ``make signoff`` of a clean checkout, which rebuilds releases 1.0 to
-1.3, builds 1.4 and fills ``build/ecs-1.4/handoff/``. The figures quoted here are those of the
-release build (run 24 in runs/). ``make signoff RELEASE=1.3``, ``1.2``,
-``1.1`` and ``1.0`` still build the older releases alone.
+and one synchronous reset, ``rst_n``. It comes in two timing grades of one
+design, for the same place on the chip floorplan:
+
+========================  ==========  ============================  ==============================
+Grade                     Release     Clock in mode ``func``         Hand-off folder
+========================  ==========  ============================  ==============================
+``ecs``                   1.4         937.5 MHz (1066.7 ps)         ``build/ecs-1.4/handoff/``
+``ecs_g1000``             1.5         1.0 GHz (1000 ps)             ``build/ecs-1.5/handoff/``
+========================  ==========  ============================  ==============================
+
+Both have the RTL, ports, registers and function of release 1.4, the
+outline, pin shapes and order of release 1.0, and the M8 and M9 power mesh
+of release 1.4. They differ in their synthesis, placement and clock tree,
+so each has its own views and its own latency at the port registers
+(tables below). Release 1.4 is built by the whole flow from its RTL on the
+outline, pins and floorplan of release 1.0, which releases 1.1 to 1.3 kept.
+``make signoff`` of a clean checkout builds release 1.4 and then the grade
+and fills ``build/ecs-1.5/handoff/``; ``make signoff RELEASE=1.4`` fills
+that of 1.4. The figures of the grade are those of its release build (run
+26 in runs/), and those of 1.4 are from run 24. ``make signoff
+RELEASE=1.3``, ``1.2``, ``1.1`` and ``1.0`` still build the older releases
+alone.
 
 Software can tell the releases apart by register 0x0F0 of space 0, which
-reads 0x0EC5_0104 in release 1.4, 0x0EC5_0103 in 1.3, 0x0EC5_0102 in 1.2,
+reads 0x0EC5_0104 in releases 1.4 and 1.5, 0x0EC5_0103 in 1.3, 0x0EC5_0102 in 1.2,
 0x0EC5_0101 in 1.1 and zero in release 1.0. Release 1.4 serves the classes
 of a port in round-robin order at every port rate, which release 1.3 did
 not (design review R6-10). Software needs no change for it.
@@ -59,10 +72,11 @@ Delivered files
        each corner's session. The kit has one set of extraction rules, so
        the three files hold the same wires.
    * - ``ecs_func.sdc``, ``ecs_shift.sdc``
-     - Constraints of the modes ``func`` (937.5 MHz) and ``shift`` (100
-       MHz), written by ``flow/handoff_sdc.tcl``. They are the committed
-       constraints with the port budgets' reference written out, so they
-       need no file of the sign-off command (see below).
+     - Constraints of the modes ``func`` (937.5 MHz, or 1.0 GHz for the
+       grade ``ecs_g1000``) and ``shift`` (100 MHz), written by
+       ``flow/handoff_sdc.tcl``. They are the committed constraints with
+       the grade's period and the port budgets' reference written out, so
+       they need no file of the sign-off command (see below).
    * - ``latency_report.txt``
      - Clock arrival at every flop and SRAM clock pin at SS, TT and FF, the
        SRAM pins in a table of their own, the latest and earliest sink,
@@ -72,8 +86,9 @@ Delivered files
      - Clock latency at the registers behind each input and ahead of each
        output, the table under "Clock" below.
    * - ``port_registers_change.txt``
-     - The same table against the release before, and the largest change
-       of latency at any sink, from ``scripts/compare_latency.py``.
+     - The same table against the release before (for the grade, against
+       release 1.4), and the largest change of latency at any sink, from
+       ``scripts/compare_latency.py``.
 
 The port budgets count from the clock arrival at the register clock pin
 nearest the mean arrival at every corner loaded, and that pin is a
@@ -123,22 +138,37 @@ Power
 The grid below them runs M8, M7, M6 and M5 straps down to M1 and M2 rails,
 with M5 straps over each SRAM's M4 supply pins.
 
-Power at the workload run is 106.6 mW at SS. The SRAMs take 92.0 mW of it
-(about 4.2 mW a bank macro and 6.4 mW a register file): the power that
-their Liberty views give at the workload's activity, plus the 1.5 mW a
-single-port macro and 1.2 mW a 1R1W macro that the specification sets for
-IR analysis. The static IR drop, computed by the sign-off command at that
-power with the supply ideal along every M9 strap, was 1.57% on ``VDD`` and
-1.50% on ``VSS`` (limit 3% per rail). The SRAM views are typical-only, so
-both figures are estimates. The chip's bumps and any drop above M9 add to
-the drop.
+Power at the workload run is 106.6 mW at SS in release 1.4 and 114.2 mW in
+the grade. The SRAMs take 92.0 and 97.9 mW of it: the power that their
+Liberty views give at the workload's activity, plus the power that the
+specification sets for IR analysis, 1.5 mW a single-port macro and 1.2 mW
+a 1R1W macro at 937.5 MHz, scaled with the clock to 1.6 and 1.28 mW for the
+grade. The static IR drop, computed by the sign-off command at that power
+with the supply ideal along every M9 strap, was 1.57% on ``VDD`` and
+1.50% on ``VSS`` in release 1.4, and 1.68% and 1.60% in the grade (limit
+3% per rail). The SRAM views are typical-only, so these figures are
+estimates. The chip's bumps and any drop above M9 add to the drop.
 
 Clock
 -----
 
 The neighbours time their port flops against our insertion delay, which is
 capped at 350 ps at every flop and SRAM clock pin at SS, with 80 ps of skew.
-The summary of ``latency_report.txt``::
+The summary of ``latency_report.txt`` of the grade ``ecs_g1000``::
+
+  SS latest sink      272.0 ps  g_bank[5].u_bank.read_data[62]$_DFF_P_/CLK
+  SS earliest sink    226.5 ps  g_bank[7].u_bank.u_memory.u_macro/clk
+  SS skew              45.5 ps with the SRAMs, 19.9 ps flops only
+  TT latest sink      211.0 ps  u_credit_out.entry[69]$_DFFE_PP_/CLK
+  TT earliest sink    176.3 ps  g_bank[7].u_bank.u_memory.u_macro/clk
+  TT skew              34.7 ps with the SRAMs, 16.4 ps flops only
+  FF latest sink      181.3 ps  u_shaper.g_refill[0].u_class_refill.allowance[147]$_SDFFE_PP0P_/CLK
+  FF earliest sink    149.3 ps  g_bank[7].u_bank.u_memory.u_macro/clk
+  FF skew              32.0 ps with the SRAMs, 19.5 ps flops only
+
+  Hold buffers: 3081 cells, 249.9 of 14774.8 um2, 1.69% of the standard-cell area
+
+and of release 1.4::
 
   SS latest sink      276.0 ps  g_bank[2].u_bank.read_data[32]$_DFF_P_/CLK
   SS earliest sink    206.8 ps  g_bank[1].u_bank.u_memory.u_macro/clk
@@ -152,12 +182,40 @@ The summary of ``latency_report.txt``::
 
   Hold buffers: 2708 cells, 219.8 of 14636.6 um2, 1.50% of the standard-cell area
 
-The SRAM clock pins are tapped about 30 ps ahead of the flops on purpose,
-since the SRAM inputs need 50 ps of hold. The table gives the clock latency
-at the registers that capture each input and launch each output, that is
-the first registers in the port's cone. It is the late rising arrival at
-their clock pins on the extracted layout, without derates, and the bits of
-a bus are taken together.
+The SRAM clock pins are tapped ahead of the flops on purpose, since the
+SRAM inputs need 50 ps of hold: about 30 ps in release 1.4 and 15 ps in the
+grade, whose SRAM write paths need the time more. The tables give the
+clock latency at the registers that capture each input and launch each
+output, that is the first registers in the port's cone. It is the late
+rising arrival at their clock pins on the extracted layout, without
+derates, and the bits of a bus are taken together.
+
+Grade ``ecs_g1000`` (release 1.5):
+
+.. Generated by scripts/clock_report.tcl from ecs_final.def. Do not edit by hand.
+
+====================  =========  =========  ==========  ==========  ==========
+Port                  Direction  Registers  SS (ps)     TT (ps)     FF (ps)
+====================  =========  =========  ==========  ==========  ==========
+``crd_data[47:0]``    out        48         260 to 269  203 to 211  173 to 179
+``crd_ready``         in         61         256 to 269  201 to 211  172 to 180
+``crd_valid``         out        1          269 to 269  210 to 210  179 to 179
+``depth_data[63:0]``  in         64         254 to 263  199 to 206  168 to 176
+``depth_ready``       out        1          261 to 261  204 to 204  174 to 174
+``depth_valid``       in         64         254 to 263  199 to 206  168 to 176
+``req0_data[47:0]``   in         58         264 to 265  205 to 206  174 to 175
+``req0_ready``        out        1          264 to 264  205 to 205  174 to 174
+``req0_valid``        in         62         263 to 265  204 to 206  173 to 175
+``req1_data[47:0]``   in         58         263 to 265  204 to 206  173 to 175
+``req1_ready``        out        1          264 to 264  205 to 205  174 to 174
+``req1_valid``        in         62         263 to 265  204 to 206  173 to 175
+``rst_n``             in         5          257 to 269  199 to 210  168 to 179
+``scan_en``           in         18506      252 to 272  195 to 211  162 to 181
+``scan_in[15:0]``     in         16         258 to 263  196 to 203  163 to 172
+``scan_out[15:0]``    out        16         255 to 266  196 to 206  163 to 175
+====================  =========  =========  ==========  ==========  ==========
+
+Release 1.4:
 
 .. Generated by scripts/clock_report.tcl from ecs_final.def. Do not edit by hand.
 
@@ -182,11 +240,19 @@ Port                  Direction  Registers  SS (ps)     TT (ps)     FF (ps)
 ``scan_out[15:0]``    out        16         238 to 267  184 to 205  153 to 172
 ====================  =========  =========  ==========  ==========  ==========
 
-Against release 1.3 (``port_registers_change.txt``), the ranges at SS moved
-as follows: ``crd_*`` and ``req*`` from 246 to 268 ps to 237 to 247 ps,
-``depth_*`` from 250 to 270 ps to 244 to 265 ps, and ``rst_n`` from 247 to
-270 ps to 237 to 247 ps. The TT and FF columns moved alike. Budgets that
-were set from release 1.3's table must be taken from this one.
+Against release 1.4 (``port_registers_change.txt`` of the grade), the
+ranges at SS of the grade moved later: ``crd_*`` from 238 to 247 ps to 256
+to 269 ps, ``req*`` from 237 to 239 ps to 263 to 265 ps, ``depth_*`` from
+244 to 265 ps to 254 to 263 ps, and ``rst_n`` from 237 to 247 ps to 257 to
+269 ps. The TT and FF columns moved alike. The grade's tree has one or
+two more levels, so the mean arrival is some 10 ps later, and the port
+registers sit nearer the mean than in 1.4. A neighbour that serves both
+grades must take its budget from the table of the grade it meets.
+
+Against release 1.3, release 1.4's ranges at SS had moved earlier:
+``crd_*`` and ``req*`` from 246 to 268 ps to 237 to 247 ps, ``depth_*``
+from 250 to 270 ps to 244 to 265 ps, and ``rst_n`` from 247 to 270 ps to
+237 to 247 ps.
 
 Reset and test
 --------------
@@ -205,10 +271,11 @@ Reset and test
 Spare cells
 -----------
 
-Release 1.4 holds 127 clusters of spare cells, 1,905 cells in all, named
-``spare_c000_*`` to ``spare_c126_*``, placed on its routed layout by the
-plan of release 1.2 with one more cluster for cover. Their names and places
-differ from those of releases 1.2 and 1.3, and every spare is free. Each
+Release 1.4 and the grade each hold 127 clusters of spare cells, 1,905
+cells in all, named ``spare_c000_*`` to ``spare_c126_*``, placed on the
+routed layout by the plan of release 1.2 with one more cluster for cover.
+Their names and places differ from those of releases 1.2 and 1.3 and from
+one grade to the other, and every spare is free. Each
 cluster has two INVx2, a BUFx2, two NAND2x1, two NOR2x1, an AOI22x1, an
 OAI22x1, an XOR2x1, an AO22x1, an SDFHx1, an ICGx1, a TIEHIx1 and a
 TIELOx1, all RVT. Every input of a cluster is on the net
@@ -216,7 +283,8 @@ TIELOx1, all RVT. Every input of a cluster is on the net
 dont_touch and locked in the delivered database. The DEF and the netlist
 carry no such flag, so a flow at the top that reads them must keep
 ``spare_*`` out of its optimization and its sweep. Every kind lies within
-24.6 um of every standard cell.
+24.6 um of every standard cell in release 1.4, and within 24.2 um in the
+grade.
 
 The spare flops and clock gates have their clock pins tied low. They are
 no sinks of the clock tree, join no scan chain and are left out of the

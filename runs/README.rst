@@ -35,6 +35,7 @@ Run  Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)  No
 23   sign-off    +28.0      0         +9.1 FF    0         0      26,996      ``23_rebuild.rst``
 24   sign-off    +28.0      0         +9.1 FF    0         0      26,996      ``24_release.rst``
 25   sign-off    +27.5      0         +8.3 FF    0         0      27,134      ``25_grade.rst``
+26   sign-off    +27.5      0         +8.3 FF    0         0      27,134      ``26_release.rst``
 ===  ==========  =========  ========  =========  ========  =====  ==========  ====================
 
 Runs 1 and 2 used the units before they were committed, with
@@ -94,7 +95,9 @@ signoff`` on a clean checkout of commit ``fab0ddf`` under the release
 bars.
 
 Run 25 is the 1.0 GHz grade (release 1.5): the sign-off command's timing
-of release 1.4's layout at 1.000 ns, two builds of the grade by the flow,
-and a whole sign-off run with ``--record`` on the second. Its row is that
-sign-off, at the grade's period of 1.000 ns; every row before is at
-1066.7 ps.
+of release 1.4's layout at 1.000 ns, three builds of the grade by the
+flow, and whole sign-off runs on the second and, with ``--record``, on the
+third. Its row is that last sign-off, at the grade's period of 1.000 ns;
+every row before is at 1066.7 ps. Run 26 is release 1.5, one ``make
+signoff`` on a clean checkout of commit ``14fd71b`` under the release
+bars, also at 1.000 ns.
