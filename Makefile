@@ -88,6 +88,7 @@ ROUTED_DB      := $(BUILD_DIR)/route/$(DESIGN)_route.odb
 FINAL_DB       := $(BUILD_DIR)/final/$(DESIGN)_final.odb
 FINAL_DEF      := $(BUILD_DIR)/final/$(DESIGN)_final.def
 FINAL_NETLIST  := $(BUILD_DIR)/final/$(DESIGN)_final.v
+FINAL_SPEF     := $(BUILD_DIR)/final/$(DESIGN)_final.spef
 FINAL_GDS      := $(BUILD_DIR)/final/$(DESIGN)_final.gds
 EQUIVALENCE    := $(BUILD_DIR)/equivalence/passed
 HANDOFF_SDC    := $(BUILD_DIR)/handoff/ecs_func.sdc $(BUILD_DIR)/handoff/ecs_shift.sdc
@@ -115,8 +116,8 @@ equivalence: $(EQUIVALENCE)
 # rewritten when that hash changes, so a stage reruns on content, not dates.
 define hash_inputs
 @mkdir -p $(@D)
-@{ sha256sum $(1); echo '$(2) $(GRADE) $(CLOCK_PERIOD)'; } | sha256sum > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@{ sha256sum $(1); echo '$(2) $(GRADE) $(CLOCK_PERIOD)'; } | sha256sum > $@.$$$$.new; \
+  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 FORCE:
@@ -291,7 +292,8 @@ clean:
 # Figures that sign-off does not judge, on the final layout by default. Each
 # check has a -bad twin that plants a fault in a scratch copy and must fail.
 .PHONY: project-checks clock-report clock-report-bad clock-slew clock-slew-bad cell-report cell-report-bad scan-shift scan-shift-bad \
-  reset-x-netlist reset-x-netlist-bad handoff-sdc handoff-sdc-bad spare-report spare-report-bad
+  reset-x-netlist reset-x-netlist-bad handoff-sdc handoff-sdc-bad handoff-correlation handoff-correlation-bad spare-report \
+  spare-report-bad
 
 CHECKS_DIR   := $(BUILD_DIR)/checks
 CHECK_DEF    ?= $(FINAL_DEF)
@@ -324,7 +326,6 @@ clock-report-bad: $(CHECK_DEF)
 # CLOCK SLEW
 # The slew at every pin of the clock tree, in both modes at SS, TT and FF on
 # the final extraction, must stay within 10% of the functional period.
-FINAL_SPEF := $(BUILD_DIR)/final/$(DESIGN)_final.spef
 $(FINAL_SPEF): $(FINAL_DEF) ;
 SLEW_LIMIT := $(shell awk 'BEGIN { print $(CLOCK_PERIOD) / 10 }')
 clock_slew  = SLEW_DEF=$(1) SLEW_SPEF=$(FINAL_SPEF) SLEW_MODE=$(3) SLEW_CORNER=$(4) SLEW_LIMIT=$(SLEW_LIMIT) \
@@ -480,8 +481,61 @@ handoff-sdc-bad: $(HANDOFF_SDC) $(GATE_LIBS) $(BUILD_DIR)/handoff/latency_report
 	@echo "$$(grep -c '^FAULT' $(CHECKS_DIR)/bad/handoff_sdc.log) faults in all"
 	@echo "the hand-off SDC check refused the far reference pin, as it must"
 
+# HAND-OFF CORRELATION
+# The hand-off Liberty at SS and FF must give each port group the worst slack
+# that the flat final layout gets on the final extraction, with the same port
+# constraints in both, within the few ps that the requirement allows, taken
+# as 3 ps. Both contexts run in the same timer, so the model's table lookups
+# alone leave well under 1 ps. The rest comes from the router's timer, which
+# wrote the models and gives some cells with state-dependent arcs a shorter
+# early delay than sign-off's timer, so some hold arcs are pessimistic
+# (2.8 ps on release 1.5's request inputs at FF).
+CORRELATION_DIR       := $(CHECKS_DIR)/correlation
+CORRELATION_TOLERANCE := 3
+CORRELATION_SHIFT     := 5
+CORRELATION_SPEFS     := $(foreach corner,slow typical fast,$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef)
+CORRELATION_FLAT      := $(foreach corner,SS FF,$(CORRELATION_DIR)/flat/$(corner).tsv)
+CORRELATION_MODELS    := $(foreach dir,model bad/model,$(foreach corner,SS FF,$(CORRELATION_DIR)/$(dir)/$(corner).tsv))
+correlation_session    = CORRELATION_SESSION="$(1) $(2)" CORRELATION_MODEL=$(3) CORRELATION_OUT=$(4) \
+  $(if $(filter flat,$(1)),openroad,sta) -exit -no_splash -no_init -threads 1 scripts/handoff_correlation.tcl \
+  > $(4:.tsv=.log) 2>&1 || { grep -E '^(\[ERROR|Error)' $(4:.tsv=.log) || tail -5 $(4:.tsv=.log); exit 1; }
+compare_correlation    = python3 scripts/handoff_correlation.py --flat $(CORRELATION_DIR)/flat --model $(1) \
+  --tolerance $(CORRELATION_TOLERANCE)
+
+$(CORRELATION_FLAT): $(CORRELATION_DIR)/flat/%.tsv: $(FINAL_DEF) $(FINAL_SPEF) $(FUNC_SDC) scripts/handoff_correlation.tcl
+	mkdir -p $(@D)
+	$(call correlation_session,flat,$*,,$@)
+
+$(CORRELATION_DIR)/model/SS.tsv: $(HANDOFF_DIR)/$(DESIGN)_slow.lib
+$(CORRELATION_DIR)/model/FF.tsv: $(HANDOFF_DIR)/$(DESIGN)_fast.lib
+$(CORRELATION_DIR)/bad/model/SS.tsv: $(CORRELATION_DIR)/bad/$(DESIGN)_slow.lib
+$(CORRELATION_DIR)/bad/model/FF.tsv: $(CORRELATION_DIR)/bad/$(DESIGN)_fast.lib
+$(CORRELATION_MODELS): %.tsv: $(FINAL_NETLIST) $(FUNC_SDC) scripts/handoff_correlation.tcl
+	mkdir -p $(@D)
+	$(call correlation_session,model,$(notdir $*),$(filter %.lib,$^),$@)
+
+handoff-correlation: $(CORRELATION_FLAT) $(CORRELATION_DIR)/model/SS.tsv $(CORRELATION_DIR)/model/FF.tsv $(CORRELATION_SPEFS) \
+  $(ROUTER_SPEF)
+	$(call compare_correlation,$(CORRELATION_DIR)/model) --spef $(FINAL_SPEF) --handoff-spef $(CORRELATION_SPEFS) \
+	  --router-spef $(ROUTER_SPEF) 2>&1 | tee $(CORRELATION_DIR)/compare.log
+
+# With every setup, hold and clock-to-output arc of the models 5 ps later,
+# every group must be beyond the tolerance and none missing.
+$(CORRELATION_DIR)/bad/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN)_%.lib tests/cases/shift_model_arcs.awk
+	mkdir -p $(@D)
+	awk -v shift=$(CORRELATION_SHIFT) -f tests/cases/shift_model_arcs.awk $< > $@ || { echo "no arc to shift in $<"; exit 1; }
+
+handoff-correlation-bad: $(CORRELATION_FLAT) $(CORRELATION_DIR)/bad/model/SS.tsv $(CORRELATION_DIR)/bad/model/FF.tsv
+	@if $(call compare_correlation,$(CORRELATION_DIR)/bad/model) > $(CORRELATION_DIR)/bad/compare.log 2>&1; then \
+	  echo "the correlation check passed models shifted by $(CORRELATION_SHIFT) ps"; exit 1; \
+	fi
+	@grep -m 4 '^FAULT' $(CORRELATION_DIR)/bad/compare.log
+	@grep -E '^HANDOFF CORRELATION FAIL \(([0-9]+) of \1 groups beyond [0-9.]+ ps, 0 missing\)' $(CORRELATION_DIR)/bad/compare.log \
+	  || { cat $(CORRELATION_DIR)/bad/compare.log; echo "the correlation check did not fail on the shift alone"; exit 1; }
+	@echo "the correlation check refused the shifted models, as it must"
+
 PROJECT_CHECKS := clock-report clock-report-bad clock-slew clock-slew-bad cell-report cell-report-bad scan-shift scan-shift-bad \
-  reset-x-netlist reset-x-netlist-bad handoff-sdc handoff-sdc-bad \
+  reset-x-netlist reset-x-netlist-bad handoff-sdc handoff-sdc-bad handoff-correlation handoff-correlation-bad \
   $(if $(filter-out 1.0 1.1,$(RELEASE)),spare-report spare-report-bad)
 
 project-checks:

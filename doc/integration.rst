@@ -66,11 +66,16 @@ Delivered files
    * - ``ecs_slow.lib``, ``ecs_typical.lib``, ``ecs_fast.lib``
      - Timing models at SS, TT and FF, each written in a session that
        loaded only that corner's Liberty, from the functional SDC without
-       its driving cell (which the model would count into every arc).
+       its driving cell (which the model would count into every arc), on
+       the final extraction. The setup and hold arcs include the SDC's
+       derates. The clock-to-output arcs hold no derate and no arc holds
+       the clock uncertainty, so the top's timing must apply both. ``make
+       handoff-correlation`` compares the SS and FF models with flat
+       timing of the final layout.
    * - ``ecs_slow.spef``, ``ecs_typical.spef``, ``ecs_fast.spef``
-     - Parasitics of the routed layout, extracted with the kit's rules in
-       each corner's session. The kit has one set of extraction rules, so
-       the three files hold the same wires.
+     - Parasitics of the routed layout, extracted by the final stage as
+       sign-off extracts. The kit has one set of extraction rules, so the
+       three files are the same extraction.
    * - ``ecs_func.sdc``, ``ecs_shift.sdc``
      - Constraints of the modes ``func`` (937.5 MHz, or 1.0 GHz for the
        grade ``ecs_g1000``) and ``shift`` (100 MHz), written by

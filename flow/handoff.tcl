@@ -34,10 +34,15 @@ close $view_channel
 set ::clock_tree_built 1
 read_sdc $view_sdc
 
-# PARASITICS AND VIEWS
-source $platform_dir/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/ecs_$corner.spef
+# PARASITICS
+# The views take the final stage's extraction, which matches sign-off's. The
+# kit has one set of extraction rules for every corner, so that SPEF is the
+# hand-off SPEF of each corner.
+set spef [file rootname $def(final)].spef
+read_spef $spef
+exec cp $spef $out_dir/ecs_$corner.spef
+
+# VIEWS
 write_timing_model -library_name ecs_$corner $out_dir/ecs_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/ecs.lef

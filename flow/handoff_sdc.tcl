@@ -46,8 +46,11 @@ if {[info exists ::env(REFERENCE_MODE)]} {
   read_lef $tech_lef
   foreach lef $cell_lefs { read_lef $lef }
   read_def $def(final)
+  # The final stage asks for its reference before the hand-off views exist,
+  # and names its own parasitics and pin file.
   foreach corner $corners {
     set spef $build_dir/handoff/${design}_[dict get $spef_names $corner].spef
+    if {[info exists ::env(REFERENCE_SPEF)]} { set spef $::env(REFERENCE_SPEF) }
     if {[llength $corners] == 1} { read_spef $spef } else { read_spef -corner $corner $spef }
   }
 
@@ -55,7 +58,9 @@ if {[info exists ::env(REFERENCE_MODE)]} {
   # aside first.
   set committed constraints/${design}_$mode.sdc
   lassign [mean_arrival_line [read_lines $committed]] index variable clock
-  set ::session [list $committed $variable $work_dir/${mode}_[join $corners _].pin]
+  set pin_file $work_dir/${mode}_[join $corners _].pin
+  if {[info exists ::env(REFERENCE_PIN_FILE)]} { set pin_file $::env(REFERENCE_PIN_FILE) }
+  set ::session [list $committed $variable $pin_file]
   set ::clock_tree_built 1
   read_sdc $committed
   lassign $::session committed variable pin_file

@@ -163,9 +163,19 @@ def main():
 
 
 def compare(paths, other_file):
+    # An endpoints file of this script, or the setup slack rows of sign-off's
+    # timing table (slack, max, setup, count, slack in ns, endpoint, start).
     other = {}
     for line in open(other_file):
-        end, name, slack = line.rstrip("\n").split("\t")[:3]
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "slack":
+            if fields[1:3] == ["max", "setup"]:
+                other[fields[5]] = ("", 1000.0 * float(fields[4]))
+            continue
+        if len(fields) < 3 or fields[0] in ("sdc", "call", "cell", "cell_arc", "clock", "end", "loaded", "macro_pin",
+                                            "nearest", "port", "reference", "register", "sink", "width", "worst"):
+            continue
+        end, name, slack = fields[:3]
         other[end] = (name, float(slack))
     if not other:
         raise SystemExit(f"path_classes: no endpoint in {other_file}")
