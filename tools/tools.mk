@@ -120,7 +120,8 @@ $(ROUTED_DB): $(BUILD_DIR)/route/inputs.sha
 endif
 
 $(BUILD_DIR)/final/inputs.sha: $(FINAL_INPUT) FORCE
-	$(call hash_inputs,$(FINAL_INPUT) flow/final.tcl flow/extract.tcl flow/clock_procs.tcl $(FUNC_SDC) $(SETTINGS),$(TOOL_VERSIONS) $(THREADS))
+	$(call hash_inputs,$(FINAL_INPUT) flow/final.tcl flow/extract.tcl flow/handoff_sdc.tcl flow/clock_procs.tcl $(FUNC_SDC) $(SDC_HELPER) \
+	  $(SETTINGS),$(TOOL_VERSIONS) $(OPENROAD_VERSION) $(THREADS))
 
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(BUILD_DIR)/final/inputs.sha
 	FINAL_SOURCE=$(FINAL_INPUT) $(LAYPNR) flow/final.tcl > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }
@@ -179,12 +180,20 @@ simulate_scan = poppy sim -f $(1)/files.f --top ecs_scan_tb --seed 1 --threads $
 # HAND-OFF VIEWS
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 
-$(HANDOFF_DIR)/ecs_%.lib $(HANDOFF_DIR)/ecs_%.spef: $(FINAL_DB) flow/handoff.tcl $(FUNC_SDC)
+$(HANDOFF_DIR)/ecs_%.lib $(HANDOFF_DIR)/ecs_%.spef: $(FINAL_DB) $(FINAL_SPEF) flow/handoff.tcl $(FUNC_SDC)
 	mkdir -p $(HANDOFF_DIR) $(BUILD_DIR)/views
 	HANDOFF_CORNER=$* $(LAYPNR) flow/handoff.tcl > $(BUILD_DIR)/views/handoff_$*.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/views/handoff_$*.log; exit 1; }
 
 $(HANDOFF_DIR)/ecs.lef: $(HANDOFF_DIR)/ecs_slow.lib
+
+# The router's own extraction of the final layout, only for the capacitance
+# figure of the hand-off correlation
+ROUTER_SPEF := $(BUILD_DIR)/views/router/$(DESIGN)_router.spef
+
+$(ROUTER_SPEF): $(FINAL_DB) tools/router_spef.tcl
+	mkdir -p $(@D)
+	ROUTER_SPEF=$@ $(LAYPNR) tools/router_spef.tcl > $(@D)/router_spef.log 2>&1 || { tail -20 $(@D)/router_spef.log; exit 1; }
 
 # FOUR-STATE RESET SIMULATION OF A NETLIST
 # $(1) is the folder with files.f; $(2) holds extra plusargs.
