@@ -547,6 +547,55 @@ project-checks:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# SEED SWEEP
+# Every run of the bench list on seeds 1 to SWEEP_SEEDS, built as sign-off
+# builds the bench and run on a fixed number of threads. CI runs the first
+# few seeds. The bad twin builds the bench on a copy of the RTL with a
+# fault that the bench must catch on every seed of stop_latency.
+.PHONY: seed-sweep seed-sweep-short seed-sweep-bad
+SWEEP_DIR     := $(BUILD_DIR)/sweep
+SWEEP_THREADS := 8
+SWEEP_SEEDS   := 450
+SWEEP_SHORT   := 3
+SWEEP_FAULT   := tests/cases/port_view_fault.patch
+BENCH_DESIGN  := $(if $(SOURCE_DIR),$(SOURCE_DIR)/design.json,design.json)
+BENCH_FILES   := $(SIM_MODELS) $(RTL) $(call in_source,model/%.sv) $(TB_SOURCE)/ecs_tb.sv
+
+# $(1) is the folder, $(2) the source files
+build_bench = rm -rf $(1)/obj && mkdir -p $(1)/obj && \
+  verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
+  -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique --Mdir $(1)/obj --cc --main --exe \
+  --prefix Vbench --top-module ecs_tb -o bench $(2) > $(1)/build.log 2>&1 && \
+  $(MAKE) -s -C $(1)/obj -f Vbench.mk -j $(SWEEP_THREADS) OBJCACHE= > $(1)/compile.log 2>&1 \
+  || { tail -20 $(1)/build.log $(1)/compile.log; exit 1; }
+
+$(SWEEP_DIR)/obj/bench: $(BENCH_FILES) $(SOURCE_STAMP)
+	$(call build_bench,$(SWEEP_DIR),$(abspath $(BENCH_FILES)))
+
+seed-sweep: $(SWEEP_DIR)/obj/bench $(BENCH_DESIGN)
+	python3 scripts/seed_sweep.py --design $(BENCH_DESIGN) --bench $< --last $(SWEEP_SEEDS) --threads $(SWEEP_THREADS) \
+	  --out $(SWEEP_DIR)/full
+
+seed-sweep-short: $(SWEEP_DIR)/obj/bench $(BENCH_DESIGN)
+	python3 scripts/seed_sweep.py --design $(BENCH_DESIGN) --bench $< --last $(SWEEP_SHORT) --threads $(SWEEP_THREADS) \
+	  --out $(SWEEP_DIR)/short
+
+SWEEP_BAD_DIR := $(SWEEP_DIR)/bad
+
+seed-sweep-bad: $(BENCH_FILES) $(BENCH_DESIGN) $(SWEEP_FAULT)
+	rm -rf $(SWEEP_BAD_DIR) && mkdir -p $(SWEEP_BAD_DIR)/source/rtl
+	cp $(RTL) $(SWEEP_BAD_DIR)/source/rtl/
+	patch -p1 --quiet -d $(SWEEP_BAD_DIR)/source < $(SWEEP_FAULT)
+	$(call build_bench,$(SWEEP_BAD_DIR),$(abspath $(filter-out $(RTL),$(BENCH_FILES)) $(addprefix $(SWEEP_BAD_DIR)/source/rtl/,$(notdir $(RTL)))))
+	@if python3 scripts/seed_sweep.py --design $(BENCH_DESIGN) --bench $(SWEEP_BAD_DIR)/obj/bench --only stop_latency \
+	    --last $(SWEEP_SHORT) --threads $(SWEEP_THREADS) --out $(SWEEP_BAD_DIR)/run > $(SWEEP_BAD_DIR)/run.log 2>&1; then \
+	  echo "the sweep passed a bench built on $(SWEEP_FAULT)"; exit 1; \
+	fi
+	@grep '^FAIL' $(SWEEP_BAD_DIR)/run.log
+	@test $$(grep -c '^FAIL' $(SWEEP_BAD_DIR)/run.log) -eq $(SWEEP_SHORT) \
+	  || { echo "the fault was not caught on every seed"; exit 1; }
+	@echo "the sweep failed every seed of the faulty bench, as it must"
+
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, so one run shows every miss.
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
