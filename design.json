@@ -56,7 +56,7 @@
       "+test=reset",
       "+test=output_stall",
       "+test=banks +seed=2",
-      "+test=order +seed=3",
+      "+test=order",
       "+test=shaping",
       "+test=random +seed=1",
       "+test=random +seed=2 +reset_cycles=4 +random_start +verilator+rand+reset+2 +verilator+seed+2"

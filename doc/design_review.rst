@@ -564,9 +564,11 @@ The layout work found R7-12 to R7-15.
        stream of such reads stretches every turn, which the bound did not
        name.
      - minor
-     - The condition is added to the bound.
-     - not covered by a run of its own; the bench is locked while the
-       1.0 GHz grade is closed, so it stays a listed weakness (R8-5)
+     - The condition is added to the bound, and the interface gives a bound
+       of its own for reads accepted T ≥ 38 cycles apart,
+       (73728 / R + 309) × T / (T - 37) cycles, from a hold of three cycles
+       and one lost port turn a read. Closer reads have no bound in cycles.
+     - ``banks`` (read-stream phase)
    * - R7-11
      - The write-cycle pick steered the reloaded allowance of 128 queues
        late in the cycle, on the class pick's path (not timed in the
@@ -606,9 +608,15 @@ The layout work found R7-12 to R7-15.
        ``banks`` on seed 2, not seed 1), and the zero guard of the charge
        removed (stopped by an RTL assertion, not by a bench check).
      - minor
-     - Listed. The bench gets no check that would need the RTL's
-       internals.
-     - listed in the testbench notes
+     - Two sweeps of ``stop_latency`` judge both from the ports. A queue
+       alone in the block, un-stopped in each of the 128 phases of its
+       refill, must be picked in u + 5, and once a write of zero tokens
+       has finished it may take no credit (interface, "Latencies" and
+       "Where requests meet"). Both mutants fail on seeds 1 to 20, the
+       zero guard built without assertions as sign-off simulates its
+       mutants, and the RTL passes.
+     - ``stop_latency`` (refill sweeps), ``shaping`` (zero-token
+       rounds), testbench notes
 
 Eighth review
 -------------
@@ -662,18 +670,20 @@ the grade's first sign-off led to R8-7.
        the sign-off bench ran ``banks`` on seed 1, so the fault that 1.4
        fixed could come back unseen.
      - minor
-     - Of seeds 1 to 200 only seed 2 catches it. The bench list holds the
-       twelve runs that sign-off allows, so ``banks`` runs on seed 2 in
-       place of seed 1, with the same coverage and mutant figures. The
-       catch rests on one seed and on the round-robin check, so the
-       mutant stays listed.
-     - bench list, testbench notes
+     - The un-stop sweep of ``stop_latency`` (R7-15) catches the mutant
+       on every seed, so the catch no longer rests on ``banks``. The
+       bench list keeps ``banks`` on seed 2 because its one-bank phase
+       then loads a pair of the south half (testbench notes, "Seeds").
+     - ``stop_latency``, bench list, testbench notes
    * - R8-5
      - R7-10: a stream of demand-word reads stretches every port turn and
        has no run.
      - minor
-     - None. The bench and model are locked while the grade is closed.
-     - listed
+     - The read-stream phase of ``banks`` keeps ports 0 to 15 backlogged at
+       rate 448 and judges the bound of R7-10 with reads 256, 64 and 48
+       cycles apart. It measures the waits at 16 and 4 cycles and back to
+       back, where the interface gives no bound.
+     - ``banks``
    * - R8-6
      - On ``banks`` seed 24 the model reports that a class was passed over
        although it met every pick condition, on release 1.4 and on the
@@ -685,11 +695,18 @@ the grade's first sign-off led to R8-7.
        zero. The interface leaves open the order of a request and a debit
        on one balance word.
      - minor
-     - None in the RTL, which keeps the interface. The model fix (a
-       debit counted at its pick, before the requests accepted since)
-       passed seeds 1 to 200 in a scratch copy, and is not applied while
-       the model is locked. Seed 24 is not in the bench list.
-     - listed in the testbench notes
+     - None in the RTL, which keeps the interface. The interface now
+       gives the order (paragraph "Request and debit on one balance
+       word"): a debit counts at its pick, a request counts from a + 4 at
+       the earliest, and one that the pick has not seen acts after the
+       debit, with the demand either kept or cleared and set again. The
+       model follows it. At each debit it sets aside the requests that the
+       pick may not have seen, and the source's demand starts again at the
+       first of them that lifts the balance above zero.
+     - ``banks`` seed 24 (fails on the model of release 1.5, passes now),
+       ``banks`` on seeds 1 to 200, ``order`` and ``random`` on seeds 1
+       to 120, and the hand-made mutants of release 1.4 (testbench notes,
+       Mutants). Seed 24 is not in the bench list.
    * - R8-7
      - A mutant of the sign-off draw of release 1.4 and the grade survives:
        the reservation flag of event slot 0 of the south source
@@ -698,7 +715,10 @@ the grade's first sign-off led to R8-7.
        hazard of DR-6). Only the RTL assertion sees it, and the mutation
        run has none. The notes of 1.4 had listed release 1.3's survivors.
      - minor
-     - ``order`` runs on seed 3 in place of seed 1, which drops a set in
-       its south fresh start; the mutant then fails and 29 of 30 are
-       caught. The catch rests on a few seeds, so it stays listed.
-     - bench list, testbench notes
+     - The last phase of ``order`` starts the queues of banks 9 to 15
+       together in 16 rounds, each after one more request to a stopped
+       queue of bank 8, so the leaked count meets every value modulo 16
+       while the pending sets fill up. The mutant fails ``order`` on seeds
+       1 to 20 and the RTL passes, and ``order`` runs on seed 1 again.
+       With that list sign-off catches 29 of 30 and 19 of 20.
+     - ``order``, bench list, testbench notes

@@ -263,6 +263,23 @@ Class service
     and no read of a demand word (space 2) holds the picks of its half. At 28 bytes a cycle (R = 448) the bound is 437 cycles, at
     16 bytes (R = 256) 560 cycles and at 4 bytes (R = 64) 1424 cycles.
 
+    A read of the demand word of a queue holds the picks of the queue's
+    half for at most three cycles, and a port turn of that half granted in
+    the cycle before the hold takes no credit. Packets act one at a time,
+    so each such read costs a port of the half at most one turn and the
+    half at most three cycles. When the reads of demand words of the half
+    are accepted at least T cycles apart, a wait of W cycles meets at most
+    W / T + 1 of them. The eight turns and the lost ones each come within
+    34 cycles, and each hold adds three, so
+    W ≤ 73728 / R + 272 + 37 × (W / T + 1), which gives
+
+    W ≤ (73728 / R + 309) × T / (T - 37) cycles for T ≥ 38,
+
+    with the other conditions above. At R = 448 that is 555 cycles for
+    T = 256, 1124 for T = 64 and 2069 for T = 48. Reads closer than 38
+    cycles apart can take the turn of the same port in every round, so no
+    bound in cycles is given for them.
+
 Port pairs
     Ports 2m and 2m + 1 share balance bank m, and at most four credits of
     the pair are in process at a time. The port order passes over a pair
@@ -356,8 +373,9 @@ un-stop                      After a report that clears the stop bit, accepted
                              that is the only eligible one of its port is
                              picked from cycle a + 5 on, because the port pick
                              uses eligibility registered a cycle earlier.
-                             A refill of the queue in these cycles does not
-                             delay the pick.
+                             When it is the only eligible queue of the block,
+                             it is picked in cycle a + 5. A refill of the
+                             queue in these cycles does not delay the pick.
 request to credit            A request accepted in cycle a that gives an
                              otherwise eligible queue its only demand, with
                              nothing else eligible and the output empty, has
@@ -384,9 +402,12 @@ Where requests meet
 ============================================== =================================
 Case                                           Outcome
 ============================================== =================================
-A request and a debit on one balance word      Both apply. The demand bit of
-                                               each source ends set exactly
-                                               when its balance is positive.
+A request and a debit on one balance word      Both apply, the debit first
+                                               when the request does not count
+                                               at its pick (below). The demand
+                                               bit of each source ends set
+                                               exactly when its balance is
+                                               positive.
 Both lanes on one bank                         Both are taken; the bank takes
                                                at most one a cycle, and one a
                                                cycle while they go to one
@@ -408,7 +429,10 @@ Configuration write and refill on one bucket   The written half replaces the
 word                                           half that the refill would write,
                                                at that queue's next refill, and
                                                the allowance is then taken from
-                                               the tokens as written.
+                                               the tokens as written. The write
+                                               has finished, and the depth
+                                               channel takes its next packet,
+                                               only after that refill.
 Configuration read of a bucket word            Answered at the queue's next
                                                refill read.
 A read answer and credits at the output        Free order. One output entry is
@@ -421,3 +445,40 @@ Stop and un-stop reports back to back          Each acts in its order with the
 A report and a queue-state write               They arrive in order on one
                                                channel; the later one decides.
 ============================================== =================================
+
+Request and debit on one balance word
+    A debit counts at the pick of its credit. A request accepted in cycle a
+    counts for the picks, in the balance of (q, s) and in the demand of s,
+    from cycle a + 4 at the earliest, so a pick in cycle c never sees a
+    request accepted in cycle c - 3 or later. A request counts later while
+    it waits for its bank, which serves debits first, or for the demand
+    write port of its half. That wait is bounded only for a fresh start of
+    one half (paragraph "Port rates").
+
+    A request that does not count at a pick can reach the balance word
+    before or after that pick's debit, and the picks see it as after. With
+    B the balance of (q, s) that counts at the pick, the source keeps its
+    demand when B - 512 is above zero. When B - 512 is zero or below, two
+    outcomes are allowed:
+
+    - the demand bit clears with the debit's balance update, and the first
+      of those requests that brings the balance above zero sets it again,
+      after which it counts for the picks as a request to an empty balance
+      would;
+    - the demand bit stays set, because that request reached the balance
+      word in the same update as the debit or ahead of it.
+
+    The balance ends the same either way, saturation aside.
+
+Pick cycle at the output
+    The pick is seen at the ports only through its credit. A credit picked
+    in cycle c reaches the output in cycle c + 3 and is offered in cycle
+    c + 4 if no earlier message is waiting. Otherwise it waits behind the
+    credits picked before it and behind any read answer, which goes first,
+    and every cycle with ``crd_ready`` low holds the message at the head.
+    At most one credit is picked a cycle, so the queue grows only in
+    cycles in which no credit leaves. A credit first offered in cycle t
+    was therefore picked in a cycle from t - 5 - k to t - 4, where k counts
+    the cycles since ``crd_valid`` was last low in which ``crd_ready`` was
+    low or a read answer was offered. With ``crd_ready`` high and no read
+    answers k is zero.

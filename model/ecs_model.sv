@@ -53,6 +53,8 @@ package ecs_model_pkg;
   localparam int DELAY_BLOCK = 256;
   localparam int DELAY_BLOCKS = 8;
   localparam int HISTORY = 64;
+  // Requests to a balance are kept this long for the debit order below.
+  localparam int REQUEST_HORIZON = 4096;
   localparam int PRINT_LIMIT = 30;
 
   // CLASS SERVICE BOUNDS (interface, "Class service" and "Port rates")
@@ -133,6 +135,8 @@ package ecs_model_pkg;
     longint    balance [QUEUES*SOURCES];
     longint    positive_since [QUEUES*SOURCES];
     longint    last_request [QUEUES*SOURCES];
+    longint    request_time [QUEUES*SOURCES][$];
+    longint    request_bytes [QUEUES*SOURCES][$];
     bit        touched [QUEUES*SOURCES];
     bit [4:0]  pointer [QUEUES];
     bit [15:0] remaining [QUEUES];
@@ -350,6 +354,8 @@ package ecs_model_pkg;
         balance[i] = 0;
         positive_since[i] = -FAR;
         last_request[i] = -FAR;
+        request_time[i].delete();
+        request_bytes[i].delete();
       end
       state_write_pending = 0;
       tokens_write_queue = -1;
@@ -590,6 +596,12 @@ package ecs_model_pkg;
       sum = balance[index] + data[15:0];
       if (sum > BALANCE_LIMIT) sum = BALANCE_LIMIT;
       if (balance[index] <= 0 && sum > 0) positive_since[index] = cycle;
+      request_time[index].push_back(cycle);
+      request_bytes[index].push_back(sum - balance[index]);
+      while (request_time[index][0] < cycle - REQUEST_HORIZON) begin
+        void'(request_time[index].pop_front());
+        void'(request_bytes[index].pop_front());
+      end
       balance[index] = sum;
       last_request[index] = cycle;
       touched[index] = 1;
@@ -1208,8 +1220,31 @@ package ecs_model_pkg;
 
       balance[index] -= CREDIT_BYTES;
       if (balance[index] <= 0) positive_since[index] = -FAR;
+      else positive_since[index] = demand_restart(index, now - PICK_TO_OUTPUT - delay_now());
       last_credit[q] = cycle;
       tokens_credit_since[q] = 1;
+    endfunction
+
+    // DEBIT ORDER
+    // The debit counts at its pick, ahead of every request that the pick may
+    // not have seen (interface, "Request and debit on one balance word").
+    // Where the debit alone takes the balance to zero or below, the demand
+    // restarts at the first of those requests that lifts it above zero, and
+    // later picks may or may not see the source until that request settles.
+    function longint demand_restart(int index, longint earliest_pick);
+      longint cutoff = earliest_pick - set_settle;
+      longint level = balance[index];
+      foreach (request_time[index][k]) begin
+        if (request_time[index][k] > cutoff) level -= request_bytes[index][k];
+      end
+      if (level > 0) return positive_since[index];
+      foreach (request_time[index][k]) begin
+        if (request_time[index][k] > cutoff) begin
+          level += request_bytes[index][k];
+          if (level > 0) return max2(positive_since[index], request_time[index][k]);
+        end
+      end
+      return positive_since[index];
     endfunction
 
     // QUERIES

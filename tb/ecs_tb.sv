@@ -163,6 +163,19 @@ module ecs_tb;
   longint window_credits = 0;
   bit     window_on = 0;
 
+  // demand-word read stream
+  localparam int READ_TURN_CYCLES = 37;  // a lost port turn and a three-cycle hold
+  bit     stream_on = 0;
+  int     stream_period = 0;
+  longint stream_start = 0;
+  longint stream_port_last [PORTS] = '{default: -1};
+  longint stream_gap_max = 0;
+  int     stream_gap_port = -1;
+  longint stream_wait_max = 0;
+  int     stream_wait_queue = -1;
+  int     stream_turns_max = 0;
+  longint stream_judged = 0;
+
   // RANDOM NUMBERS
   function automatic int unsigned random32();
     random_state ^= random_state << 13;
@@ -432,6 +445,7 @@ module ecs_tb;
         int p;
         q = crd_data[39:32];
         p = q / CLASSES;
+        if (stream_on) stream_credit(q);
         model.credit(crd_data, cycle);
         credit_count++;
         queue_credits[q]++;
@@ -993,9 +1007,13 @@ module ecs_tb;
   task automatic test_stop_latency();
     int q0 = 43;
     int s0 = 9;
+    int q1 = 91;
+    int s1 = 13;
     int stop_depth = 60000;
     int hits;
     int exact;
+    int late;
+    longint start;
     int queue_list [$];
     int source_list [$];
     int bytes_list [$];
@@ -1019,6 +1037,8 @@ module ecs_tb;
     // its own four-cycle refill falls in that window and the port pick then
     // needs its two registered stages again. The sweep runs twice, the second
     // pass shifted against the refill period, so every offset meets a free pick.
+    // That slack is release 1.3's, and the sweep over every refill phase below
+    // holds the first credit to u+9.
     hits = 0;
     exact = 0;
     for (int k = 0; k < 48; k++) begin
@@ -1089,6 +1109,73 @@ module ecs_tb;
       end
       wait_until(u + 140);
     end
+
+    // un-stop in every cycle of the refill period
+    // A stop three cycles after the un-stop closes picks from u+6, so the queue
+    // has the single pick in u+5 and its credit in u+9. The un-stops step
+    // through all 128 phases of its refill, which must never delay that pick.
+    watchdog_limit = cycle + 40000;
+    for (int n = 0; n < 4; n++) send_request(n % 2, q0, s0, 65535);
+    wait_lanes_idle();
+    recharge(q0, stop_depth);
+    start = cycle;
+    exact = 0;
+    for (int k = 0; k < REFILL_CYCLES; k++) begin
+      longint u;
+      if (k % 16 == 15) recharge(q0, stop_depth);
+      u = cycle + 2;
+      u += ((start + k - u) % REFILL_CYCLES + REFILL_CYCLES) % REFILL_CYCLES;
+      clear_log();
+      send_depth_at(report_packet(q0, 0), u);
+      send_depth_at(report_packet(q0, stop_depth), u + 3);
+      wait_until(u + 48);
+      if (logged_credits(q0, u + 1, u + 48) == 1 && first_credit(q0, u + 1) == u + 9) begin
+        exact++;
+      end else begin
+        fail($sformatf("un-stop in cycle %0d and stop in cycle %0d (refill phase %0d): %0d credits, first in cycle %0d, expected one in cycle %0d",
+                       u, u + 3, k, logged_credits(q0, u + 1, u + 48), first_credit(q0, u + 1), u + 9));
+      end
+    end
+    $display("un-stop over the refill period: %0d of %0d phases credited in u+9 alone", exact, REFILL_CYCLES);
+
+    // pick in the write cycle of zero tokens
+    // A queue without gain has seven credits of allowance standing when it
+    // is un-stopped in cycle u and tokens of zero are written in u+1. Its
+    // picks, one every few cycles from u+5, meet the write cycle of the
+    // refill that takes the write for some phases of u. Once the write has
+    // finished the allowance is zero, so no credit may follow.
+    watchdog_limit = cycle + 60000;
+    write_bucket(q1, 0, 16'hffff);
+    send_report(q1, stop_depth);
+    wait_depth_idle();
+    for (int n = 0; n < 4; n++) send_request(n % 2, q1, s1, 65535);
+    wait_lanes_idle();
+    start = cycle;
+    late = 0;
+    for (int k = 0; k < REFILL_CYCLES; k++) begin
+      longint u;
+      longint finished;
+      int count;
+      write_tokens(q1, 7 * CREDIT_BYTES);
+      wait_depth_idle();
+      u = cycle + 2;
+      u += ((start + k - u) % REFILL_CYCLES + REFILL_CYCLES) % REFILL_CYCLES;
+      clear_log();
+      send_depth_at(report_packet(q1, 0), u);
+      send_depth_at(write_packet(1, q1, random32() & 32'hff00_0000), u + 1);
+      wait_depth_idle();
+      finished = model.tokens_write_time[q1];
+      step(64);
+      count = logged_credits(q1, finished + PICK_TO_OUTPUT + 4, cycle);
+      if (count > 0) begin
+        late++;
+        fail($sformatf("queue %0d un-stopped in cycle %0d: %0d credits from cycle %0d on, after zero tokens written in cycle %0d had finished in cycle %0d",
+                       q1, u, count, first_credit(q1, finished + PICK_TO_OUTPUT + 4), u + 1, finished));
+      end
+      send_report(q1, stop_depth);
+    end
+    wait_depth_idle();
+    $display("zero tokens written in the pick window: %0d phases, %0d with credits after the write finished", REFILL_CYCLES, late);
 
     // request to credit on an idle block
     queue_list = '{26, 100, 201, 130, 15, 255, 0, 77};
@@ -2096,10 +2183,118 @@ module ecs_tb;
       end
     end
     model.service_stop();
+    read_stream(queue_list, port_depth);
 
     // The limits take in every nonzero balance of the run (about 870) and the
     // 153 queues that it has used.
     quiesce_and_check(900, 160);
+  endtask
+
+  // DEMAND-WORD READS UNDER LOAD
+  // Class wait bound for reads of demand words of the half accepted at least
+  // period cycles apart (interface, "Class service"), 0 for no reads and -1
+  // where the interface gives none.
+  function automatic longint stream_wait_bound(longint rate, longint period);
+    longint earn = (longint'(CLASSES + 1) * CREDIT_BYTES * 16 + rate - 1) / rate;
+    if (period == 0) return class_wait_bound(rate);
+    if (period <= READ_TURN_CYCLES) return -1;
+    return ((earn + CLASSES * TURN_CYCLES + READ_TURN_CYCLES) * period + period - READ_TURN_CYCLES - 1) / (period - READ_TURN_CYCLES);
+  endfunction
+
+  // Called before the model takes the credit, while the class state that the
+  // model's service check uses still stands.
+  function automatic void stream_credit(int q);
+    int p = q / CLASSES;
+    longint previous = model.last_credit[q] - PICK_TO_OUTPUT;
+    longint earliest = cycle - PICK_TO_OUTPUT - model.delay_now();
+    longint rate = model.port_reg[p][15:0];
+    longint wait_cycles = earliest - (previous + BUSY_MARGIN);
+    longint bound = stream_wait_bound(rate, stream_period);
+
+    if (stream_port_last[p] >= stream_start && cycle - stream_port_last[p] > stream_gap_max) begin
+      stream_gap_max = cycle - stream_port_last[p];
+      stream_gap_port = p;
+    end
+    stream_port_last[p] = cycle;
+    if (model.service_turns[q] > stream_turns_max) stream_turns_max = model.service_turns[q];
+
+    if (model.class_state(q, earliest) != ecs_model::CLASS_READY || model.service_broken[q]) return;
+    if (previous < stream_start || model.port_change[p] + CHANGE_MARGIN > previous || rate == 0) return;
+    stream_judged++;
+    if (wait_cycles > stream_wait_max) begin
+      stream_wait_max = wait_cycles;
+      stream_wait_queue = q;
+    end
+    if (bound >= 0 && wait_cycles > bound) begin
+      fail($sformatf("demand-word reads %0d cycles apart: queue %0d (port %0d class %0d) kept the pick conditions from cycle %0d and was picked in cycle %0d at the earliest, %0d cycles and %0d turns of its port later, at most %0d allowed at rate %0d",
+                     stream_period, q, p, q % CLASSES, previous + BUSY_MARGIN, earliest, wait_cycles,
+                     model.service_turns[q], bound, rate));
+    end
+  endfunction
+
+  // Every queue of ports 0 to 15 stays backlogged at 28 B a cycle while reads
+  // of their demand words are sent at a fixed spacing, 1 meaning back to back.
+  // The bound is judged where the interface gives one, and every spacing
+  // prints the port turn gap and the class wait.
+  task automatic read_stream(int queue_list [$], int port_depth);
+    int periods [7] = '{0, 256, 64, 48, 16, 4, 1};
+    int rate = 448;
+    longint window = 4096;
+    longint exact_start = model.exact_reads;
+
+    generator = GEN_WORKLOAD;
+    active_queues = queue_list;
+    for (int p = 0; p < PORTS / 2; p++) write_port(p, rate, port_depth);
+    wait_depth_idle();
+    step(512);
+
+    foreach (periods[k]) begin
+      longint next_read = cycle;
+      longint accepted_last = last_depth_accept;
+      longint gap_min = -1;
+      int reads = 0;
+      longint credits_before = 0;
+      longint credits = 0;
+      longint exact_before = model.exact_reads;
+      longint skipped_before = model.skipped_reads;
+      longint bound = stream_wait_bound(rate, periods[k]);
+      string spacing = periods[k] == 0 ? "no demand-word reads" : periods[k] == 1 ? "demand-word reads back to back"
+                                       : $sformatf("demand-word reads %0d cycles apart", periods[k]);
+
+      for (int p = 0; p < PORTS / 2; p++) credits_before += model.port_out[p];
+      stream_period = periods[k];
+      stream_start = cycle;
+      stream_gap_max = 0;
+      stream_wait_max = 0;
+      stream_wait_queue = -1;
+      stream_turns_max = 0;
+      stream_judged = 0;
+      stream_on = 1;
+      for (longint n = 0; n < window; n++) begin
+        if (periods[k] > 0 && depth_fifo.size() == 0 && cycle >= next_read) begin
+          read_config(2, random_range(0, 1) * 'h100 + random_range(0, QUEUES / 2 - 1));
+          next_read = cycle + periods[k];
+        end
+        step(1);
+        if (last_depth_accept != accepted_last) begin
+          if (reads > 0 && (gap_min < 0 || last_depth_accept - accepted_last < gap_min)) gap_min = last_depth_accept - accepted_last;
+          accepted_last = last_depth_accept;
+          reads++;
+        end
+      end
+      stream_on = 0;
+      for (int p = 0; p < PORTS / 2; p++) credits += model.port_out[p];
+      credits -= credits_before;
+      wait_depth_idle();
+
+      $display("banks: %0s, %0d reads (closest %0d cycles apart), %0d and %0d answers judged exactly and in range; %0d credits in %0d cycles (%0.4f a cycle); longest gap between credits of a port %0d cycles (port %0d); longest class wait %0d turns and %0d cycles (queue %0d), bound %0s, %0d waits judged",
+               spacing, reads, gap_min, model.exact_reads - exact_before, model.skipped_reads - skipped_before,
+               credits, window, real'(credits) / real'(window), stream_gap_max, stream_gap_port,
+               stream_turns_max, stream_wait_max, stream_wait_queue, bound < 0 ? "none" : $sformatf("%0d cycles", bound), stream_judged);
+      if (stream_judged == 0) fail($sformatf("bench: %0s, no class wait could be judged", spacing));
+      if (bound >= 0 && gap_min >= 0 && gap_min < periods[k]) fail($sformatf("bench: demand-word reads planned %0d cycles apart were accepted %0d apart", periods[k], gap_min));
+    end
+    if (model.exact_reads == exact_start) fail("bench: no demand-word read of the stream could be judged exactly");
   endtask
 
   // BALANCE BANKS
@@ -2206,6 +2401,29 @@ module ecs_tb;
     end
     wait_lanes_idle();
     expect_drained(south, 20000, "south ports after idle");
+
+    // south fresh starts beside a count of bank 8 requests
+    // Each round sends one more request to a stopped queue of bank 8 and then
+    // starts the queues of banks 9 to 15 together from idle, so that the
+    // pending sets of the half fill up after every count modulo 16 of the
+    // bank's updates. No set may be lost.
+    watchdog_limit = cycle + 40000;
+    write_state(143, 0, 1);
+    wait_depth_idle();
+    for (int round = 0; round < 16; round++) begin
+      int burst [$];
+      step(600);
+      send_request(round % 2, 143, round % SOURCES, 1);
+      wait_lanes_idle();
+      step(64);
+      for (int i = 0; i < 112; i++) begin
+        int q = 144 + 16 * (i % 7) + i / 7;
+        burst.push_back(q);
+        send_request(i % 2, q, source_of(q, 4 + round), random_range(512, 2048));
+      end
+      wait_lanes_idle();
+      expect_drained(burst, 20000, $sformatf("banks 9 to 15 after idle, round %0d", round));
+    end
     model.set_settle = SET_SETTLE;
 
     quiesce_and_check(128, 32);
