@@ -7,13 +7,16 @@ THREADS   := 4
 # routed database of the one before. Release 1.4 is built by the whole flow
 # again, on the frozen outline, pins and floorplan, because its change was
 # too large for an ECO. Release 1.5 is the 1.0 GHz grade of release 1.4,
-# built by the same flow on the same outline, pins and power mesh. A
-# change's folder under eco/ holds the reverse patch that takes the sources
-# back to the release before it, where the sources changed.
-RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5
+# built by the same flow on the same outline, pins and power mesh. Release
+# 1.6 changes the bench, the model and the hand-off views, and signs off
+# the layouts of releases 1.4 and 1.5 again, so it builds no layout of its
+# own. A change's folder under eco/ holds the reverse patch that takes the
+# sources back to the release before it, where the sources changed.
+RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5 1.6
 REBUILT  := 1.4 1.5
 LATEST   := $(lastword $(RELEASES))
 RELEASE  ?= $(LATEST)
+LAYOUTS  := $(if $(filter 1.6,$(RELEASE)),1.4 1.5)
 
 # SPEED GRADES
 # A grade has its own limits and sign-off configuration, and sets the clock
@@ -206,9 +209,21 @@ endif
 ifdef GRADE
 GRADE_DESIGN := $(BUILD_DIR)/design.json
 
+GRADE_SOURCE := $(if $(SOURCE_DIR),$(SOURCE_DIR)/design.json,design.json)
+
+$(GRADE_DESIGN): $(GRADE_SOURCE) $(SOURCE_STAMP) scripts/grade_design.py
+	mkdir -p $(@D)
+	python3 scripts/grade_design.py $(GRADE_SOURCE) $(CLOCK_PERIOD) > $@
+endif
+
+# Release 1.6 signs off both grades with its own bench and model.
+ifdef LAYOUTS
+GRADE_CONFIG := signoff/$(DESIGN)_g1000-$(RELEASE).toml
+GRADE_DESIGN := $(BUILD_DIR)/design_g1000.json
+
 $(GRADE_DESIGN): design.json scripts/grade_design.py
 	mkdir -p $(@D)
-	python3 scripts/grade_design.py design.json $(CLOCK_PERIOD) > $@
+	python3 scripts/grade_design.py design.json 1000 > $@
 endif
 
 include tools/tools.mk
@@ -603,17 +618,19 @@ SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 function: $(SOURCE_STAMP) $(GRADE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out build/signoff/function-$(RELEASE)
 
-# The newest release is checked on rtl/ and its synthesis, and through
-# placement when it is built by the whole flow. Release 1.0 is checked
-# through placement from the reverse-patched sources, since the ECOs of 1.1
-# to 1.3 go back to its layout.
-CI_STEPS      := function equivalence early reset-x reset-x-bad $(if $(filter $(LATEST),$(REBUILT)),check-floorplan check-floorplan-bad)
-CI_BASE_STEPS := place equivalence early check-floorplan check-floorplan-bad
+# The newest sources are checked on rtl/ with the bench, the model and a
+# short seed sweep. Release 1.0 and the newest layout, that of the 1.0 GHz
+# grade, are checked through placement from their reverse-patched sources,
+# since the ECOs of 1.1 to 1.3 go back to the one and 1.6 signs off the
+# other.
+CI_LAYOUT_STEPS := place equivalence early check-floorplan check-floorplan-bad
+CI_PLAN := $(addprefix 1.0:,$(CI_LAYOUT_STEPS)) $(addprefix $(lastword $(REBUILT)):,$(CI_LAYOUT_STEPS)) \
+  $(addprefix $(LATEST):,function seed-sweep-short reset-x reset-x-bad)
 
 ci:
 	@passed=0; failed=0; \
-	for step in $(addprefix RELEASE=1.0:,$(CI_BASE_STEPS)) $(addprefix RELEASE=$(LATEST):,$(CI_STEPS)); do \
-	  if $(MAKE) --no-print-directory $${step%%:*} $${step#*:}; then passed=$$((passed + 1)); \
+	for step in $(CI_PLAN); do \
+	  if $(MAKE) --no-print-directory RELEASE=$${step%%:*} $${step#*:}; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "CI step $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -689,8 +706,36 @@ SIGNOFF_FLAGS ?= --release
 
 # Equivalence reads the synthesis, which a metal-only change does not build
 # on its way to the layout.
+ifdef LAYOUTS
+# The grade's layout is built beside the sign-off of release 1.4's, and the
+# sweep beside the project checks. Stamps are written atomically, so the two
+# builds can both look at release 1.0's floorplan, whose pins they keep.
+FIRST_LAYOUT := $(firstword $(LAYOUTS))
+GRADE_LAYOUT := $(lastword $(LAYOUTS))
+
+signoff: $(GRADE_DESIGN)
+	@status=0; \
+	$(MAKE) --no-print-directory RELEASE=1.0 $(call build_dir,1.0)/floorplan/$(DESIGN)_floorplan.def || exit 1; \
+	mkdir -p $(BUILD_DIR); \
+	$(MAKE) --no-print-directory RELEASE=$(GRADE_LAYOUT) route synth > $(BUILD_DIR)/grade_layout.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory RELEASE=$(FIRST_LAYOUT) handoff synth || exit 1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$grade || { tail -20 $(BUILD_DIR)/grade_layout.log; exit 1; }; \
+	cat $(BUILD_DIR)/grade_layout.log; \
+	$(MAKE) --no-print-directory RELEASE=$(GRADE_LAYOUT) handoff || exit 1; \
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory seed-sweep > $(BUILD_DIR)/seed_sweep.log 2>&1 & sweep=$$!; \
+	for release in $(LAYOUTS); do \
+	  $(MAKE) --no-print-directory RELEASE=$$release project-checks || status=1; \
+	done; \
+	wait $$sweep || status=1; \
+	cat $(BUILD_DIR)/seed_sweep.log; \
+	$(MAKE) --no-print-directory seed-sweep-bad || status=1; \
+	exit $$status
+else
 signoff: handoff $(SYNTH_NETLIST) $(GRADE_DESIGN)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	exit $$status
+endif

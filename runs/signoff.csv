@@ -84,6 +84,23 @@ ecs-1.4,setup_slack_ns,0.028005
 ecs-1.4,synth_cells,83096
 ecs-1.4,timed_endpoints,77606
 ecs-1.4,wire_length_um,670305
+ecs-1.6,bench_credits_per_cycle,1
+ecs-1.6,bench_credits_per_cycle_single,1
+ecs-1.6,bench_credits_per_cycle_uniform,1
+ecs-1.6,bench_cycles,23872
+ecs-1.6,bench_requests_per_cycle_uniform,1.2551
+ecs-1.6,cell_area_um2,14636.6
+ecs-1.6,core_area_um2,47113.2
+ecs-1.6,die_area_um2,49007.5
+ecs-1.6,excepted_endpoints,0
+ecs-1.6,exceptions,2
+ecs-1.6,hold_slack_ns,0.009062
+ecs-1.6,period_ns,1.06667
+ecs-1.6,power_mw,106.609
+ecs-1.6,setup_slack_ns,0.028005
+ecs-1.6,synth_cells,83096
+ecs-1.6,timed_endpoints,77606
+ecs-1.6,wire_length_um,670305
 ecs_g1000,bench_credits_per_cycle,1
 ecs_g1000,bench_credits_per_cycle_single,1
 ecs_g1000,bench_credits_per_cycle_uniform,1
@@ -101,3 +118,20 @@ ecs_g1000,setup_slack_ns,0.027496
 ecs_g1000,synth_cells,82502
 ecs_g1000,timed_endpoints,77606
 ecs_g1000,wire_length_um,683251
+ecs_g1000-1.6,bench_credits_per_cycle,1
+ecs_g1000-1.6,bench_credits_per_cycle_single,1
+ecs_g1000-1.6,bench_credits_per_cycle_uniform,1
+ecs_g1000-1.6,bench_cycles,23872
+ecs_g1000-1.6,bench_requests_per_cycle_uniform,1.2551
+ecs_g1000-1.6,cell_area_um2,14774.8
+ecs_g1000-1.6,core_area_um2,47113.2
+ecs_g1000-1.6,die_area_um2,49007.5
+ecs_g1000-1.6,excepted_endpoints,0
+ecs_g1000-1.6,exceptions,2
+ecs_g1000-1.6,hold_slack_ns,0.008273
+ecs_g1000-1.6,period_ns,1
+ecs_g1000-1.6,power_mw,114.554
+ecs_g1000-1.6,setup_slack_ns,0.027496
+ecs_g1000-1.6,synth_cells,82502
+ecs_g1000-1.6,timed_endpoints,77606
+ecs_g1000-1.6,wire_length_um,683251
