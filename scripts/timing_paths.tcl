@@ -16,7 +16,7 @@ foreach lef $cell_lefs { read_lef $lef }
 read_def $::env(PATHS_DEF)
 read_spef $::env(PATHS_SPEF)
 set ::clock_tree_built 1
-read_sdc $sdc(func)
+read_sdc [expr {[info exists ::env(PATHS_SDC)] ? $::env(PATHS_SDC) : $sdc(func)}]
 
 # REPORT
 # One path for each endpoint, in ps, with the clock paths expanded so that
