@@ -722,3 +722,77 @@ the grade's first sign-off led to R8-7.
        1 to 20 and the RTL passes, and ``order`` runs on seed 1 again.
        With that list sign-off catches 29 of 30 and 19 of 20.
      - ``order``, bench list, testbench notes
+
+Ninth review
+------------
+
+Release 1.5 was read again without a flow run (main at ``4e5e356``) for
+what chip integration would still find in the verification and the
+hand-off views (R9-1 to R9-5). The work on them found R9-6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R9-1
+     - The hand-off SPEF and Liberty models come from the router's own
+       extraction, which reads about 10% more capacitance than the
+       extraction of the final check and sign-off.
+     - minor
+     - The hand-off SPEF of each corner is the final stage's extraction,
+       and the models are written from it. ``make handoff-correlation``
+       times the SS and FF models against the flat layout per port group
+       and prints the total capacitance against the router's.
+     - ``handoff-correlation`` on both grades, run 28
+   * - R9-2
+     - The model misjudges ``banks`` seed 24 (R8-6), and no sweep of seeds
+       runs in the project's checks, so a seed that fails is found only by
+       hand.
+     - minor
+     - The interface states the order of a request and a debit on one
+       balance word and the model follows it (R8-6). ``make seed-sweep``
+       runs every run of the bench list on seeds 1 to 450 and fails on
+       any failing seed. CI runs seeds 1 to 3.
+     - ``seed-sweep`` in the project checks, run 28
+   * - R9-3
+     - The catches of the port-view and reservation-flag mutants rest on
+       seeds chosen for them, and the zero guard of the write-cycle charge
+       on a design assertion.
+     - minor
+     - Two sweeps over the 128 refill phases in ``stop_latency`` and 16
+       rounds in ``order`` catch the three faults on every seed (R7-15,
+       R8-4, R8-7). The seeds of the bench list follow a plan.
+     - ``stop_latency``, ``order``, ``shaping``, ``seed-sweep-bad``
+   * - R9-4
+     - R7-10 has no run.
+     - minor
+     - A read-stream phase in ``banks`` judges the class wait against a
+       bound for reads at least 38 cycles apart (R7-10). Closer reads
+       have measured figures only.
+     - ``banks``
+   * - R9-5
+     - The flow's input port paths differ from sign-off's by up to 13 ps,
+       and ``make signoff RELEASE=1.4`` has not run with the scripts of
+       release 1.5.
+     - minor
+     - The final check times each corner with the reference register that
+       OpenROAD picks for that corner alone on the final extraction, which
+       is sign-off's pick and the hand-off SDC's. On the grade the input
+       port paths then agree with sign-off within 0.1 ps.
+       ``make signoff RELEASE=1.4`` ran with the scripts of release 1.6.
+     - runs 27 and 29
+   * - R9-6
+     - The router's timer, which writes the hand-off models, gives the
+       early delay of some cells with state-dependent arcs (a falling
+       ``A2`` of ``AO32x1``) 9 ps shorter than OpenSTA. The models are then
+       up to 9.5 ps pessimistic for the hold of single input bits at FF,
+       2.8 ps for the worst of the request inputs of the grade.
+     - minor
+     - None. The error is on the safe side for hold, and the group check
+       holds it within 3 ps.
+     - ``handoff-correlation``, listed

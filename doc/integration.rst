@@ -18,12 +18,12 @@ of release 1.4. They differ in their synthesis, placement and clock tree,
 so each has its own views and its own latency at the port registers
 (tables below). Release 1.4 is built by the whole flow from its RTL on the
 outline, pins and floorplan of release 1.0, which releases 1.1 to 1.3 kept.
-``make signoff`` of a clean checkout builds release 1.4 and then the grade
-and fills ``build/ecs-1.5/handoff/``; ``make signoff RELEASE=1.4`` fills
-that of 1.4. The figures of the grade are those of its release build (run
-26 in runs/), and those of 1.4 are from run 24. ``make signoff
-RELEASE=1.3``, ``1.2``, ``1.1`` and ``1.0`` still build the older releases
-alone.
+Release 1.6 keeps both layouts and delivers them with hand-off views
+written from the final extraction. ``make signoff`` of a clean checkout
+builds both grades, fills both hand-off folders and signs off both with
+the bench of release 1.6. The figures here are those of that run (run 28
+in runs/). ``make signoff RELEASE=1.5``, ``1.4``, ``1.3``, ``1.2``, ``1.1``
+and ``1.0`` still build and sign off one older release alone.
 
 Software can tell the releases apart by register 0x0F0 of space 0, which
 reads 0x0EC5_0104 in releases 1.4 and 1.5, 0x0EC5_0103 in 1.3, 0x0EC5_0102 in 1.2,
@@ -306,7 +306,12 @@ Known limits
   top with this block has not been run.
 - Forty input bits that the formats leave unused (``depth_data[45:44]``,
   ``req*_data[31:16]`` and ``req*_data[47:45]``) are not read.
-- The reference pins of the delivered SDCs were picked on the flow's
-  extraction of the final layout. They gave the committed SDC's port slacks
-  exactly in that extraction. The sign-off command's own extraction may
-  place another register equally near the mean.
+- The reference pins of the delivered SDCs are picked on the final
+  extraction, which is the sign-off command's, and they are the registers
+  that sign-off picked at SS, TT and FF in release 1.6's run. Another
+  extraction of the same layout can place another register equally near
+  the mean.
+- The Liberty models are written by the router's timer, which gives some
+  cells with state-dependent arcs a shorter early delay than OpenSTA. The
+  hold arcs of single input bits at FF are up to 9.5 ps pessimistic, and
+  the worst of each port group within 3 ps.

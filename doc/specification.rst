@@ -397,3 +397,30 @@ routed layout as sign-off does (OpenROAD's extractor with the kit's rules
 and the platform's cut resistances). The router's own extraction, used
 before, read about 10% more capacitance and put the flow's slack 6 to
 10 ps below sign-off's.
+
+The final check times each corner with the port budgets' reference
+register that OpenROAD picks for that corner alone on the final
+extraction. That is the register that sign-off picks, and the one that
+the stand-alone SDC of the hand-off names for that corner.
+
+Release 1.6, bench and hand-off views
+-------------------------------------
+
+Release 1.6 changes no RTL and no layout. Both grades keep their final
+DEFs: release 1.4 at 937.5 MHz and release 1.5, the grade ``ecs_g1000``,
+at 1.0 GHz. What changes is what they are verified and handed over with:
+
+- The interface states the order of a request and a debit that meet on
+  one balance word, and the reference model follows it.
+- The bench gains directed phases for three faults that it had caught only
+  on some seeds or only through a design assertion, and a phase that
+  streams demand-word reads against the class service bound, which now
+  covers reads at least 38 cycles apart.
+- The seeds of the bench list follow a plan, and a sweep of every run of
+  the list over seeds 1 to 450 joins the project's checks.
+- The hand-off SPEF and Liberty models come from the extraction that the
+  final check and sign-off use. A project check compares the models with
+  flat timing of the layout at SS and FF, port group by port group.
+
+Each grade is signed off with its own configuration and the bench of
+release 1.6 (``signoff/ecs-1.6.toml``, ``signoff/ecs_g1000-1.6.toml``).

@@ -84,6 +84,28 @@ locked, so legalization may move it. That input was tried once, with a
 single line on the layout of release 1.0, before the stage stopped
 repairing by itself.
 
+The stage's check after routing reads the router's own extraction, not the
+one of the final stage and sign-off, and we keep it for the margin it
+gives. Timed on both extractions with the same constraints and reference
+register, the endpoints within 60 ps of failing at SS lose this much slack
+on the router's (setup, routed layouts of 1.4 and 1.5):
+
+=================  =======  =====================  =====================
+Class              Release  Ends                   Router's less final,
+                                                   mean (least, most) ps
+=================  =======  =====================  =====================
+flop into SRAM     1.4      59                     -7.7 (-11.3, -5.4)
+flop to flop       1.4      4                      -7.1 (-10.2, -4.6)
+flop into SRAM     1.5      42                     -4.1 (-11.4, -1.8)
+flop to flop       1.5      5                      -10.2 (-12.0, -5.4)
+input port         1.5      1                      +0.9
+=================  =======  =====================  =====================
+
+The worst setup slack reads 18.5 ps against 28.0 ps on release 1.4 and
+25.4 ps against 27.5 ps on the grade. So a change that passes the stage has
+some 2 to 12 ps more at sign-off on its internal paths. Input port paths
+have no such margin, and sign-off judges them.
+
 Metal-only change (release 1.3)
 -------------------------------
 
@@ -180,6 +202,19 @@ that of 1.4. Its sign-off configuration, ``signoff/ecs_g1000.toml``, keeps
 the outline, the pins, their order, the ports and the M8 and M9 power mesh
 against release 1.4's final DEF, so ``make signoff`` builds release 1.4
 first, as the base of 1.5.
+
+Release 1.6, bench and hand-off views
+-------------------------------------
+
+Release 1.6 changes the bench, the model and the hand-off views, and no
+RTL. Its folder holds only the reverse patch of ``tb/``, ``model/`` and
+``design.json``, so that ``make RELEASE=1.5`` and every older release build
+and sign off with the bench that release 1.5 had (for release 1.4 that is
+1.5's bench list, which runs ``banks`` on seed 2 and ``order`` on seed 3,
+where 1.4's ran both on seed 1). Release 1.6 builds no layout of its own.
+``make signoff`` builds release 1.4 and the grade (release 1.5) by the
+whole flow, and signs off both layouts with the bench of 1.6
+(``signoff/ecs-1.6.toml`` and ``signoff/ecs_g1000-1.6.toml``).
 
 Spare cells
 -----------
