@@ -95,7 +95,7 @@ index a005c22..5e36f4f 100644
      function longint queue_total(int q);
        longint total = 0;
 diff --git b/tb/README.rst a/tb/README.rst
-index 8b27270..6699eff 100644
+index eb5879f..6699eff 100644
 --- b/tb/README.rst
 +++ a/tb/README.rst
 @@ -117,16 +117,6 @@ credits of the pair in process. The bench cannot see the last two and judges
@@ -287,7 +287,7 @@ index 8b27270..6699eff 100644
  
  For release 1.4, mutants of the changed refill and pick logic were made by
  hand in a copy of the RTL. Each ran ``banks``, ``shaping`` and ``random`` on
-@@ -509,179 +447,52 @@ no charge of a write-cycle     shaping, random on seed 2
+@@ -509,189 +447,52 @@ no charge of a write-cycle     shaping, random on seed 2
  pick
  write-cycle charge on the      shaping, random on seed 2
  wrong queue
@@ -488,6 +488,16 @@ index 8b27270..6699eff 100644
 -list the sign-off checks give 100% of lines and 99.4% of branches (340 of
 -342), and catch 29 of the 30 mutants of the draw and 19 of the 20 in
 -control logic, ``order`` catching number 3. Numbers 17 and 109 survive.
+-
+-Every run of the list is also run on seeds 1 to 450 by ``make seed-sweep``,
+-which builds the bench as sign-off does and runs it on 8 threads in about
+-15 minutes. It fails on any run that fails, times out or ends without its
+-``BENCH PASS`` line, and it is one of the project's checks of ``make
+-signoff``. CI runs seeds 1 to 3 (``make seed-sweep-short``). A seed that
+-fails stays in the sweep and is listed here with its reason until its
+-cause is fixed. None is listed. ``make seed-sweep-bad`` builds the bench
+-on the port view of release 1.3 and must see ``stop_latency`` fail on
+-every seed.
 +bank. The model applies a debit when the credit is output, after that
 +request, so it never saw the balance reach zero and judged the class
 +ready. The RTL keeps the interface, which leaves the order of a request
