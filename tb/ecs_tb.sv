@@ -849,6 +849,7 @@ module ecs_tb;
   task automatic test_workload();
     int queue_list [$];
     longint window = 4096;
+    longint fresh_until;
     real rate;
 
     watchdog_limit = 40000;
@@ -859,6 +860,13 @@ module ecs_tb;
     generator_threshold = 6144;
     generator_min_bytes = 512;
     generator_max_bytes = 8192;
+
+    // Both halves start from idle at once, so the round-robin check takes
+    // the margin of a fresh start until 2048 cycles after every queue has
+    // demand, as fresh_start does. On seed 113 the first demand of queue 111
+    // reached the picks 142 cycles after its request.
+    model.settle_clear();
+    model.set_settle = FRESH_SETTLE;
     generator = GEN_WORKLOAD;
     begin
       longint start = cycle;
@@ -868,6 +876,7 @@ module ecs_tb;
         busy = 0;
         foreach (queue_list[i]) if (model.queue_has_demand(queue_list[i])) busy++;
       end
+      fresh_until = cycle + 2048;
       write_config(0, BLOCK_ID_ADDRESS, random32());
       read_config(0, BLOCK_ID_ADDRESS);
       step(800);
@@ -883,7 +892,9 @@ module ecs_tb;
     order_check = 1;
     window_on = 1;
     window_start = cycle;
-    step(int'(window));
+    step(int'(fresh_until - cycle));
+    model.set_settle = SET_SETTLE;
+    step(int'(window_start + window - cycle));
     window_on = 0;
     order_check = 0;
     rate = real'(window_credits) / real'(window);

@@ -515,7 +515,7 @@ index eb5879f..6699eff 100644
 +survivors). The catch rests on one seed of 200 and on the round-robin
 +check rather than a class-service check, so it stays a listed weakness.
 diff --git b/tb/ecs_tb.sv a/tb/ecs_tb.sv
-index d085137..e511606 100644
+index 990f4d9..e511606 100644
 --- b/tb/ecs_tb.sv
 +++ a/tb/ecs_tb.sv
 @@ -163,19 +163,6 @@ module ecs_tb;
@@ -546,7 +546,48 @@ index d085137..e511606 100644
          model.credit(crd_data, cycle);
          credit_count++;
          queue_credits[q]++;
-@@ -1007,13 +993,9 @@ module ecs_tb;
+@@ -849,7 +835,6 @@ module ecs_tb;
+   task automatic test_workload();
+     int queue_list [$];
+     longint window = 4096;
+-    longint fresh_until;
+     real rate;
+ 
+     watchdog_limit = 40000;
+@@ -860,13 +845,6 @@ module ecs_tb;
+     generator_threshold = 6144;
+     generator_min_bytes = 512;
+     generator_max_bytes = 8192;
+-
+-    // Both halves start from idle at once, so the round-robin check takes
+-    // the margin of a fresh start until 2048 cycles after every queue has
+-    // demand, as fresh_start does. On seed 113 the first demand of queue 111
+-    // reached the picks 142 cycles after its request.
+-    model.settle_clear();
+-    model.set_settle = FRESH_SETTLE;
+     generator = GEN_WORKLOAD;
+     begin
+       longint start = cycle;
+@@ -876,7 +854,6 @@ module ecs_tb;
+         busy = 0;
+         foreach (queue_list[i]) if (model.queue_has_demand(queue_list[i])) busy++;
+       end
+-      fresh_until = cycle + 2048;
+       write_config(0, BLOCK_ID_ADDRESS, random32());
+       read_config(0, BLOCK_ID_ADDRESS);
+       step(800);
+@@ -892,9 +869,7 @@ module ecs_tb;
+     order_check = 1;
+     window_on = 1;
+     window_start = cycle;
+-    step(int'(fresh_until - cycle));
+-    model.set_settle = SET_SETTLE;
+-    step(int'(window_start + window - cycle));
++    step(int'(window));
+     window_on = 0;
+     order_check = 0;
+     rate = real'(window_credits) / real'(window);
+@@ -1018,13 +993,9 @@ module ecs_tb;
    task automatic test_stop_latency();
      int q0 = 43;
      int s0 = 9;
@@ -560,7 +601,7 @@ index d085137..e511606 100644
      int queue_list [$];
      int source_list [$];
      int bytes_list [$];
-@@ -1037,8 +1019,6 @@ module ecs_tb;
+@@ -1048,8 +1019,6 @@ module ecs_tb;
      // its own four-cycle refill falls in that window and the port pick then
      // needs its two registered stages again. The sweep runs twice, the second
      // pass shifted against the refill period, so every offset meets a free pick.
@@ -569,7 +610,7 @@ index d085137..e511606 100644
      hits = 0;
      exact = 0;
      for (int k = 0; k < 48; k++) begin
-@@ -1110,73 +1090,6 @@ module ecs_tb;
+@@ -1121,73 +1090,6 @@ module ecs_tb;
        wait_until(u + 140);
      end
  
@@ -643,7 +684,7 @@ index d085137..e511606 100644
      // request to credit on an idle block
      queue_list = '{26, 100, 201, 130, 15, 255, 0, 77};
      source_list = '{4, 31, 0, 17, 9, 30, 1, 22};
-@@ -2183,120 +2096,12 @@ module ecs_tb;
+@@ -2194,120 +2096,12 @@ module ecs_tb;
        end
      end
      model.service_stop();
@@ -764,7 +805,7 @@ index d085137..e511606 100644
    // BALANCE BANKS
    // The one-bank phase drains every queue it fills, so the one-word phase
    // starts with no demand anywhere.
-@@ -2401,29 +2206,6 @@ module ecs_tb;
+@@ -2412,29 +2206,6 @@ module ecs_tb;
      end
      wait_lanes_idle();
      expect_drained(south, 20000, "south ports after idle");
