@@ -169,23 +169,32 @@ def compare(paths, other_file):
     for line in open(other_file):
         fields = line.rstrip("\n").split("\t")
         if fields[0] == "slack":
-            if fields[1:3] == ["max", "setup"]:
-                other[fields[5]] = ("", 1000.0 * float(fields[4]))
+            if fields[1] == "max" and fields[2].endswith("setup"):
+                other[fields[5]] = ("", 1000.0 * float(fields[4]), fields[6])
             continue
         if len(fields) < 3 or fields[0] in ("sdc", "call", "cell", "cell_arc", "clock", "end", "loaded", "macro_pin",
                                             "nearest", "port", "reference", "register", "sink", "width", "worst"):
             continue
         end, name, slack = fields[:3]
-        other[end] = (name, float(slack))
+        other[end] = (name, float(slack), fields[3] if len(fields) > 3 else "")
     if not other:
         raise SystemExit(f"path_classes: no endpoint in {other_file}")
+    # An endpoint counts only where both timings name the same startpoint
+    # as its worst, so that one path is compared with itself.
     differences = {}
+    other_start = 0
     for path in paths:
-        if path["end_pin"] in other:
-            differences.setdefault(class_name(path), []).append(path["slack"] - other[path["end_pin"]][1])
+        if path["end_pin"] not in other:
+            continue
+        start = other[path["end_pin"]][2]
+        if start and start != path["start"] and start.rsplit("/", 1)[0] != path["start"]:
+            other_start += 1
+            continue
+        differences.setdefault(class_name(path), []).append(path["slack"] - other[path["end_pin"]][1])
     if not differences:
         raise SystemExit(f"path_classes: no endpoint in common with {other_file}")
-    print(f"\nslack here less slack in {other_file}, for the endpoints in both")
+    print(f"\nslack here less slack in {other_file}, for the endpoints in both "
+          f"({other_start} left out, whose worst path starts elsewhere there)")
     print(f"{'class':28s} {'ends':>5s} {'mean':>7s} {'least':>7s} {'most':>7s}")
     for name, values in sorted(differences.items()):
         print(f"{name:28s} {len(values):5d} {sum(values) / len(values):7.1f} {min(values):7.1f} {max(values):7.1f}")
