@@ -1,5 +1,5 @@
 Run 27: bench, model and hand-off views of release 1.6
-=====================================================
+======================================================
 
 Release 1.6 keeps both layouts and changes what they are verified and
 handed over with. The development runs below were made on the layouts of

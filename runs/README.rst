@@ -36,6 +36,10 @@ Run  Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)  No
 24   sign-off    +28.0      0         +9.1 FF    0         0      26,996      ``24_release.rst``
 25   sign-off    +27.5      0         +8.3 FF    0         0      27,134      ``25_grade.rst``
 26   sign-off    +27.5      0         +8.3 FF    0         0      27,134      ``26_release.rst``
+27   sign-off    +28.0      0         +9.1 FF    0         0      26,996      ``27_bench.rst``
+28   sign-off    +28.0      0         +9.1 FF    0         0      26,996      ``28_release.rst``
+29   sign-off    +28.0      0         +9.1 FF    0         0      26,996      ``29_release_1_4.rst``
+30   sign-off    +28.0      0         +9.1 FF    0         0      26,996      ``30_release.rst``
 ===  ==========  =========  ========  =========  ========  =====  ==========  ====================
 
 Runs 1 and 2 used the units before they were committed, with
@@ -101,3 +105,12 @@ third. Its row is that last sign-off, at the grade's period of 1.000 ns;
 every row before is at 1066.7 ps. Run 26 is release 1.5, one ``make
 signoff`` on a clean checkout of commit ``14fd71b`` under the release
 bars, also at 1.000 ns.
+
+Runs 27 to 30 are release 1.6, which keeps both layouts. Their rows are the
+937.5 MHz layout of release 1.4; the 1.0 GHz layout gave the figures of run
+26 in each of them. Run 27 is the development of the bench, the model and
+the hand-off views, with whole sign-off runs of both new configurations.
+Run 28 is one ``make signoff`` of commit ``dd3e4a2``, whose seed sweep
+found a failing seed of the bench. Run 29 is ``make signoff RELEASE=1.4``
+with the scripts of release 1.6. Run 30 is one ``make signoff`` of the
+commit that mends the bench.

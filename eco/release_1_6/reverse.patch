@@ -95,7 +95,7 @@ index a005c22..5e36f4f 100644
      function longint queue_total(int q);
        longint total = 0;
 diff --git b/tb/README.rst a/tb/README.rst
-index eb5879f..6699eff 100644
+index a7d8bb3..6699eff 100644
 --- b/tb/README.rst
 +++ a/tb/README.rst
 @@ -117,16 +117,6 @@ credits of the pair in process. The bench cannot see the last two and judges
@@ -161,8 +161,11 @@ index eb5879f..6699eff 100644
  ``test=shaping``        One credit per four refills on 232 queues, scales of bands   DR-5, DR-8, DR-11
                          0, 2 and 5, table writes acting at the next report, stop by
                          threshold and by queue-state write, base rate write while
-@@ -306,27 +281,16 @@ The specification leaves some timing open, and the model allows for it:
+@@ -304,30 +279,18 @@ The specification leaves some timing open, and the model allows for it:
+ - A request may take up to 128 cycles to show in a pick (``SET_SETTLE``). Sources
+   that turned positive later may or may not be seen. In the fresh starts of
    one half (``test=banks`` and the north and south starts of ``test=order``)
+-  and at the start of ``test=workload``, where both halves start at once,
    the margin is 256 cycles (``FRESH_SETTLE``), which the interface gives for
    that case (paragraph "Port rates"), until 2048 cycles after every queue has
 -  demand. The rounds on banks 9 to 15 in ``test=order`` start 112 queues of
@@ -192,7 +195,7 @@ index eb5879f..6699eff 100644
  - A refill may fall anywhere in each 128-cycle frame. The class bucket bound is
    kept per frame and checked 64 cycles late, once every credit of the frame is
    out. Values written to a bucket word, a port register or a weight count at
-@@ -361,12 +325,6 @@ Known limits
+@@ -362,12 +325,6 @@ Known limits
  - The class order and class service checks leave out every class whose
    conditions are not known for certain (see "Class order"), and the cycle
    bound is judged only in the one-half phase of ``test=banks``.
@@ -205,7 +208,7 @@ index eb5879f..6699eff 100644
  
  Class service figures
  ---------------------
-@@ -384,29 +342,6 @@ Rate   Class wait   Class wait    Bound        First pick   Bound
+@@ -385,29 +342,6 @@ Rate   Class wait   Class wait    Bound        First pick   Bound
  64     7            976           1424         873          1680
  ====== ============ ============= ============ ============ =============
  
@@ -235,7 +238,7 @@ index eb5879f..6699eff 100644
  The half drained at rate 448 in 2928 to 3120 cycles and at rate 64 in 20448
  to 22576 cycles, with no class starved for 2000 cycles. A run of
  ``test=banks`` takes 4 to 6 s on our Verilator build (3.2 to 3.7 s before
-@@ -470,27 +405,30 @@ without bit 0, no reset of the bit, reads setting it), and each fails
+@@ -471,27 +405,30 @@ without bit 0, no reset of the bit, reads setting it), and each fails
  Release 1.4 and its 1.0 GHz grade have a draw of their own, and the notes
  of release 1.4 wrongly gave the survivors of release 1.3's draw for it.
  Before the bench list changed, its survivors were numbers 3, 17 and 109.
@@ -287,7 +290,7 @@ index eb5879f..6699eff 100644
  
  For release 1.4, mutants of the changed refill and pick logic were made by
  hand in a copy of the RTL. Each ran ``banks``, ``shaping`` and ``random`` on
-@@ -509,189 +447,52 @@ no charge of a write-cycle     shaping, random on seed 2
+@@ -510,194 +447,52 @@ no charge of a write-cycle     shaping, random on seed 2
  pick
  write-cycle charge on the      shaping, random on seed 2
  wrong queue
@@ -495,7 +498,12 @@ index eb5879f..6699eff 100644
 -``BENCH PASS`` line, and it is one of the project's checks of ``make
 -signoff``. CI runs seeds 1 to 3 (``make seed-sweep-short``). A seed that
 -fails stays in the sweep and is listed here with its reason until its
--cause is fixed. None is listed. ``make seed-sweep-bad`` builds the bench
+-cause is fixed. The first full sweep (run 28) failed ``workload`` on seed
+-113: queue 111's first demand reached the picks 142 cycles after its
+-request, and the workload's start still had the bench's own margin of 128
+-cycles. That start is a fresh start of both halves, so it now has the
+-interface's 256 cycles, and ``workload`` passes seeds 1 to 450. No seed is
+-listed now. ``make seed-sweep-bad`` builds the bench
 -on the port view of release 1.3 and must see ``stop_latency`` fail on
 -every seed.
 +bank. The model applies a debit when the credit is output, after that
