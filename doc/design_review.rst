@@ -728,7 +728,8 @@ Ninth review
 
 Release 1.5 was read again without a flow run (main at ``4e5e356``) for
 what chip integration would still find in the verification and the
-hand-off views (R9-1 to R9-5). The work on them found R9-6.
+hand-off views (R9-1 to R9-5). The work on them found R9-6, and the first
+full seed sweep R9-7.
 
 .. list-table::
    :header-rows: 1
@@ -758,7 +759,7 @@ hand-off views (R9-1 to R9-5). The work on them found R9-6.
        balance word and the model follows it (R8-6). ``make seed-sweep``
        runs every run of the bench list on seeds 1 to 450 and fails on
        any failing seed. CI runs seeds 1 to 3.
-     - ``seed-sweep`` in the project checks, run 28
+     - ``seed-sweep`` in the project checks, runs 28 and 30 (R9-7)
    * - R9-3
      - The catches of the port-view and reservation-flag mutants rest on
        seeds chosen for them, and the zero guard of the write-cycle charge
@@ -796,3 +797,14 @@ hand-off views (R9-1 to R9-5). The work on them found R9-6.
      - None. The error is on the safe side for hold, and the group check
        holds it within 3 ps.
      - ``handoff-correlation``, listed
+   * - R9-7
+     - ``test=workload`` fails on seed 113 of 450 on a correct design. Its
+       start is a fresh start of both halves, and queue 111's first demand
+       reached the picks 142 cycles after its request, while the bench kept
+       its own margin of 128 cycles there.
+     - minor
+     - The workload's start takes the fresh-start margin of 256 cycles that
+       the interface gives, until 2048 cycles after every queue has demand,
+       as the fresh starts of ``banks`` and ``order`` do. ``workload``
+       passes seeds 1 to 450.
+     - ``seed-sweep``, runs 28 and 30
