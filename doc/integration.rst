@@ -21,8 +21,8 @@ outline, pins and floorplan of release 1.0, which releases 1.1 to 1.3 kept.
 Release 1.6 keeps both layouts and delivers them with hand-off views
 written from the final extraction. ``make signoff`` of a clean checkout
 builds both grades, fills both hand-off folders and signs off both with
-the bench of release 1.6. The figures here are those of that run (run 28
-in runs/). ``make signoff RELEASE=1.5``, ``1.4``, ``1.3``, ``1.2``, ``1.1``
+the bench of release 1.6. The figures here are those of that run (run 30
+in runs/, equal to run 28's). ``make signoff RELEASE=1.5``, ``1.4``, ``1.3``, ``1.2``, ``1.1``
 and ``1.0`` still build and sign off one older release alone.
 
 Software can tell the releases apart by register 0x0F0 of space 0, which

@@ -6,9 +6,8 @@ build folder. The commit mends the margin of the workload's start that run
 28's sweep found (``b5c27d3``), and is otherwise run 28's. The run built
 releases 1.0 to 1.4 and the grade by their flows, wrote the hand-off views
 of both layouts, ran sign-off with ``--release`` on both grades and the
-project's checks on both layouts, and ran the seed sweep. At the time of
-this commit it had passed everything but the project checks of the grade's
-layout, which were still running.
+project's checks on both layouts, and ran the seed sweep. It exited 0 after
+177 minutes.
 
 =========  ================================  ===========================
 Grade      Final DEF (sha256)                As
@@ -29,10 +28,11 @@ FF, 106.6 and 114.6 mW, lines 100% and branches 99.4%, 29 of 30 and 19 of
 1.0000 credits a cycle in ``workload``. The bench list took 13.7 s of
 simulation.
 
-The layout of release 1.4 passed its 16 project checks, and their reports
-equal run 28's (latency report, port register table, clock report, cell
+Each layout passed its 16 project checks. Their reports equal run 28's on
+both layouts (latency report, port register table, clock report, cell
 report, clock slew, hand-off correlation and spare report compared file by
-file), apart from the run times that they print.
+file), apart from the run times that they print. The sweep's bad twin
+failed every seed of ``stop_latency`` on the port-view fault, as it must.
 
 The sweep passed::
 

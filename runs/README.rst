@@ -112,5 +112,5 @@ Runs 27 to 30 are release 1.6, which keeps both layouts. Their rows are the
 the hand-off views, with whole sign-off runs of both new configurations.
 Run 28 is one ``make signoff`` of commit ``dd3e4a2``, whose seed sweep
 found a failing seed of the bench. Run 29 is ``make signoff RELEASE=1.4``
-with the scripts of release 1.6. Run 30 is one ``make signoff`` of the
-commit that mends the bench.
+with the scripts of release 1.6. Run 30 is one ``make signoff`` of commit
+``3f84084``, which mends the bench, and it passed.

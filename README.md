@@ -37,17 +37,19 @@ reads 0x0EC5_0104.
   reference register that sign-off and the hand-off SDC pick.
 
 Run 27 (`runs/27_bench.rst`) records the development. One `make signoff`
-on a clean checkout of `dd3e4a2` (run 28, `runs/28_release.rst`) built both
-layouts with the checksums above, wrote both grades' hand-off views, gave
-SIGNOFF PASS under the release bars for `signoff/ecs-1.6.toml` and
-`signoff/ecs_g1000-1.6.toml`, and passed the project's checks on both
-layouts, but its seed sweep failed `workload` on seed 113. The fault was
-the bench's: the workload's start is a fresh start of both halves, for
-which the interface gives 256 cycles, and the bench kept its own 128.
-Commit `b5c27d3` mends it. Run 30 (`runs/30_release.rst`) is the `make
-signoff` of `3f84084`, and the figures below come from run 28, on the same
-layouts and bench figures. SRAM figures rest on the macros' typical-only
-views and are estimates.
+on a clean checkout of `dd3e4a2` (run 28, `runs/28_release.rst`) passed
+everything but its seed sweep, which failed `workload` on seed 113. The
+fault was the bench's: the workload's start is a fresh start of both
+halves, for which the interface gives 256 cycles, and the bench kept its
+own 128 there (review R9-7). Commit `b5c27d3` mends it. One `make signoff`
+on a clean checkout of `3f84084`, with an empty build folder, then built
+both layouts with the checksums above, wrote both grades' hand-off views,
+gave SIGNOFF PASS under the release bars for `signoff/ecs-1.6.toml` and
+`signoff/ecs_g1000-1.6.toml`, passed the project's checks on both layouts
+and passed the seed sweep, 5,400 of 5,400 runs. That is run 30
+(`runs/30_release.rst`, 177 minutes). Its figures equal run 28's,
+from which the table's project-check columns come. SRAM figures rest on the
+macros' typical-only views and are estimates.
 
 Closed: the five findings of the review of release 1.5 (R9-1 to R9-5,
 `doc/design_review.rst`), the model's fault R8-6, the seed-bound catches of
@@ -75,7 +77,7 @@ the weaknesses under Status.
 | Utilization | 52% at the floorplan | 57.8% routed | 58.1% routed | cell report |
 | Scan shift, 16 chains at 100 MHz | every chain | 16 of 16, 1,156 or 1,157 flops each | the same | `make scan-shift` |
 | Four-state reset, RTL and routed netlist | no unknown control output | pass | pass | `make reset-x`, `make reset-x-netlist` |
-| Seed sweep, every run of the bench list | seeds 1 to 450 pass | 5,399 of 5,400 in run 28 (`workload` seed 113, a margin of the bench, since mended) | | `make seed-sweep` |
+| Seed sweep, every run of the bench list | seeds 1 to 450 pass | 5,400 of 5,400 (run 30) | | `make seed-sweep` |
 | Cells | the locked ceiling 98,000 | 83,096, 18,506 registers | 82,502 | sign-off |
 | Coverage and mutants | 90% / 90%, 26 of 30 and 14 of 20 | 100% lines, 99.4% branches; 29 of 30 and 19 of 20 | the same | sign-off |
 | Power at SS, workload | none | 106.6 mW, of which SRAMs 92.0 mW | 114.6 mW, SRAMs 97.9 mW | sign-off |
@@ -169,10 +171,8 @@ give.
 ## Status
 
 Signed off: release 1.6 gives SIGNOFF PASS under the release bars for both
-grades, and the project's checks pass on both layouts (run 28). The seed
-sweep of run 28 failed one seed on a margin of the bench, mended in
-`b5c27d3`, and run 30 is the `make signoff` of the mended bench. No target
-is open, and nothing is pending.
+grades, and the project's checks and the seed sweep pass on both layouts
+(run 30). No target is open, and nothing is pending.
 
 Weaknesses that stay listed:
 
