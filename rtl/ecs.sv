@@ -186,6 +186,7 @@ module ecs #(
   ) u_shaper (
     .clk           (clk),
     .rst           (rst_shaper),
+    .scan_en       (scan_en),
     .stop          (stop),
     .band          (band),
     .queue_profile (queue_profile),
@@ -239,6 +240,7 @@ module ecs #(
     ) u_source_rr (
       .clk           (clk),
       .rst           (rst_src[h]),
+      .scan_en       (scan_en),
       .pick_valid    (pick_valid),
       .pick_q        (pick_q),
       .weight        (weight),

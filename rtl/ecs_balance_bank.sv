@@ -311,12 +311,13 @@ module ecs_balance_bank #(
   end
 
   ecs_sram_sp u_memory (
-    .clk   (clk),
-    .ce    (memory_ce),
-    .we    (memory_we),
-    .addr  (memory_addr),
-    .wdata (memory_wdata),
-    .rdata (memory_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (memory_ce),
+    .we      (memory_we),
+    .addr    (memory_addr),
+    .wdata   (memory_wdata),
+    .rdata   (memory_rdata)
   );
 
   // CONTROL

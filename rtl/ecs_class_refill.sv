@@ -4,6 +4,7 @@ module ecs_class_refill #(
 ) (
   input  logic                             clk,
   input  logic                             rst,
+  input  logic                             scan_en,
 
   input  logic [127:0]                     stop,
   input  logic [127:0][3:0]                band,
@@ -274,6 +275,7 @@ module ecs_class_refill #(
   // MACRO
   ecs_sram_rf u_macro (
     .clk        (clk),
+    .scan_en    (scan_en),
     .read_en    (reading),
     .read_addr  (address),
     .read_data  (read_data),

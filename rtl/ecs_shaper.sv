@@ -4,6 +4,7 @@ module ecs_shaper #(
 ) (
   input  logic                             clk,
   input  logic                             rst,
+  input  logic                             scan_en,
 
   input  logic [255:0]                     stop,
   input  logic [255:0][3:0]                band,
@@ -274,6 +275,7 @@ module ecs_shaper #(
     ) u_class_refill (
       .clk           (clk),
       .rst           (rst),
+      .scan_en       (scan_en),
       .stop          (stop[128 * k +: 128]),
       .band          (band[128 * k +: 128]),
       .queue_profile (queue_profile[128 * k +: 128]),

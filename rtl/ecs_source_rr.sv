@@ -4,6 +4,7 @@ module ecs_source_rr #(
 ) (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
 
   input  logic              pick_valid,
   input  logic [7:0]        pick_q,
@@ -347,6 +348,7 @@ module ecs_source_rr #(
 
   ecs_sram_rf u_demand (
     .clk        (clk),
+    .scan_en    (scan_en),
     .read_en    (read_en),
     .read_addr  (read_addr),
     .read_data  (read_data),
