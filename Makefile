@@ -10,10 +10,13 @@ THREADS   := 4
 # built by the same flow on the same outline, pins and power mesh. Release
 # 1.6 changes the bench, the model and the hand-off views, and signs off
 # the layouts of releases 1.4 and 1.5 again, so it builds no layout of its
-# own. A change's folder under eco/ holds the reverse patch that takes the
-# sources back to the release before it, where the sources changed.
-RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5 1.6
-REBUILT  := 1.4 1.5
+# own. Release 1.7 gates the SRAM clocks and is built by the whole flow in
+# both grades, on the outline, pins and power mesh of release 1.6, which it
+# reads from the committed views in signoff/frozen/. A change's folder
+# under eco/ holds the reverse patch that takes the sources back to the
+# release before it, where the sources changed.
+RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5 1.6 1.7
+REBUILT  := 1.4 1.5 1.7
 LATEST   := $(lastword $(RELEASES))
 RELEASE  ?= $(LATEST)
 LAYOUTS  := $(if $(filter 1.6,$(RELEASE)),1.4 1.5)
@@ -22,7 +25,18 @@ LAYOUTS  := $(if $(filter 1.6,$(RELEASE)),1.4 1.5)
 # A grade has its own limits and sign-off configuration, and sets the clock
 # period of the functional SDC and the grade's flow settings. The period is
 # always exported, so that a stray one in the shell can't change a build.
-GRADE        := $(if $(filter 1.5,$(RELEASE)),g1000)
+# Release 1.7 builds both grades: GRADE=g1000 on make's command line names
+# the 1.0 GHz one. Every other release has one grade, which a GRADE passed
+# down from a parent make can't change.
+BOTH_GRADES := 1.7
+ifeq ($(filter $(BOTH_GRADES),$(RELEASE)),)
+override GRADE := $(if $(filter 1.5,$(RELEASE)),g1000)
+else
+GRADE :=
+endif
+ifneq ($(filter-out g1000,$(GRADE)),)
+$(error no speed grade $(GRADE); the grades are the default one and g1000)
+endif
 CLOCK_PERIOD := $(if $(GRADE),1000,1066.667)
 export GRADE CLOCK_PERIOD
 
@@ -32,7 +46,7 @@ before = $(lastword $(filter-out $(1) $(call newer,$(1),$(RELEASES)),$(RELEASES)
 change_dir = eco/release_$(subst .,_,$(1))
 build_dir  = build/$(DESIGN)$(if $(filter-out 1.0,$(1)),-$(1))
 
-BUILD_DIR       := $(call build_dir,$(RELEASE))
+BUILD_DIR       := $(if $(and $(GRADE),$(filter $(BOTH_GRADES),$(RELEASE))),build/$(DESIGN)_$(GRADE)-$(RELEASE),$(call build_dir,$(RELEASE)))
 BASE_RELEASE    := $(call before,$(RELEASE))
 REVERSE_PATCHES := $(wildcard $(foreach newer_release,$(call newer,$(RELEASE),$(RELEASES)),$(call change_dir,$(newer_release))/reverse.patch))
 ifneq ($(BASE_RELEASE),)
@@ -47,7 +61,7 @@ FROZEN_PINS := $(if $(filter $(RELEASE),$(REBUILT)),$(BUILD_DIR)/floorplan/froze
 ifeq ($(filter $(RELEASE),$(RELEASES)),)
 $(error no release $(RELEASE); the releases are $(RELEASES))
 endif
-SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(GRADE),_$(GRADE),$(if $(CHANGE_DIR),-$(RELEASE))).toml
+SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(GRADE),_$(GRADE))$(if $(and $(CHANGE_DIR),$(filter-out 1.5,$(RELEASE))),-$(RELEASE)).toml
 export BUILD_DIR THREADS
 
 SHELL := /bin/bash
@@ -189,12 +203,18 @@ endif
 
 # FROZEN PINS
 # A rebuilt release places its pins as release 1.0 did, from the pin
-# section of that release's floorplan.
+# section of that release's floorplan. Release 1.7 takes them from the
+# committed view of its grade's layout in release 1.6, which holds the same.
+FROZEN_VIEW := signoff/frozen/$(DESIGN)$(if $(GRADE),_$(GRADE))-1.6.def
 ifdef FROZEN_PINS
+ifneq ($(filter $(BOTH_GRADES),$(RELEASE)),)
+FROZEN_PINS_SOURCE := $(FROZEN_VIEW)
+else
 FROZEN_PINS_SOURCE := $(call build_dir,1.0)/floorplan/$(DESIGN)_floorplan.def
 
 $(FROZEN_PINS_SOURCE): FORCE
 	$(MAKE) --no-print-directory RELEASE=1.0 $@
+endif
 
 $(FROZEN_PINS): $(FROZEN_PINS_SOURCE)
 	mkdir -p $(@D)
@@ -220,10 +240,11 @@ endif
 ifdef LAYOUTS
 GRADE_CONFIG := signoff/$(DESIGN)_g1000-$(RELEASE).toml
 GRADE_DESIGN := $(BUILD_DIR)/design_g1000.json
+GRADE_SOURCE := $(if $(SOURCE_DIR),$(SOURCE_DIR)/design.json,design.json)
 
-$(GRADE_DESIGN): design.json scripts/grade_design.py
+$(GRADE_DESIGN): $(GRADE_SOURCE) $(SOURCE_STAMP) scripts/grade_design.py
 	mkdir -p $(@D)
-	python3 scripts/grade_design.py design.json 1000 > $@
+	python3 scripts/grade_design.py $(GRADE_SOURCE) 1000 > $@
 endif
 
 include tools/tools.mk
@@ -257,6 +278,7 @@ STREAM_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(STREAM_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 STREAM_GDS   := $(foreach vt,$(STREAM_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACRO_MASTERS := fakeram_256x64 fakeregfile_128x64
 
 $(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
 	klayout -zz -rd design=$(DESIGN) -rd def_file=$(FINAL_DEF) -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -619,18 +641,20 @@ function: $(SOURCE_STAMP) $(GRADE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out build/signoff/function-$(RELEASE)
 
 # The newest sources are checked on rtl/ with the bench, the model and a
-# short seed sweep. Release 1.0 and the newest layout, that of the 1.0 GHz
-# grade, are checked through placement from their reverse-patched sources,
-# since the ECOs of 1.1 to 1.3 go back to the one and 1.6 signs off the
-# other.
+# short seed sweep. Release 1.0 and both grades of the newest layout are
+# checked through placement, since the ECOs of 1.1 to 1.3 go back to the
+# one and release 1.7 builds the others. A step names its release, and a
+# grade after a slash.
 CI_LAYOUT_STEPS := place equivalence early check-floorplan check-floorplan-bad
-CI_PLAN := $(addprefix 1.0:,$(CI_LAYOUT_STEPS)) $(addprefix $(lastword $(REBUILT)):,$(CI_LAYOUT_STEPS)) \
-  $(addprefix $(LATEST):,function seed-sweep-short reset-x reset-x-bad)
+CI_PLAN := $(addprefix 1.0:,$(CI_LAYOUT_STEPS)) $(addprefix $(LATEST):,$(CI_LAYOUT_STEPS)) \
+  $(addprefix $(LATEST)/g1000:,$(CI_LAYOUT_STEPS)) $(addprefix $(LATEST):,function seed-sweep-short reset-x reset-x-bad)
 
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_PLAN); do \
-	  if $(MAKE) --no-print-directory RELEASE=$${step%%:*} $${step#*:}; then passed=$$((passed + 1)); \
+	  release=$${step%%:*}; grade=; \
+	  case $$release in */*) grade=$${release#*/}; release=$${release%/*};; esac; \
+	  if $(MAKE) --no-print-directory RELEASE=$$release $${grade:+GRADE=$$grade} $${step#*:}; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "CI step $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -688,8 +712,16 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_SDC) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_D
 	ls -l $(BUILD_DIR)/handoff
 
 # The neighbours' budgets rest on the port registers' latency of the base
-# release, so a change reports how it moved them.
+# release, so a change reports how it moved them. Release 1.7 compares with
+# the committed port register table of its grade's layout in release 1.6,
+# whose sinks it does not have at hand.
 ifdef CHANGE_DIR
+ifneq ($(filter $(BOTH_GRADES),$(RELEASE)),)
+$(BUILD_DIR)/handoff/port_registers_change.txt: $(FROZEN_VIEW:.def=.port_registers.rst) $(BUILD_DIR)/handoff/port_registers.rst \
+  scripts/compare_latency.py
+	python3 scripts/compare_latency.py --base-ports $< --new $(BUILD_DIR)/handoff > $@
+	cat $@
+else
 $(BASE_DIR)/handoff/port_registers.rst: base
 	$(MAKE) --no-print-directory RELEASE=$(BASE_RELEASE) $@
 
@@ -697,6 +729,28 @@ $(BUILD_DIR)/handoff/port_registers_change.txt: $(BASE_DIR)/handoff/port_registe
   scripts/compare_latency.py
 	python3 scripts/compare_latency.py --base $(BASE_DIR)/handoff --new $(BUILD_DIR)/handoff > $@
 	cat $@
+endif
+endif
+
+# FROZEN VIEWS
+# Release 1.7 is checked against views of release 1.6's two layouts, kept
+# in signoff/frozen/: the outline, pins, macros and M8/V8/M9 mesh of each
+# final DEF, and the port register table of each hand-off. Made for release
+# 1.6, this writes them again from its build and fails where a kept one
+# differs; FROZEN_WRITE=1 writes them into signoff/frozen/ instead.
+ifdef LAYOUTS
+.PHONY: frozen-views
+FROZEN_DIR := $(if $(FROZEN_WRITE),signoff/frozen,$(BUILD_DIR)/frozen)
+view_name   = $(DESIGN)$(if $(filter $(lastword $(LAYOUTS)),$(1)),_g1000)-$(RELEASE)
+
+frozen-views:
+	rm -rf $(BUILD_DIR)/frozen && mkdir -p $(FROZEN_DIR)
+	$(foreach layout,$(LAYOUTS),python3 scripts/layout_view.py --def $(call build_dir,$(layout))/final/$(DESIGN)_final.def \
+	  --source "$(call view_name,$(layout)), the final layout of release $(layout)" --macros $(MACRO_MASTERS) \
+	  --out $(FROZEN_DIR)/$(call view_name,$(layout)).def && \
+	{ echo ".. Port registers of $(call view_name,$(layout)), from the hand-off of release $(layout); written by make frozen-views."; \
+	  echo; cat $(call build_dir,$(layout))/handoff/port_registers.rst; } > $(FROZEN_DIR)/$(call view_name,$(layout)).port_registers.rst && ) true
+	$(if $(FROZEN_WRITE),ls -l $(FROZEN_DIR),diff -r signoff/frozen $(FROZEN_DIR) && echo "the views in signoff/frozen equal those of the build")
 endif
 
 # SIGN-OFF
@@ -706,6 +760,8 @@ SIGNOFF_FLAGS ?= --release
 
 # Equivalence reads the synthesis, which a metal-only change does not build
 # on its way to the layout.
+BOTH_GRADE_SIGNOFF := $(if $(GRADE),,$(filter $(BOTH_GRADES),$(RELEASE)))
+
 ifdef LAYOUTS
 # The grade's layout is built beside the sign-off of release 1.4's, and the
 # sweep beside the project checks. Stamps are written atomically, so the two
@@ -730,12 +786,40 @@ signoff: $(GRADE_DESIGN)
 	done; \
 	wait $$sweep || status=1; \
 	cat $(BUILD_DIR)/seed_sweep.log; \
+	$(MAKE) --no-print-directory frozen-views || status=1; \
 	$(MAKE) --no-print-directory seed-sweep-bad || status=1; \
 	exit $$status
-else
+else ifndef BOTH_GRADE_SIGNOFF
 signoff: handoff $(SYNTH_NETLIST) $(GRADE_DESIGN)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	exit $$status
+else
+# Both grades of the release are built side by side. Each sign-off run
+# takes most of the memory, so they follow one another, and the sweep runs
+# beside the project checks.
+GRADE_MAKE := $(MAKE) --no-print-directory RELEASE=$(RELEASE) GRADE=g1000
+GRADE_BUILD_DIR := build/$(DESIGN)_g1000-$(RELEASE)
+
+signoff:
+	@status=0; \
+	mkdir -p $(GRADE_BUILD_DIR); \
+	$(GRADE_MAKE) handoff synth $(GRADE_BUILD_DIR)/design.json > $(GRADE_BUILD_DIR)/layout.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory handoff synth || exit 1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$grade || { tail -20 $(GRADE_BUILD_DIR)/layout.log; exit 1; }; \
+	cat $(GRADE_BUILD_DIR)/layout.log; \
+	$(GRADE_MAKE) signoff-run || status=1; \
+	$(MAKE) --no-print-directory seed-sweep > $(BUILD_DIR)/seed_sweep.log 2>&1 & sweep=$$!; \
+	$(MAKE) --no-print-directory project-checks || status=1; \
+	$(GRADE_MAKE) project-checks || status=1; \
+	wait $$sweep || status=1; \
+	cat $(BUILD_DIR)/seed_sweep.log; \
+	$(MAKE) --no-print-directory seed-sweep-bad || status=1; \
+	exit $$status
 endif
+
+.PHONY: signoff-run
+signoff-run: $(GRADE_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)

@@ -18,15 +18,45 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 set clock_net [$block findNet $pins(clock)]
 
-# SRAM CLOCK PINS OFF THE TREE
-# The tree builder would give the memories a tree of their own, clocked well
-# ahead of the registers. They are hung on the register tree afterwards.
+# SRAM CLOCKS OFF THE TREE
+# The tree builder would give the memories, or the clock gates in front of
+# them, a tree of their own, clocked well ahead of the registers. They are
+# taken off the clock net and hung on the register tree afterwards. From
+# release 1.7 every SRAM clock pin has a clock gate of its own; the layouts
+# of the releases before it, whose memories sit on the clock net, are still
+# built by the plain taps below.
+set sram_gates {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] ne "INPUT" || $net eq "NULL"} continue
+    foreach driver [$net getITerms] {
+      if {[$driver getIoType] ne "OUTPUT"} continue
+      set gate [$driver getInst]
+      if {[string match ICG* [[$gate getMaster] getName]]} { lappend sram_gates [list $gate $iterm] }
+    }
+  }
+}
 set macro_clocks {}
 foreach iterm [$clock_net getITerms] {
   if {[[[$iterm getInst] getMaster] isBlock]} { lappend macro_clocks $iterm }
 }
-foreach iterm $macro_clocks { $iterm disconnect }
-puts "Took [llength $macro_clocks] SRAM clock pins off $pins(clock)"
+if {[llength $sram_gates] && [llength $macro_clocks]} { error "SRAM clock pins both on $pins(clock) and behind gates" }
+if {[llength $sram_gates]} {
+  if {[llength $sram_gates] != $cts(sram_clock_pins)} {
+    error "found [llength $sram_gates] SRAM clock gates, expected $cts(sram_clock_pins)"
+  }
+  foreach entry $sram_gates {
+    set clock_input [[lindex $entry 0] findITerm CLK]
+    if {[$clock_input getNet] ne $clock_net} { error "[[lindex $entry 0] getName] is not on $pins(clock)" }
+    $clock_input disconnect
+  }
+  puts "Took [llength $sram_gates] SRAM clock gates off $pins(clock)"
+} else {
+  foreach iterm $macro_clocks { $iterm disconnect }
+  puts "Took [llength $macro_clocks] SRAM clock pins off $pins(clock)"
+}
 
 # TREE
 estimate_parasitics -placement
@@ -48,12 +78,13 @@ foreach net [upper_tree_nets $clock_net] {
 puts "Double spacing on $ruled trunk and branch nets"
 estimate_parasitics -placement
 
-# SRAM CLOCK TAPS
-# Each memory gets a buffer of its own beside its clock pins, so that its
-# load stays off the register tree. The buffer's input goes to the tree net
-# that brings the memory nearest to the register mean less the lead. Levels
-# of the tree lie some 30 ps apart and the wire to the buffer counts as well,
-# so the nets nearest in time by a first guess are each tried and timed.
+# SRAM CLOCK BRANCHES
+# Each memory clock pin gets its gate and a buffer beside it, so that its
+# load stays off the register tree and the gate, whose drive is weak, sees
+# only the buffer. The gate's clock input goes to the tree net that brings
+# the pin nearest to the register mean less the lead. Levels of the tree
+# lie some 30 ps apart and the wire to the gate counts as well, so the
+# nets nearest in time by a first guess are each tried and timed.
 set register_mean [mean_clock_arrival $pins(clock) slow]
 set target [expr {$register_mean - $cts(macro_lead)}]
 puts [format "Register mean %.1f ps, SRAM clock target %.1f ps" $register_mean $target]
@@ -61,59 +92,119 @@ set drivers [tree_drivers $clock_net slow]
 set buffer_master [[ord::get_db] findMaster $cts(tap_buffer)]
 set dbu [$block getDbUnitsPerMicron]
 
-set macro_taps {}
-foreach iterm $macro_clocks {
-  dict lappend macro_taps [$iterm getInst] $iterm
-}
-set taps {}
-dict for {macro iterms} $macro_taps {
-  set name [string map {. _ \\ {} [ _ ] _} [$macro getName]]_clock
-  set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [output_iterm $buffer] connect $net
-  foreach iterm $iterms { $iterm connect $net }
-  lassign [iterm_centre [lindex $iterms 0]] x y
-  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $buffer setPlacementStatus PLACED
-  lappend taps [list $buffer [lindex $iterms 0] $x $y]
-}
-detailed_placement
+if {[llength $sram_gates]} {
+  set taps {}
+  foreach entry $sram_gates {
+    lassign $entry gate iterm
+    set name [string map {. _ \\ {} [ _ ] _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    set gated_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [output_iterm $buffer] connect $net
+    [buffer_input $buffer] connect $gated_net
+    lassign [iterm_centre $iterm] x y
+    foreach cell [list $gate $buffer] {
+      $cell setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $cell setPlacementStatus PLACED
+    }
+    lappend taps [list $gate $buffer $iterm $x $y]
+  }
+  detailed_placement
 
-# The buffer's size is tried as well where the grade lists several, since
-# levels of the tree lie too far apart in time for one size to come near.
-set tap_masters [lmap name $cts(tap_buffers) { [ord::get_db] findMaster $name }]
-foreach tap $taps {
-  lassign $tap buffer iterm x y
-  set input [buffer_input $buffer]
-  set best {}
-  set best_master {}
-  set best_error Inf
-  foreach candidate [tap_candidates $drivers $x $y [expr {$target - $cts(tap_delay)}] $cts(macro_reach) $cts(tap_trials)] {
-    if {[$input getNet] ne "NULL"} { $input disconnect }
-    $input connect $candidate
-    foreach master $tap_masters {
-      if {[llength $tap_masters] > 1} { $buffer swapMaster $master }
-      estimate_parasitics -placement
-      set error [expr {abs([mid_arrival [sta::db_to_sta_pin $iterm] slow] - $target)}]
-      if {$error < $best_error} {
-        set best $candidate
-        set best_master $master
-        set best_error $error
+  # The buffer's size is tried as well, since levels of the tree lie too far
+  # apart in time for one size to come near.
+  set tap_masters [lmap name $cts(gate_tap_buffers) { [ord::get_db] findMaster $name }]
+  foreach tap $taps {
+    lassign $tap gate buffer iterm x y
+    set input [$gate findITerm CLK]
+    set best {}
+    set best_master {}
+    set best_error Inf
+    foreach candidate [tap_candidates $drivers $x $y [expr {$target - $cts(gate_tap_delay)}] $cts(macro_reach) $cts(gate_tap_trials)] {
+      if {[$input getNet] ne "NULL"} { $input disconnect }
+      $input connect $candidate
+      foreach master $tap_masters {
+        $buffer swapMaster $master
+        estimate_parasitics -placement
+        set error [expr {abs([mid_arrival [sta::db_to_sta_pin $iterm] slow] - $target)}]
+        if {$error < $best_error} {
+          set best $candidate
+          set best_master $master
+          set best_error $error
+        }
       }
     }
+    if {![llength $best]} { error "no tree net within $cts(macro_reach) um of [$gate getName]" }
+    $buffer swapMaster $best_master
+    $input disconnect
+    $input connect $best
   }
-  if {![llength $best]} { error "no tree net within $cts(macro_reach) um of [$buffer getName]" }
-  if {[llength $tap_masters] > 1} { $buffer swapMaster $best_master }
-  $input disconnect
-  $input connect $best
-}
-estimate_parasitics -placement
-foreach tap $taps {
-  lassign $tap buffer iterm
-  set net [[buffer_input $buffer] getNet]
-  puts [format "%s on %s by %s, SRAM clock %.1f ps" [[$iterm getInst] getName] [$net getName] \
-    [[$buffer getMaster] getName] [mid_arrival [sta::db_to_sta_pin $iterm] slow]]
+  estimate_parasitics -placement
+  foreach tap $taps {
+    lassign $tap gate buffer iterm
+    set net [[$gate findITerm CLK] getNet]
+    puts [format "%s %s on %s by %s and %s, SRAM clock %.1f ps" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+      [$net getName] [$gate getName] [[$buffer getMaster] getName] [mid_arrival [sta::db_to_sta_pin $iterm] slow]]
+  }
+} else {
+  # Plain taps: a buffer beside each memory's clock pins
+  set macro_taps {}
+  foreach iterm $macro_clocks {
+    dict lappend macro_taps [$iterm getInst] $iterm
+  }
+  set taps {}
+  dict for {macro iterms} $macro_taps {
+    set name [string map {. _ \\ {} [ _ ] _} [$macro getName]]_clock
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [output_iterm $buffer] connect $net
+    foreach iterm $iterms { $iterm connect $net }
+    lassign [iterm_centre [lindex $iterms 0]] x y
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    lappend taps [list $buffer [lindex $iterms 0] $x $y]
+  }
+  detailed_placement
+
+  # The buffer's size is tried as well where the grade lists several, since
+  # levels of the tree lie too far apart in time for one size to come near.
+  set tap_masters [lmap name $cts(tap_buffers) { [ord::get_db] findMaster $name }]
+  foreach tap $taps {
+    lassign $tap buffer iterm x y
+    set input [buffer_input $buffer]
+    set best {}
+    set best_master {}
+    set best_error Inf
+    foreach candidate [tap_candidates $drivers $x $y [expr {$target - $cts(tap_delay)}] $cts(macro_reach) $cts(tap_trials)] {
+      if {[$input getNet] ne "NULL"} { $input disconnect }
+      $input connect $candidate
+      foreach master $tap_masters {
+        if {[llength $tap_masters] > 1} { $buffer swapMaster $master }
+        estimate_parasitics -placement
+        set error [expr {abs([mid_arrival [sta::db_to_sta_pin $iterm] slow] - $target)}]
+        if {$error < $best_error} {
+          set best $candidate
+          set best_master $master
+          set best_error $error
+        }
+      }
+    }
+    if {![llength $best]} { error "no tree net within $cts(macro_reach) um of [$buffer getName]" }
+    if {[llength $tap_masters] > 1} { $buffer swapMaster $best_master }
+    $input disconnect
+    $input connect $best
+  }
+  estimate_parasitics -placement
+  foreach tap $taps {
+    lassign $tap buffer iterm
+    set net [[buffer_input $buffer] getNet]
+    puts [format "%s on %s by %s, SRAM clock %.1f ps" [[$iterm getInst] getName] [$net getName] \
+      [[$buffer getMaster] getName] [mid_arrival [sta::db_to_sta_pin $iterm] slow]]
+  }
 }
 
 # PORT BUDGETS FROM THE TREE

@@ -115,6 +115,14 @@ set cts(tap_buffers) $cts(tap_buffer)         ;# sizes tried for each SRAM tap
 set cts(tap_delay) 50                         ;# ps, first guess for the SRAM tap buffer and its wire
 set cts(tap_trials) 8                         ;# tree nets timed for each SRAM tap
 
+# From release 1.7 a clock gate stands ahead of each SRAM clock pin and its
+# tap buffer. The first layouts with one size of buffer missed the target
+# by up to 18 ps, so every grade tries four sizes on twelve tree nets.
+set cts(sram_clock_pins) 24                   ;# 16 banks and the read and write clocks of 4 register files
+set cts(gate_tap_buffers) {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set cts(gate_tap_delay) 80                    ;# ps, first guess for the gate, its buffer and their wires
+set cts(gate_tap_trials) 12
+
 # ROUTING
 set route(signal_layers) M2-M7
 set route(bottom_layer) M2

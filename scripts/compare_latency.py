@@ -29,12 +29,15 @@ def sink_latencies(path):
 
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--base", required=True, help="hand-off folder of the base release")
+parser.add_argument("--base", help="hand-off folder of the base release")
+parser.add_argument("--base-ports", help="port register table of the base release, where its hand-off is not at hand")
 parser.add_argument("--new", required=True, help="hand-off folder of the new release")
 args = parser.parse_args()
-base, new = pathlib.Path(args.base), pathlib.Path(args.new)
+if bool(args.base) == bool(args.base_ports):
+    raise SystemExit("compare_latency: give either --base or --base-ports")
+new = pathlib.Path(args.new)
 
-base_rows = port_rows(base / "port_registers.rst")
+base_rows = port_rows(pathlib.Path(args.base_ports) if args.base_ports else pathlib.Path(args.base) / "port_registers.rst")
 new_rows = port_rows(new / "port_registers.rst")
 if set(base_rows) != set(new_rows):
     raise SystemExit(f"compare_latency: ports differ: {sorted(set(base_rows) ^ set(new_rows))}")
@@ -48,7 +51,11 @@ for port in sorted(base_rows):
         ranges.append(f"{before[low]}-{before[high]} -> {after[low]}-{after[high]}")
     print(f"{port:20s} {before[0]:>5d}->{after[0]:<5d}  {ranges[0]:>19s}  {ranges[1]:>19s}  {ranges[2]:>19s}")
 
-base_sinks = sink_latencies(base / "latency_report.txt")
+if args.base_ports:
+    print()
+    print("Sinks: not compared, since the base release's latency report is not at hand")
+    raise SystemExit(0)
+base_sinks = sink_latencies(pathlib.Path(args.base) / "latency_report.txt")
 new_sinks = sink_latencies(new / "latency_report.txt")
 common = sorted(set(base_sinks) & set(new_sinks))
 print()

@@ -1,5 +1,5 @@
 include = "signoff/ecs.limits.toml"
-design = "design.json"
+design = "build/ecs-1.6/source/design.json"
 patience = 3
 
 [[goal]]
