@@ -101,6 +101,23 @@ ecs-1.6,setup_slack_ns,0.028005
 ecs-1.6,synth_cells,83096
 ecs-1.6,timed_endpoints,77606
 ecs-1.6,wire_length_um,670305
+ecs-1.7,bench_credits_per_cycle,1
+ecs-1.7,bench_credits_per_cycle_single,1
+ecs-1.7,bench_credits_per_cycle_uniform,1
+ecs-1.7,bench_cycles,23872
+ecs-1.7,bench_requests_per_cycle_uniform,1.2551
+ecs-1.7,cell_area_um2,14600.4
+ecs-1.7,core_area_um2,47113.2
+ecs-1.7,die_area_um2,49007.5
+ecs-1.7,excepted_endpoints,0
+ecs-1.7,exceptions,2
+ecs-1.7,hold_slack_ns,0.008254
+ecs-1.7,period_ns,1.06667
+ecs-1.7,power_mw,61.1511
+ecs-1.7,setup_slack_ns,0.070061
+ecs-1.7,synth_cells,83391
+ecs-1.7,timed_endpoints,77654
+ecs-1.7,wire_length_um,683277
 ecs_g1000,bench_credits_per_cycle,1
 ecs_g1000,bench_credits_per_cycle_single,1
 ecs_g1000,bench_credits_per_cycle_uniform,1
