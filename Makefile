@@ -107,7 +107,9 @@ FINAL_DEF      := $(BUILD_DIR)/final/$(DESIGN)_final.def
 FINAL_NETLIST  := $(BUILD_DIR)/final/$(DESIGN)_final.v
 FINAL_SPEF     := $(BUILD_DIR)/final/$(DESIGN)_final.spef
 FINAL_GDS      := $(BUILD_DIR)/final/$(DESIGN)_final.gds
+FINAL_TIMING   := $(BUILD_DIR)/final/reports/timing.txt
 EQUIVALENCE    := $(BUILD_DIR)/equivalence/passed
+HANDOFF_DIR    := $(BUILD_DIR)/handoff
 HANDOFF_SDC    := $(BUILD_DIR)/handoff/ecs_func.sdc $(BUILD_DIR)/handoff/ecs_shift.sdc
 GATE_LIB_DIR   := $(BUILD_DIR)/views/liberty
 GATE_LIBS      := $(foreach corner,SS TT FF,$(foreach vt,LVT RVT SLVT,$(GATE_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
@@ -124,7 +126,7 @@ floorplan: $(PDN_DB)
 place: $(PLACED_DEF)
 cts: $(CTS_DB)
 route: $(ROUTED_DB)
-final: $(FINAL_DEF) $(FINAL_GDS)
+final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_TIMING)
 gds: $(FINAL_GDS)
 equivalence: $(EQUIVALENCE)
 
@@ -519,20 +521,20 @@ handoff-sdc-bad: $(HANDOFF_SDC) $(GATE_LIBS) $(BUILD_DIR)/handoff/latency_report
 	@echo "the hand-off SDC check refused the far reference pin, as it must"
 
 # HAND-OFF CORRELATION
-# The hand-off Liberty at SS and FF must give each port group the worst slack
-# that the flat final layout gets on the final extraction, with the same port
-# constraints in both, within the few ps that the requirement allows, taken
-# as 3 ps. Both contexts run in the same timer, so the model's table lookups
-# alone leave well under 1 ps. The rest comes from the router's timer, which
-# wrote the models and gives some cells with state-dependent arcs a shorter
-# early delay than sign-off's timer, so some hold arcs are pessimistic
-# (2.8 ps on release 1.5's request inputs at FF).
+# The hand-off Liberty at SS, TT and FF must give each port group the worst
+# slack that the flat final layout gets on the final extraction, with the
+# same port constraints in both, within the few ps that the requirement
+# allows, taken as 3 ps. The typical corner is judged on setup and hold
+# alike. The models are written by OpenROAD, the flat context's timer. On
+# the layouts of release 1.6 and a rebuild of 1.4 the inputs then agree
+# exactly and the outputs within 2.7 ps.
 CORRELATION_DIR       := $(CHECKS_DIR)/correlation
 CORRELATION_TOLERANCE := 3
-CORRELATION_SHIFT     := 5
+CORRELATION_SHIFT     := 6
 CORRELATION_SPEFS     := $(foreach corner,slow typical fast,$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef)
-CORRELATION_FLAT      := $(foreach corner,SS FF,$(CORRELATION_DIR)/flat/$(corner).tsv)
-CORRELATION_MODELS    := $(foreach dir,model bad/model,$(foreach corner,SS FF,$(CORRELATION_DIR)/$(dir)/$(corner).tsv))
+CORRELATION_CORNERS   := SS TT FF
+CORRELATION_FLAT      := $(foreach corner,$(CORRELATION_CORNERS),$(CORRELATION_DIR)/flat/$(corner).tsv)
+CORRELATION_MODELS    := $(foreach dir,model bad/model,$(foreach corner,$(CORRELATION_CORNERS),$(CORRELATION_DIR)/$(dir)/$(corner).tsv))
 correlation_session    = CORRELATION_SESSION="$(1) $(2)" CORRELATION_MODEL=$(3) CORRELATION_OUT=$(4) \
   $(if $(filter flat,$(1)),openroad,sta) -exit -no_splash -no_init -threads 1 scripts/handoff_correlation.tcl \
   > $(4:.tsv=.log) 2>&1 || { grep -E '^(\[ERROR|Error)' $(4:.tsv=.log) || tail -5 $(4:.tsv=.log); exit 1; }
@@ -543,26 +545,31 @@ $(CORRELATION_FLAT): $(CORRELATION_DIR)/flat/%.tsv: $(FINAL_DEF) $(FINAL_SPEF) $
 	mkdir -p $(@D)
 	$(call correlation_session,flat,$*,,$@)
 
+$(CORRELATION_DIR)/flat/TT.tsv: $(HANDOFF_DIR)/$(DESIGN)_typical.spef
 $(CORRELATION_DIR)/model/SS.tsv: $(HANDOFF_DIR)/$(DESIGN)_slow.lib
+$(CORRELATION_DIR)/model/TT.tsv: $(HANDOFF_DIR)/$(DESIGN)_typical.lib
 $(CORRELATION_DIR)/model/FF.tsv: $(HANDOFF_DIR)/$(DESIGN)_fast.lib
 $(CORRELATION_DIR)/bad/model/SS.tsv: $(CORRELATION_DIR)/bad/$(DESIGN)_slow.lib
+$(CORRELATION_DIR)/bad/model/TT.tsv: $(CORRELATION_DIR)/bad/$(DESIGN)_typical.lib
 $(CORRELATION_DIR)/bad/model/FF.tsv: $(CORRELATION_DIR)/bad/$(DESIGN)_fast.lib
 $(CORRELATION_MODELS): %.tsv: $(FINAL_NETLIST) $(FUNC_SDC) scripts/handoff_correlation.tcl
 	mkdir -p $(@D)
 	$(call correlation_session,model,$(notdir $*),$(filter %.lib,$^),$@)
 
-handoff-correlation: $(CORRELATION_FLAT) $(CORRELATION_DIR)/model/SS.tsv $(CORRELATION_DIR)/model/FF.tsv $(CORRELATION_SPEFS) \
+handoff-correlation: $(CORRELATION_FLAT) $(filter $(CORRELATION_DIR)/model/%,$(CORRELATION_MODELS)) $(CORRELATION_SPEFS) \
   $(ROUTER_SPEF)
 	$(call compare_correlation,$(CORRELATION_DIR)/model) --spef $(FINAL_SPEF) --handoff-spef $(CORRELATION_SPEFS) \
 	  --router-spef $(ROUTER_SPEF) 2>&1 | tee $(CORRELATION_DIR)/compare.log
 
-# With every setup, hold and clock-to-output arc of the models 5 ps later,
-# every group must be beyond the tolerance and none missing.
+# With every setup, hold and clock-to-output arc of the models 6 ps later,
+# every group must be beyond the tolerance and none missing. The top's early
+# derate takes the shift of the clock-to-output arcs down to 5.7 ps, and the
+# models' outputs can differ from flat timing by over 2 ps the other way.
 $(CORRELATION_DIR)/bad/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN)_%.lib tests/cases/shift_model_arcs.awk
 	mkdir -p $(@D)
 	awk -v shift=$(CORRELATION_SHIFT) -f tests/cases/shift_model_arcs.awk $< > $@ || { echo "no arc to shift in $<"; exit 1; }
 
-handoff-correlation-bad: $(CORRELATION_FLAT) $(CORRELATION_DIR)/bad/model/SS.tsv $(CORRELATION_DIR)/bad/model/FF.tsv
+handoff-correlation-bad: $(CORRELATION_FLAT) $(filter $(CORRELATION_DIR)/bad/%,$(CORRELATION_MODELS))
 	@if $(call compare_correlation,$(CORRELATION_DIR)/bad/model) > $(CORRELATION_DIR)/bad/compare.log 2>&1; then \
 	  echo "the correlation check passed models shifted by $(CORRELATION_SHIFT) ps"; exit 1; \
 	fi
@@ -696,6 +703,32 @@ $(GATE_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	awk 'previous ~ /timing_type *: *combinational/ && /when : "\(ENA\) \+ \(!ENA \* SE\)"/ { previous = $$0; next } \
 	  { previous = $$0; print }' $< > $@
 	@if cmp -s $< $@; then echo "no conditional clock-gate arc in $<"; exit 1; fi
+
+# FINAL TIMING
+# The router's timer takes the clock of the port budgets' reference register
+# early and with pessimism removal, where sign-off takes it late, and times
+# cells with state-dependent arcs by other arcs than sign-off's default
+# ones. The final layout is therefore timed in OpenROAD, one session per
+# corner as sign-off runs them.
+FINAL_REPORTS := $(BUILD_DIR)/final/reports
+
+$(FINAL_REPORTS)/summary_%.txt: $(FINAL_DEF) $(FINAL_SPEF) $(GATE_LIBS) flow/final_timing.tcl $(FUNC_SDC) $(SDC_HELPER) \
+  $(SETTINGS)
+	mkdir -p $(@D)
+	FINAL_CORNER=$* GATE_LIB_DIR=$(GATE_LIB_DIR) $(CHECK_TCL) -threads 1 flow/final_timing.tcl > $(@D)/timing_$*.log 2>&1 \
+	  || { $(REPORT_LINES) $(@D)/timing_$*.log | tail -20; exit 1; }
+	grep '^Reference pin' $(@D)/timing_$*.log
+
+$(FINAL_TIMING): $(foreach corner,slow typical fast,$(FINAL_REPORTS)/summary_$(corner).txt)
+	cat $^ > $@
+	cat $@
+
+# HAND-OFF MODELS
+# One OpenROAD session per corner, on the final extraction.
+$(HANDOFF_DIR)/ecs_%.lib $(HANDOFF_DIR)/ecs_%.spef: $(FINAL_DEF) $(FINAL_SPEF) flow/handoff.tcl $(FUNC_SDC) $(SETTINGS)
+	mkdir -p $(HANDOFF_DIR) $(BUILD_DIR)/views
+	HANDOFF_CORNER=$* $(CHECK_TCL) -threads 1 flow/handoff.tcl > $(BUILD_DIR)/views/handoff_$*.log 2>&1 \
+	  || { $(REPORT_LINES) $(BUILD_DIR)/views/handoff_$*.log | tail -20; exit 1; }
 
 $(BUILD_DIR)/views/sdc/inputs.sha: $(FINAL_DEF) $(HANDOFF_SPEFS) $(GATE_LIBS) FORCE
 	$(call hash_inputs,$(FINAL_DEF) $(HANDOFF_SPEFS) $(GATE_LIBS) constraints/ecs_func.sdc constraints/ecs_shift.sdc \

@@ -5,8 +5,9 @@ import filecmp
 import os
 import sys
 
-CORNERS = {"SS": {"input": "setup", "output": "output max"},
-           "FF": {"input": "hold", "output": "output min"}}
+CORNERS = ("SS", "TT", "FF")
+CHECKS = {("input", "max"): "setup", ("input", "min"): "hold", ("output", "max"): "output max",
+          ("output", "min"): "output min"}
 CAPACITANCE_UNITS = {"FF": 1e-3, "PF": 1.0, "NF": 1e3, "UF": 1e6}
 
 
@@ -22,8 +23,8 @@ def read_slacks(path):
     slacks = {}
     with open(path) as table:
         for line in table:
-            group, direction, slack = line.split()
-            slacks[group] = (direction, None if slack == "none" else float(slack))
+            group, direction, path_delay, slack = line.split()
+            slacks[(group, CHECKS[(direction, path_delay)])] = None if slack == "none" else float(slack)
     if not slacks:
         fail(f"no port group in {path}")
     return slacks
@@ -51,8 +52,8 @@ def total_capacitance(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--flat", required=True, help="folder with SS.tsv and FF.tsv of the flat layout")
-    parser.add_argument("--model", required=True, help="folder with SS.tsv and FF.tsv of the model")
+    parser.add_argument("--flat", required=True, help="folder with SS.tsv, TT.tsv and FF.tsv of the flat layout")
+    parser.add_argument("--model", required=True, help="folder with SS.tsv, TT.tsv and FF.tsv of the model")
     parser.add_argument("--tolerance", type=float, required=True, help="ps")
     parser.add_argument("--spef", help="final extraction")
     parser.add_argument("--handoff-spef", nargs="*", default=[], help="hand-off SPEFs, which must equal --spef")
@@ -61,13 +62,11 @@ def main():
 
     # PORT GROUPS
     rows = []
-    for corner, checks in CORNERS.items():
+    for corner in CORNERS:
         flat = read_slacks(os.path.join(args.flat, f"{corner}.tsv"))
         model = read_slacks(os.path.join(args.model, f"{corner}.tsv"))
-        for group in list(flat) + [name for name in model if name not in flat]:
-            direction = (flat.get(group) or model.get(group))[0]
-            rows.append((corner, checks[direction], group, flat.get(group, (None, None))[1],
-                         model.get(group, (None, None))[1]))
+        for group, check in list(flat) + [key for key in model if key not in flat]:
+            rows.append((corner, check, group, flat.get((group, check)), model.get((group, check))))
 
     print(f"{'Corner':<7}{'Check':<12}{'Group':<17}{'Flat (ps)':>11}{'Model (ps)':>12}{'Difference (ps)':>17}")
     faults = []

@@ -6,7 +6,7 @@ set spef [file rootname $def(final)].spef
 
 # PORT GROUPS
 # Inputs are judged by their setup at SS and their hold at FF, outputs by
-# their clock-to-output paths at both.
+# their clock-to-output paths at both. The typical corner has both checks.
 set groups {
   depth_inputs    input  {depth_valid depth_data[*]}
   request_inputs  input  {req0_valid req0_data[*] req1_valid req1_data[*]}
@@ -18,8 +18,13 @@ set groups {
   scan_out        output {scan_out[*]}
 }
 switch $corner {
-  SS { set libs $slow_libs; set path_delay max }
-  FF { set libs $fast_libs; set path_delay min }
+  SS { set libs $slow_libs; set path_delays max }
+  TT {
+    set libs [string map {_SS_ _TT_} $slow_libs]
+    set path_delays {max min}
+    set spef $build_dir/handoff/${design}_typical.spef
+  }
+  FF { set libs $fast_libs; set path_delays min }
   default { error "unknown corner $corner" }
 }
 
@@ -111,19 +116,21 @@ set sta_recovery_removal_checks_enabled 1
 
 # WORST SLACK OF EACH GROUP
 set channel [open $out_file w]
-foreach {group direction names} $groups {
-  set ports [get_ports $names]
-  if {![llength $ports]} { error "no port of $group in the design" }
-  set through [expr {$direction eq "input" ? "-from" : "-to"}]
-  set paths [find_timing_paths $through $ports -path_delay $path_delay -group_path_count 1 -sort_by_slack]
-  set slack none
-  if {[llength $paths]} {
-    set path [lindex $paths 0]
-    set slack [format %.2f [get_property $path slack]]
-    set start [get_full_name [get_property $path startpoint]]
-    set end [get_full_name [get_property $path endpoint]]
-    puts "$corner $context $group $slack ps, $start to $end"
+foreach path_delay $path_delays {
+  foreach {group direction names} $groups {
+    set ports [get_ports $names]
+    if {![llength $ports]} { error "no port of $group in the design" }
+    set through [expr {$direction eq "input" ? "-from" : "-to"}]
+    set paths [find_timing_paths $through $ports -path_delay $path_delay -group_path_count 1 -sort_by_slack]
+    set slack none
+    if {[llength $paths]} {
+      set path [lindex $paths 0]
+      set slack [format %.2f [get_property $path slack]]
+      set start [get_full_name [get_property $path startpoint]]
+      set end [get_full_name [get_property $path endpoint]]
+      puts "$corner $context $path_delay $group $slack ps, $start to $end"
+    }
+    puts $channel "$group\t$direction\t$path_delay\t$slack"
   }
-  puts $channel "$group\t$direction\t$slack"
 }
 close $channel

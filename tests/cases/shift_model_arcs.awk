@@ -1,7 +1,7 @@
 /^ *timing\(\) *\{/ { kind = "" }
 /^ *timing_type *:/ { kind = $3; sub(/;$/, "", kind) }
 /^ *(cell_rise|cell_fall|rise_constraint|fall_constraint) *\(/ { table = kind ~ /^(setup_rising|hold_rising|rising_edge)$/ }
-table && /"/ {
+table && /values *\(/ {
   count = split($0, parts, "\"")
   line = parts[1]
   for (i = 2; i <= count; i++) {
