@@ -120,7 +120,7 @@ $(ROUTED_DB): $(BUILD_DIR)/route/inputs.sha
 endif
 
 $(BUILD_DIR)/final/inputs.sha: $(FINAL_INPUT) FORCE
-	$(call hash_inputs,$(FINAL_INPUT) flow/final.tcl flow/extract.tcl flow/handoff_sdc.tcl flow/clock_procs.tcl $(FUNC_SDC) $(SDC_HELPER) \
+	$(call hash_inputs,$(FINAL_INPUT) flow/final.tcl flow/extract.tcl flow/clock_procs.tcl $(FUNC_SDC) $(SDC_HELPER) \
 	  $(SETTINGS),$(TOOL_VERSIONS) $(OPENROAD_VERSION) $(THREADS))
 
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(BUILD_DIR)/final/inputs.sha
@@ -177,15 +177,15 @@ reset-x-bad: $(XRESET_FILES)
 simulate_scan = poppy sim -f $(1)/files.f --top ecs_scan_tb --seed 1 --threads $(THREADS) \
   +chains=$(abspath $(1)/chains.hex) > $(1)/run.log 2>&1
 
-# HAND-OFF VIEWS
-HANDOFF_DIR := $(BUILD_DIR)/handoff
-
-$(HANDOFF_DIR)/ecs_%.lib $(HANDOFF_DIR)/ecs_%.spef: $(FINAL_DB) $(FINAL_SPEF) flow/handoff.tcl $(FUNC_SDC)
+# HAND-OFF LEF
+# The router's abstract blocks the whole outline. OpenROAD's, written from
+# the DEF, stops its obstructions 2.1 um short of the die's top edge, so the
+# LEF stays with the router while the Liberty models are written in
+# OpenROAD.
+$(HANDOFF_DIR)/ecs.lef: $(FINAL_DB) flow/handoff_lef.tcl
 	mkdir -p $(HANDOFF_DIR) $(BUILD_DIR)/views
-	HANDOFF_CORNER=$* $(LAYPNR) flow/handoff.tcl > $(BUILD_DIR)/views/handoff_$*.log 2>&1 \
-	  || { tail -20 $(BUILD_DIR)/views/handoff_$*.log; exit 1; }
-
-$(HANDOFF_DIR)/ecs.lef: $(HANDOFF_DIR)/ecs_slow.lib
+	$(LAYPNR) flow/handoff_lef.tcl > $(BUILD_DIR)/views/handoff_lef.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/views/handoff_lef.log; exit 1; }
 
 # The router's own extraction of the final layout, only for the capacitance
 # figure of the hand-off correlation
