@@ -152,3 +152,20 @@ ecs_g1000-1.6,setup_slack_ns,0.027496
 ecs_g1000-1.6,synth_cells,82502
 ecs_g1000-1.6,timed_endpoints,77606
 ecs_g1000-1.6,wire_length_um,683251
+ecs_g1000-1.7,bench_credits_per_cycle,1
+ecs_g1000-1.7,bench_credits_per_cycle_single,1
+ecs_g1000-1.7,bench_credits_per_cycle_uniform,1
+ecs_g1000-1.7,bench_cycles,23872
+ecs_g1000-1.7,bench_requests_per_cycle_uniform,1.2551
+ecs_g1000-1.7,cell_area_um2,14921.6
+ecs_g1000-1.7,core_area_um2,47113.2
+ecs_g1000-1.7,die_area_um2,49007.5
+ecs_g1000-1.7,excepted_endpoints,0
+ecs_g1000-1.7,exceptions,2
+ecs_g1000-1.7,hold_slack_ns,0.011015
+ecs_g1000-1.7,period_ns,1
+ecs_g1000-1.7,power_mw,64.9873
+ecs_g1000-1.7,setup_slack_ns,0.023864
+ecs_g1000-1.7,synth_cells,86230
+ecs_g1000-1.7,timed_endpoints,77654
+ecs_g1000-1.7,wire_length_um,702798
