@@ -580,7 +580,8 @@ handoff-correlation-bad: $(CORRELATION_FLAT) $(filter $(CORRELATION_DIR)/bad/%,$
 
 PROJECT_CHECKS := clock-report clock-report-bad clock-slew clock-slew-bad cell-report cell-report-bad scan-shift scan-shift-bad \
   reset-x-netlist reset-x-netlist-bad handoff-sdc handoff-sdc-bad handoff-correlation handoff-correlation-bad \
-  $(if $(filter-out 1.0 1.1,$(RELEASE)),spare-report spare-report-bad)
+  $(if $(filter-out 1.0 1.1,$(RELEASE)),spare-report spare-report-bad) \
+  $(if $(filter $(BOTH_GRADES),$(RELEASE)),sram-clock sram-clock-bad power-report power-report-bad)
 
 project-checks:
 	@passed=0; failed=0; \
@@ -590,6 +591,118 @@ project-checks:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# GATE-LEVEL ACTIVITY AND POWER
+# The final netlist runs in the simulator with cell models written from the
+# slow Liberty and no delays, as sign-off runs it for its activity: the locked
+# bench's workload (seed 1) beside a monitor of every memory port, and the
+# idle and half-load runs of tb/ecs_power_tb.sv. The power of each run comes
+# from the final DEF and extraction at SS, with the macros' fixed power from
+# the grade's limits. POWER_SIGNOFF names a sign-off report.json of the same
+# layout, by default that of the layout's own sign-off run, whose power_mw
+# the workload must meet within 2%.
+.PHONY: power-report power-report-bad sram-clock sram-clock-bad
+GATE_DIR      := $(CHECKS_DIR)/gate
+GATE_NETLIST  ?= $(FINAL_NETLIST)
+POWER_DEF     ?= $(FINAL_DEF)
+POWER_SPEF    ?= $(FINAL_SPEF)
+POWER_SIGNOFF ?= build/signoff/$(notdir $(basename $(SIGNOFF_CONFIG)))/report.json
+GATE_THREADS  := 3
+GATE_PERIOD   := $(shell awk 'BEGIN { printf "%g", $(CLOCK_PERIOD) / 1000 }')
+GATE_LIMITS   := signoff/$(DESIGN)$(if $(GRADE),_$(GRADE)).limits.toml
+GATE_MACROS   := $(abspath sim/fakeram_256x64.v sim/fakeregfile_128x64.v)
+GATE_BENCH    := $(abspath $(wildcard model/*.sv) tb/ecs_tb.sv tb/ecs_sram_clock_monitor.sv)
+GATE_RUN      := prlimit --stack=1000000000
+GATE_VERILATOR = verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique --cc --main --exe \
+  --prefix Vbench -o bench --verilate-jobs $(GATE_THREADS) --output-groups $(GATE_THREADS) --output-split-cfuncs 1000
+GATE_TRACE     = --trace-saif --trace-underscore $(abspath $(1)/trace.vlt)
+
+# $(1) is the folder, $(2) the netlist, $(3) the top module, $(4) the bench
+# files and $(5) further options
+gate_build = rm -rf $(1)/obj && mkdir -p $(1)/obj && \
+  python3 scripts/gate_bench.py --netlist $(2) --liberty $(call slow_libs,$(LAYOUT_VT)) \
+    --bench $(filter %/ecs_tb.sv %/ecs_power_tb.sv,$(4)) --quiet $(filter-out %/ecs_tb.sv %/ecs_power_tb.sv %/ecs_gate_tb.sv,$(4)) \
+    --out $(1) > $(1)/models.log && \
+  $(GATE_VERILATOR) $(5) --Mdir $(1)/obj --top-module $(3) $(GATE_MACROS) $(abspath $(1)/cells.v $(2)) $(4) \
+  > $(1)/build.log 2>&1 && \
+  $(MAKE) -s -C $(1)/obj -f Vbench.mk -j $(GATE_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= > $(1)/compile.log 2>&1 \
+  || { tail -n 20 $(1)/build.log $(1)/compile.log; exit 1; }
+
+$(GATE_DIR)/bench/obj/bench: $(GATE_NETLIST) $(GATE_MACROS) $(GATE_BENCH) scripts/gate_bench.py
+	$(call gate_build,$(GATE_DIR)/bench,$(GATE_NETLIST),ecs_gate_tb,$(GATE_BENCH) $(abspath $(GATE_DIR)/bench/ecs_gate_tb.sv),$(call GATE_TRACE,$(GATE_DIR)/bench))
+
+$(GATE_DIR)/power_bench/obj/bench: $(GATE_NETLIST) $(GATE_MACROS) tb/ecs_power_tb.sv scripts/gate_bench.py
+	$(call gate_build,$(GATE_DIR)/power_bench,$(GATE_NETLIST),ecs_power_tb,$(abspath tb/ecs_power_tb.sv),$(call GATE_TRACE,$(GATE_DIR)/power_bench))
+
+$(GATE_DIR)/workload.saif: $(GATE_DIR)/bench/obj/bench
+	$(GATE_RUN) $< +verilator+seed+1 +test=workload +period_ns=$(GATE_PERIOD) +saif=$(abspath $@) \
+	  > $(GATE_DIR)/workload.log 2>&1 || { tail -20 $(GATE_DIR)/workload.log; exit 1; }
+	@grep -q '^BENCH PASS$$' $(GATE_DIR)/workload.log || { grep -m 20 '^ERROR\|^BENCH' $(GATE_DIR)/workload.log; rm $@; exit 1; }
+	grep '^FIGURE\|^summary' $(GATE_DIR)/workload.log
+
+$(GATE_DIR)/idle.saif $(GATE_DIR)/half.saif: $(GATE_DIR)/%.saif: $(GATE_DIR)/power_bench/obj/bench scripts/saif_window.py
+	$(GATE_RUN) $< +load=$* +period_ns=$(GATE_PERIOD) +saif=$(abspath $(GATE_DIR)/$*_run.saif) \
+	  > $(GATE_DIR)/$*.log 2>&1 || { tail -20 $(GATE_DIR)/$*.log; exit 1; }
+	@grep -q '^POWER BENCH PASS$$' $(GATE_DIR)/$*.log || { grep -m 20 '^ERROR\|^POWER' $(GATE_DIR)/$*.log; exit 1; }
+	grep '^power bench: [0-9w]\|^FIGURE' $(GATE_DIR)/$*.log
+	python3 scripts/saif_window.py --from-ps $$(sed -n 's/^power bench: window from cycle [0-9]*, *\([0-9]*\) ps$$/\1/p' \
+	  $(GATE_DIR)/$*.log) $(GATE_DIR)/$*_run.saif > $@
+	rm $(GATE_DIR)/$*_run.saif
+
+POWER_DIR  := $(CHECKS_DIR)/power
+POWER_RUNS := workload $(GATE_DIR)/workload.saif ecs_gate_tb/ecs_tb/dut half $(GATE_DIR)/half.saif ecs_power_tb/dut \
+  idle $(GATE_DIR)/idle.saif ecs_power_tb/dut
+
+$(POWER_DIR)/power.log: $(POWER_DEF) $(POWER_SPEF) $(GATE_DIR)/workload.saif $(GATE_DIR)/half.saif $(GATE_DIR)/idle.saif \
+  scripts/power_report.tcl $(FUNC_SDC)
+	rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
+	POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_OUT=$(POWER_DIR) POWER_RUNS="$(POWER_RUNS)" \
+	  $(CHECK_TCL) -threads $(GATE_THREADS) scripts/power_report.tcl > $@.new 2>&1 \
+	  || { $(REPORT_LINES) $@.new | tail -20; exit 1; }
+	mv $@.new $@
+
+power-report: $(POWER_DIR)/power.log
+	python3 scripts/power_table.py --dir $(POWER_DIR) --runs workload half idle --limits $(GATE_LIMITS) \
+	  $(if $(POWER_SIGNOFF),--reference $(POWER_SIGNOFF)) | tee $(POWER_DIR)/power_table.txt
+
+# With the macros' fixed power set to zero the workload must miss sign-off's
+# figure. This reuses the power report's session.
+power-report-bad: $(POWER_DIR)/power.log
+	@test -n "$(POWER_SIGNOFF)" || { echo "power-report-bad needs POWER_SIGNOFF"; exit 1; }
+	mkdir -p $(CHECKS_DIR)/bad
+	sed -E '/^\[power.macro_mw\]/,/^\[/ s/^([a-z_0-9]+ *= *)[0-9.]+/\10/' $(GATE_LIMITS) > $(CHECKS_DIR)/bad/no_macro_power.toml
+	@if cmp -s $(GATE_LIMITS) $(CHECKS_DIR)/bad/no_macro_power.toml; then echo "no fixed macro power to drop"; exit 1; fi
+	@if python3 scripts/power_table.py --dir $(POWER_DIR) --runs workload --limits $(CHECKS_DIR)/bad/no_macro_power.toml \
+	    --reference $(POWER_SIGNOFF) > $(CHECKS_DIR)/bad/power_table.txt; then \
+	  echo "the power report met sign-off without the macros' fixed power"; exit 1; \
+	fi
+	@grep '^Workload power\|^FAULT' $(CHECKS_DIR)/bad/power_table.txt
+	@echo "the power report refused the workload without the macros' fixed power, as it must"
+
+# Every rising edge at a memory clock pin must fall in an access cycle of
+# its port, and every access cycle must have one.
+sram-clock: $(GATE_DIR)/workload.saif
+	python3 scripts/sram_clock.py --log $(GATE_DIR)/workload.log | tee $(CHECKS_DIR)/sram_clock.txt
+
+# One balance memory whose clock pin is moved to its gate's clock input must
+# fail, and no other port with it. The bench is built without tracing.
+SRAM_BAD_DIR := $(CHECKS_DIR)/bad/sram_clock
+
+sram-clock-bad: $(GATE_NETLIST) $(GATE_MACROS) $(GATE_BENCH) scripts/gate_bench.py tests/cases/ungate_macro.py
+	rm -rf $(SRAM_BAD_DIR) && mkdir -p $(SRAM_BAD_DIR)
+	python3 tests/cases/ungate_macro.py $(GATE_NETLIST) $(SRAM_BAD_DIR)/netlist.v > $(SRAM_BAD_DIR)/ungated.txt
+	$(call gate_build,$(SRAM_BAD_DIR),$(SRAM_BAD_DIR)/netlist.v,ecs_gate_tb,$(GATE_BENCH) $(abspath $(SRAM_BAD_DIR)/ecs_gate_tb.sv),)
+	$(GATE_RUN) $(SRAM_BAD_DIR)/obj/bench +verilator+seed+1 +test=workload +period_ns=$(GATE_PERIOD) \
+	  > $(SRAM_BAD_DIR)/run.log 2>&1 || { tail -20 $(SRAM_BAD_DIR)/run.log; exit 1; }
+	@if python3 scripts/sram_clock.py --log $(SRAM_BAD_DIR)/run.log > $(SRAM_BAD_DIR)/check.log; then \
+	  echo "the SRAM clock check passed $$(cat $(SRAM_BAD_DIR)/ungated.txt) off its gate"; exit 1; \
+	fi
+	@grep '^FAULT\|^SRAM CLOCK' $(SRAM_BAD_DIR)/check.log
+	@test $$(grep -c '^FAULT' $(SRAM_BAD_DIR)/check.log) -eq 1 \
+	  && grep -qF "FAULT: $$(cat $(SRAM_BAD_DIR)/ungated.txt):" $(SRAM_BAD_DIR)/check.log \
+	  || { echo "the check did not fail on $$(cat $(SRAM_BAD_DIR)/ungated.txt) alone"; exit 1; }
+	@echo "the SRAM clock check refused $$(cat $(SRAM_BAD_DIR)/ungated.txt) off its gate, as it must"
 
 # SEED SWEEP
 # Every run of the bench list on seeds 1 to SWEEP_SEEDS, built as sign-off
@@ -830,8 +943,9 @@ signoff: handoff $(SYNTH_NETLIST) $(GRADE_DESIGN)
 	exit $$status
 else
 # Both grades of the release are built side by side. Each sign-off run
-# takes most of the memory, so they follow one another, and the sweep runs
-# beside the project checks.
+# takes most of the memory, so they follow one another, the project checks
+# of the first grade run beside the sign-off of the second, and the sweep
+# beside the checks of the second.
 GRADE_MAKE := $(MAKE) --no-print-directory RELEASE=$(RELEASE) GRADE=g1000
 GRADE_BUILD_DIR := build/$(DESIGN)_g1000-$(RELEASE)
 
@@ -843,9 +957,11 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$grade || { tail -20 $(GRADE_BUILD_DIR)/layout.log; exit 1; }; \
 	cat $(GRADE_BUILD_DIR)/layout.log; \
+	$(MAKE) --no-print-directory project-checks > $(BUILD_DIR)/project_checks.log 2>&1 & checks=$$!; \
 	$(GRADE_MAKE) signoff-run || status=1; \
+	wait $$checks || status=1; \
+	cat $(BUILD_DIR)/project_checks.log; \
 	$(MAKE) --no-print-directory seed-sweep > $(BUILD_DIR)/seed_sweep.log 2>&1 & sweep=$$!; \
-	$(MAKE) --no-print-directory project-checks || status=1; \
 	$(GRADE_MAKE) project-checks || status=1; \
 	wait $$sweep || status=1; \
 	cat $(BUILD_DIR)/seed_sweep.log; \

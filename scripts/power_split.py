@@ -220,13 +220,15 @@ for gate in gates:
 # LEVERS
 # The most each lever can save on this activity. A macro clock pin takes a
 # fixed energy per edge, so gating it to its accesses leaves the duty's
-# share of its internal power.
+# share of the internal power that its edges take now.
 gating = 0.0
 for name, (master, internal, switching, leakage, total) in macro_power.items():
     ports = [pin for pin in MACRO_CLOCKS if f"{name}.{pin}" in activity]
     for clock_pin in ports:
         duty = pin_activity(name, MACRO_CLOCKS[clock_pin])[1]
-        gating += internal / len(ports) * (1.0 - duty)
+        edges = pin_activity(name, clock_pin)[0] / 2 / cycles_per_s
+        if edges > duty:
+            gating += internal / len(ports) * (edges - duty) / edges
 print()
 print("Most that each lever can save (mW)")
 print(f"  SRAM clocks gated to their accesses      {1000 * gating:7.2f}")
