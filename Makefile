@@ -952,9 +952,12 @@ GRADE_BUILD_DIR := build/$(DESIGN)_g1000-$(RELEASE)
 signoff:
 	@status=0; \
 	mkdir -p $(GRADE_BUILD_DIR); \
-	$(GRADE_MAKE) handoff synth $(GRADE_BUILD_DIR)/design.json > $(GRADE_BUILD_DIR)/layout.log 2>&1 & grade=$$!; \
+	$(GRADE_MAKE) final handoff synth $(GRADE_BUILD_DIR)/design.json > $(GRADE_BUILD_DIR)/layout.log 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory handoff synth || exit 1; \
+	$(MAKE) --no-print-directory -j3 final > $(BUILD_DIR)/final_timing.log 2>&1 & timing=$$!; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$timing || status=1; \
+	cat $(BUILD_DIR)/final_timing.log; \
 	wait $$grade || { tail -20 $(GRADE_BUILD_DIR)/layout.log; exit 1; }; \
 	cat $(GRADE_BUILD_DIR)/layout.log; \
 	$(MAKE) --no-print-directory project-checks > $(BUILD_DIR)/project_checks.log 2>&1 & checks=$$!; \

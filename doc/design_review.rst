@@ -794,9 +794,13 @@ full seed sweep R9-7.
        up to 9.5 ps pessimistic for the hold of single input bits at FF,
        2.8 ps for the worst of the request inputs of the grade.
      - minor
-     - None. The error is on the safe side for hold, and the group check
-       holds it within 3 ps.
-     - ``handoff-correlation``, listed
+     - The Liberty models are written in OpenROAD, one session per
+       corner, with the derates folded into the inputs' setup and hold
+       arcs, and ``handoff-correlation`` compares the typical model too.
+       The final check is timed in OpenROAD as well, since the router also
+       reads the output ports 29 ps and the SRAM write data up to 12 ps
+       below sign-off. The repair stages keep the router's timer.
+     - ``handoff-correlation``, final stage
    * - R9-7
      - ``test=workload`` fails on seed 113 of 450 on a correct design. Its
        start is a fresh start of both halves, and queue 111's first demand
@@ -808,3 +812,70 @@ full seed sweep R9-7.
        as the fresh starts of ``banks`` and ``order`` do. ``workload``
        passes seeds 1 to 450.
      - ``seed-sweep``, runs 28 and 30
+
+Tenth review
+------------
+
+Release 1.6 was read again without a flow run (main at ``9933e2b``) for
+its power and for what the flow's timer and the release run cost
+(R10-1 to R10-4). The architecture change of release 1.7, a clock gate in
+front of every SRAM clock pin, was reviewed with them (R10-5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R10-1
+     - The flow's final check and its repair use the router's timer, which
+       reads 29 ps less than sign-off on the output ports and 6.9 ps less
+       (11.7 at most) on the SRAM inputs. The hand-off models are 9.5 ps
+       pessimistic on single-bit hold at FF, and the typical model is not
+       compared.
+     - minor
+     - The final check and the hand-off Liberty models are timed in
+       OpenROAD, one session per corner, which gives sign-off's slack
+       within 0.1 ps in every class; the typical model is compared too
+       (R9-6). No router setting or flow constraint removes the two causes,
+       so the repair stages keep the router's figures, listed.
+     - final stage, ``handoff-correlation``, run 31
+   * - R10-2
+     - Every SRAM clock pin toggles every cycle whatever its enable, about
+       60 of the 106.6 mW.
+     - major
+     - Each macro clock pin is behind a clock gate enabled by its port's
+       access (specification, Release 1.7). 61.2 and 65.0 mW at SS.
+     - ``sram-clock`` and its bad twin, sign-off's power, run 31
+   * - R10-3
+     - The clean ``make signoff`` (177 minutes) rebuilds five older
+       releases, and two more layouts would bring it near a session's
+       length.
+     - minor
+     - Release 1.7 reads the outline, pins, macros and mesh of release
+       1.6 from committed views, which ``make frozen-views RELEASE=1.6``
+       checks against a build of 1.6, and builds no older release.
+     - ``frozen`` in sign-off, ``frozen-views``
+   * - R10-4
+     - No run reaches the earliest cycle (a + 4) from which a request
+       counts; the bound on demand-word reads is five times the measured
+       wait (555 against 103 cycles), so it would not catch a fourfold
+       regression; survivor 17 of the draw lives.
+     - minor
+     - None in release 1.7, whose bench and model are locked.
+     - listed
+   * - R10-5
+     - The gate's clock leads the macro's by the gate's delay, so its
+       enable must settle earlier than the macro's own enable; and a gate
+       left to the tree builder would get a macro tree of its own, clocked
+       ahead of the registers.
+     - minor
+     - The enables keep at least 170 ps of setup slack at the gates at SS
+       (203 ps at 937.5 MHz, 171 ps at 1.0 GHz), so none is
+       computed earlier. The tree stage takes the gates off the clock net,
+       places each at its macro's pin with a buffer after it and taps it
+       for the grade's lead, as the plain taps before it.
+     - sign-off's slack (gating and setup), latency report

@@ -68,9 +68,10 @@ Delivered files
        loaded only that corner's Liberty, from the functional SDC without
        its driving cell (which the model would count into every arc), on
        the final extraction. The setup and hold arcs include the SDC's
-       derates. The clock-to-output arcs hold no derate and no arc holds
+       derates. Each clock-to-output arc has an early copy under an
+       ``sdf_cond``. The clock-to-output arcs hold no derate and no arc holds
        the clock uncertainty, so the top's timing must apply both. ``make
-       handoff-correlation`` compares the SS and FF models with flat
+       handoff-correlation`` compares the SS, TT and FF models with flat
        timing of the final layout.
    * - ``ecs_slow.spef``, ``ecs_typical.spef``, ``ecs_fast.spef``
      - Parasitics of the routed layout, extracted by the final stage as
@@ -311,7 +312,11 @@ Known limits
   that sign-off picked at SS, TT and FF in release 1.6's run. Another
   extraction of the same layout can place another register equally near
   the mean.
-- The Liberty models are written by the router's timer, which gives some
-  cells with state-dependent arcs a shorter early delay than OpenSTA. The
-  hold arcs of single input bits at FF are up to 9.5 ps pessimistic, and
-  the worst of each port group within 3 ps.
+- The Liberty models are written by OpenROAD, which sets the derates aside
+  while it times the block and writes late clock-to-output arcs only. The
+  flow moves each input's setup and hold arcs by what the derates take
+  from that input's worst slack, and adds an early copy of each
+  clock-to-output arc under an ``sdf_cond``. The inputs then meet flat
+  timing of the final layout exactly. The outputs, derated by the top,
+  differ by up to 2.2 ps, optimistic at max and pessimistic at min.
+  ``make handoff-correlation`` holds every group within 3 ps.

@@ -398,10 +398,13 @@ and the platform's cut resistances). The router's own extraction, used
 before, read about 10% more capacitance and put the flow's slack 6 to
 10 ps below sign-off's.
 
-The final check times each corner with the port budgets' reference
-register that OpenROAD picks for that corner alone on the final
-extraction. That is the register that sign-off picks, and the one that
-the stand-alone SDC of the hand-off names for that corner.
+The final check times each corner in an OpenROAD session of its own, as
+sign-off does, so the port budgets' reference register is sign-off's
+pick and the slack is sign-off's within 0.1 ps. The router's timer, which
+the stages before it repair on, takes the reference register's clock
+early at setup and times cells with state-dependent arcs by other arcs
+than sign-off, so it reads the output ports about 29 ps and the SRAM write data up to
+12 ps below sign-off on the 1.4 layout.
 
 Release 1.6, bench and hand-off views
 -------------------------------------
@@ -420,7 +423,44 @@ at 1.0 GHz. What changes is what they are verified and handed over with:
   the list over seeds 1 to 450 joins the project's checks.
 - The hand-off SPEF and Liberty models come from the extraction that the
   final check and sign-off use. A project check compares the models with
-  flat timing of the layout at SS and FF, port group by port group.
+  flat timing of the layout at SS, TT and FF, port group by port group.
 
 Each grade is signed off with its own configuration and the bench of
 release 1.6 (``signoff/ecs-1.6.toml``, ``signoff/ecs_g1000-1.6.toml``).
+
+Release 1.7, SRAM clock gating
+------------------------------
+
+A macro clock pin takes the same energy on each edge whatever its enable,
+about 2.5 mW a pin at 937.5 MHz by the macros' Liberty. Release 1.6 clocked
+all 24 of them every cycle, which was 63 of its 107 mW on the workload,
+while a bank is accessed in about 7% of the cycles and a demand memory's
+port in about 20%. Release 1.7 puts each pin behind a clock gate:
+
+===================  ===========  ===================  ==================
+Macro                Clock pin    Gate                 Enable
+===================  ===========  ===================  ==================
+balance bank (16)    ``clk``      ``u_clock_gate``     ``ce``
+bucket, demand (4)   ``rclk``     ``u_read_gate``      ``ren``
+bucket, demand (4)   ``wclk``     ``u_write_gate``     ``wen``
+===================  ===========  ===================  ==================
+
+- The gates are the project's clock-gate wrapper inside the SRAM wrappers,
+  so that the macro sees its clock in exactly the cycles in which its port
+  has an access. ``scan_en`` opens them, as it does the other gates. The
+  enables still reach the macros' own pins, so the function at the ports
+  is that of release 1.6.
+- The gate latches its enable while the clock is low, so the enable must
+  be stable a setup time before the gate's clock rises, some 50 ps ahead of
+  the macro's own clock. The enables come from registers and a few gates
+  and had at least 169 ps to spare at the macros in release 1.6, so none is
+  computed a cycle earlier.
+- The tree builder leaves the gates alone. Each gate is placed at its
+  macro's clock pin with a buffer after it that drives the pin, and its
+  clock input is tapped from the register tree so that the pin is clocked
+  the grade's lead ahead of the flop mean (30 ps at 937.5 MHz, 15 ps at
+  1.0 GHz), as before. Four buffer sizes are tried on the twelve tree nets
+  nearest in time.
+- The two bucket memories refill every queue in turn and are accessed in
+  nearly every cycle, so their gates save little. They are gated all the
+  same, so that every macro clock is treated alike.

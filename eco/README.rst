@@ -6,7 +6,14 @@ ECO on the routed database of the release before, so that the clock tree,
 and with it the latency at the port registers that the neighbours time
 against, stays as it was. Release 1.4 is built by the whole flow again, on
 the frozen outline, pins and floorplan, and release 1.5 is its 1.0 GHz
-grade, built the same way (below). ``rtl/``, ``sim/``, ``tb/``, ``model/`` and
+grade, built the same way (below). Release 1.7, which gates the SRAM
+clocks, is built by the whole flow in both grades, ``make RELEASE=1.7`` in
+``build/ecs-1.7`` and ``make RELEASE=1.7 GRADE=g1000`` in
+``build/ecs_g1000-1.7``. Its floorplan takes the pins from the view of its
+grade's layout in release 1.6 in ``signoff/frozen/``, which sign-off's
+frozen check also reads, so that it needs no older release built first.
+``make frozen-views RELEASE=1.6`` writes the views again from a build of
+release 1.6 and fails where they differ. ``rtl/``, ``sim/``, ``tb/``, ``model/`` and
 ``design.json`` hold the newest release. Each change has a folder here,
 named after the release that it makes:
 

@@ -11,6 +11,18 @@ two timing grades of one design on one outline, pin plan and power mesh:
 
 ![routed layout of the 1.0 GHz grade](doc/layout_g1000_routed.png)
 
+## Release 1.7 (in preparation)
+
+Release 1.7 puts every SRAM clock pin behind a clock gate enabled by its
+port's access, and builds both grades again by the whole flow on the
+outline, pins and power mesh of release 1.6. The development builds of run
+31 (`runs/31_power.rst`) gave SIGNOFF PASS at 61.2 mW (937.5 MHz, setup
++70.1 ps, hold +8.3 ps) and 65.0 mW (1.0 GHz, +23.9 ps, +11.0 ps) on the
+workload at SS, against 106.6 and 114.6 mW in release 1.6 and targets of
+80 and 86 mW. The release run is still to come; until then the figures
+below are release 1.6's (run 30), and the picture shows the 1.0 GHz
+layout of run 31.
+
 ## Release 1.6
 
 Release 1.6 is commit `3f84084`. It changes the bench, the model and the
@@ -191,15 +203,13 @@ Weaknesses that stay listed:
 - The earliest cycle from which a request counts for the picks (four
   cycles after its acceptance) is read from the RTL; no run reaches it
   (eight cycles at least were seen).
-- The flow's final check is timed by the router, whose timer differs from
-  OpenSTA's on some cells: with the same constraints and extraction,
-  OpenROAD gives sign-off's slack within 0.1 ps at every endpoint class,
-  while the router's final check of the 1.4 layout gives the SRAM inputs
-  6.9 ps less on average (11.7 at most) and the output ports 29 ps less
-  (run 28). Sign-off judges both. The hand-off
-  models, also written by the router, are up to 9.5 ps pessimistic for the
-  hold of single input bits at FF (review R9-6). The typical model is not
-  compared.
+- The flow's final check is timed in OpenROAD, one session per corner,
+  and gives sign-off's slack within 0.1 ps at every endpoint class of both
+  layouts. The hand-off Liberty models are written there too. The stages
+  before the final check still repair on the router's timer, which on the
+  1.4 layout gives the SRAM inputs 6.9 ps less slack on average (11.7 at
+  most) and the output ports 29 ps less, so repair spends some area and
+  SLVT cells on slack that sign-off does not need (`tools/README.rst`).
 - The ECO stage keeps the router's extraction, 2 to 12 ps pessimistic on
   internal paths and not on input ports (`eco/README.rst`).
 - With every backlogged port in one half the block gives about 0.92 credits
