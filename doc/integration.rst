@@ -8,28 +8,32 @@ design, for the same place on the chip floorplan:
 ========================  ==========  ============================  ==============================
 Grade                     Release     Clock in mode ``func``         Hand-off folder
 ========================  ==========  ============================  ==============================
-``ecs``                   1.4         937.5 MHz (1066.7 ps)         ``build/ecs-1.4/handoff/``
-``ecs_g1000``             1.5         1.0 GHz (1000 ps)             ``build/ecs-1.5/handoff/``
+``ecs``                   1.7         937.5 MHz (1066.7 ps)         ``build/ecs-1.7/handoff/``
+``ecs_g1000``             1.7         1.0 GHz (1000 ps)             ``build/ecs_g1000-1.7/handoff/``
 ========================  ==========  ============================  ==============================
 
-Both have the RTL, ports, registers and function of release 1.4, the
-outline, pin shapes and order of release 1.0, and the M8 and M9 power mesh
-of release 1.4. They differ in their synthesis, placement and clock tree,
-so each has its own views and its own latency at the port registers
-(tables below). Release 1.4 is built by the whole flow from its RTL on the
-outline, pins and floorplan of release 1.0, which releases 1.1 to 1.3 kept.
-Release 1.6 keeps both layouts and delivers them with hand-off views
-written from the final extraction. ``make signoff`` of a clean checkout
-builds both grades, fills both hand-off folders and signs off both with
-the bench of release 1.6. The figures here are those of that run (run 30
-in runs/, equal to run 28's). ``make signoff RELEASE=1.5``, ``1.4``, ``1.3``, ``1.2``, ``1.1``
-and ``1.0`` still build and sign off one older release alone.
+Both have the RTL of release 1.7, whose ports, registers and function are
+those of release 1.4, the outline, pin shapes and order of release 1.0, and
+the M8 and M9 power mesh of release 1.4. Release 1.7 puts a clock gate in
+front of every SRAM clock pin, which cuts the block's power by some 45 mW
+and is not visible at the ports. Both grades are built again by the whole
+flow from that RTL. They differ in their synthesis, placement and clock
+tree, so each has its own views and its own latency at the port registers
+(tables below), and each moved against release 1.6. ``make signoff`` of a
+clean checkout builds both grades, fills both hand-off folders and signs
+off both with the locked bench of release 1.6. The figures here are those
+of that run (run 32 in runs/, commit ``7b6eba4``), equal to the development
+builds of run 31. ``make signoff RELEASE=1.6``, ``1.5``, ``1.4``, ``1.3``,
+``1.2``, ``1.1`` and ``1.0`` still build and sign off older releases.
 
 Software can tell the releases apart by register 0x0F0 of space 0, which
-reads 0x0EC5_0104 in releases 1.4 and 1.5, 0x0EC5_0103 in 1.3, 0x0EC5_0102 in 1.2,
+reads 0x0EC5_0104 in releases 1.4 to 1.7, 0x0EC5_0103 in 1.3, 0x0EC5_0102 in 1.2,
 0x0EC5_0101 in 1.1 and zero in release 1.0. Release 1.4 serves the classes
 of a port in round-robin order at every port rate, which release 1.3 did
-not (design review R6-10). Software needs no change for it.
+not (design review R6-10). Software needs no change for it. The value
+names the function and register map of release 1.4, which releases 1.5 to
+1.7 keep, so software cannot tell 1.7 apart by it: release 1.7 is known by
+its commit and the checksums of its final DEFs.
 
 From release 1.3, bit 0 of register 0x0F4 of space 0 (configuration
 status) is set by any configuration write that changed no register: an
@@ -144,14 +148,15 @@ Power
 The grid below them runs M8, M7, M6 and M5 straps down to M1 and M2 rails,
 with M5 straps over each SRAM's M4 supply pins.
 
-Power at the workload run is 106.6 mW at SS in release 1.4 and 114.2 mW in
-the grade. The SRAMs take 92.0 and 97.9 mW of it: the power that their
+Power at the workload run is 61.2 mW at SS at 937.5 MHz and 65.0 mW in
+the grade (106.6 and 114.6 mW in release 1.6). The SRAMs take 46.3 and
+49.2 mW of it: the power that their
 Liberty views give at the workload's activity, plus the power that the
 specification sets for IR analysis, 1.5 mW a single-port macro and 1.2 mW
 a 1R1W macro at 937.5 MHz, scaled with the clock to 1.6 and 1.28 mW for the
 grade. The static IR drop, computed by the sign-off command at that power
-with the supply ideal along every M9 strap, was 1.57% on ``VDD`` and
-1.50% on ``VSS`` in release 1.4, and 1.68% and 1.60% in the grade (limit
+with the supply ideal along every M9 strap, is 1.57% on ``VDD`` and
+1.50% on ``VSS`` at 937.5 MHz, and 1.67% and 1.60% in the grade (limit
 3% per rail). The SRAM views are typical-only, so these figures are
 estimates. The chip's bumps and any drop above M9 add to the drop.
 
@@ -162,92 +167,105 @@ The neighbours time their port flops against our insertion delay, which is
 capped at 350 ps at every flop and SRAM clock pin at SS, with 80 ps of skew.
 The summary of ``latency_report.txt`` of the grade ``ecs_g1000``::
 
-  SS latest sink      272.0 ps  g_bank[5].u_bank.read_data[62]$_DFF_P_/CLK
-  SS earliest sink    226.5 ps  g_bank[7].u_bank.u_memory.u_macro/clk
-  SS skew              45.5 ps with the SRAMs, 19.9 ps flops only
-  TT latest sink      211.0 ps  u_credit_out.entry[69]$_DFFE_PP_/CLK
-  TT earliest sink    176.3 ps  g_bank[7].u_bank.u_memory.u_macro/clk
-  TT skew              34.7 ps with the SRAMs, 16.4 ps flops only
-  FF latest sink      181.3 ps  u_shaper.g_refill[0].u_class_refill.allowance[147]$_SDFFE_PP0P_/CLK
-  FF earliest sink    149.3 ps  g_bank[7].u_bank.u_memory.u_macro/clk
-  FF skew              32.0 ps with the SRAMs, 19.5 ps flops only
+  SS latest sink      286.0 ps  g_bank[1].u_bank.write_delta[53]$_DFF_P_/CLK
+  SS earliest sink    241.6 ps  g_half[1].u_source_rr.u_demand.u_macro/wclk
+  SS skew              44.4 ps with the SRAMs, 36.0 ps flops only
+  TT latest sink      219.5 ps  g_bank[1].u_bank.write_delta[53]$_DFF_P_/CLK
+  TT earliest sink    185.3 ps  g_half[1].u_source_rr.u_demand.u_macro/wclk
+  TT skew              34.2 ps with the SRAMs, 26.7 ps flops only
+  FF latest sink      184.6 ps  g_bank[0].u_bank.write_word[3]$_DFF_P_/CLK
+  FF earliest sink    154.3 ps  g_half[0].u_source_rr.u_demand.u_macro/rclk
+  FF skew              30.3 ps with the SRAMs, 23.7 ps flops only
 
-  Hold buffers: 3081 cells, 249.9 of 14774.8 um2, 1.69% of the standard-cell area
+  Hold buffers: 2979 cells, 240.9 of 14921.6 um2, 1.61% of the standard-cell area
 
-and of release 1.4::
+and at 937.5 MHz::
 
-  SS latest sink      276.0 ps  g_bank[2].u_bank.read_data[32]$_DFF_P_/CLK
-  SS earliest sink    206.8 ps  g_bank[1].u_bank.u_memory.u_macro/clk
-  SS skew              69.2 ps with the SRAMs, 38.8 ps flops only
-  TT latest sink      211.4 ps  g_bank[2].u_bank.read_data[32]$_DFF_P_/CLK
-  TT earliest sink    158.8 ps  g_bank[10].u_bank.u_memory.u_macro/clk
-  TT skew              52.6 ps with the SRAMs, 30.6 ps flops only
-  FF latest sink      177.0 ps  g_bank[1].u_bank.u_events.entry[46]$_DFFE_PP_/CLK
-  FF earliest sink    131.9 ps  g_bank[10].u_bank.u_memory.u_macro/clk
-  FF skew              45.2 ps with the SRAMs, 27.6 ps flops only
+  SS latest sink      266.9 ps  g_bank[8].u_bank.write_debit$_DFF_P_/CLK
+  SS earliest sink    210.7 ps  g_bank[12].u_bank.u_memory.u_macro/clk
+  SS skew              56.3 ps with the SRAMs, 33.4 ps flops only
+  TT latest sink      205.3 ps  g_bank[0].u_bank.write_debit$_DFF_P_/CLK
+  TT earliest sink    160.1 ps  g_half[0].u_source_rr.u_demand.u_macro/wclk
+  TT skew              45.2 ps with the SRAMs, 25.2 ps flops only
+  FF latest sink      174.3 ps  g_bank[0].u_bank.write_debit$_DFF_P_/CLK
+  FF earliest sink    132.3 ps  g_half[0].u_source_rr.u_demand.u_macro/wclk
+  FF skew              42.0 ps with the SRAMs, 23.4 ps flops only
 
-  Hold buffers: 2708 cells, 219.8 of 14636.6 um2, 1.50% of the standard-cell area
+  Hold buffers: 2213 cells, 177.4 of 14600.4 um2, 1.22% of the standard-cell area
 
 The SRAM clock pins are tapped ahead of the flops on purpose, since the
-SRAM inputs need 50 ps of hold: about 30 ps in release 1.4 and 15 ps in the
-grade, whose SRAM write paths need the time more. The tables give the
+SRAM inputs need 50 ps of hold: about 30 ps at 937.5 MHz and 15 ps in the
+grade, whose SRAM write paths need the time more. From release 1.7 each
+SRAM clock pin is driven by its clock gate and a buffer beside it, and the
+gate's clock input is tapped from the register tree. The tables give the
 clock latency at the registers that capture each input and launch each
 output, that is the first registers in the port's cone. It is the late
 rising arrival at their clock pins on the extracted layout, without
 derates, and the bits of a bus are taken together.
 
-Grade ``ecs_g1000`` (release 1.5):
+Grade ``ecs_g1000``:
 
 .. Generated by scripts/clock_report.tcl from ecs_final.def. Do not edit by hand.
 
 ====================  =========  =========  ==========  ==========  ==========
 Port                  Direction  Registers  SS (ps)     TT (ps)     FF (ps)
 ====================  =========  =========  ==========  ==========  ==========
-``crd_data[47:0]``    out        48         260 to 269  203 to 211  173 to 179
-``crd_ready``         in         61         256 to 269  201 to 211  172 to 180
-``crd_valid``         out        1          269 to 269  210 to 210  179 to 179
-``depth_data[63:0]``  in         64         254 to 263  199 to 206  168 to 176
-``depth_ready``       out        1          261 to 261  204 to 204  174 to 174
-``depth_valid``       in         64         254 to 263  199 to 206  168 to 176
-``req0_data[47:0]``   in         58         264 to 265  205 to 206  174 to 175
-``req0_ready``        out        1          264 to 264  205 to 205  174 to 174
-``req0_valid``        in         62         263 to 265  204 to 206  173 to 175
-``req1_data[47:0]``   in         58         263 to 265  204 to 206  173 to 175
-``req1_ready``        out        1          264 to 264  205 to 205  174 to 174
-``req1_valid``        in         62         263 to 265  204 to 206  173 to 175
-``rst_n``             in         5          257 to 269  199 to 210  168 to 179
-``scan_en``           in         18506      252 to 272  195 to 211  162 to 181
-``scan_in[15:0]``     in         16         258 to 263  196 to 203  163 to 172
-``scan_out[15:0]``    out        16         255 to 266  196 to 206  163 to 175
+``crd_data[47:0]``    out        48         256 to 263  199 to 206  168 to 176
+``crd_ready``         in         61         256 to 263  199 to 206  168 to 176
+``crd_valid``         out        1          257 to 257  200 to 200  169 to 169
+``depth_data[63:0]``  in         64         257 to 265  201 to 208  172 to 177
+``depth_ready``       out        1          260 to 260  202 to 202  172 to 172
+``depth_valid``       in         64         257 to 265  201 to 208  172 to 177
+``req0_data[47:0]``   in         58         255 to 256  198 to 199  167 to 169
+``req0_ready``        out        1          256 to 256  199 to 199  168 to 168
+``req0_valid``        in         62         253 to 256  196 to 199  166 to 169
+``req1_data[47:0]``   in         58         255 to 256  198 to 199  167 to 169
+``req1_ready``        out        1          256 to 256  199 to 199  168 to 168
+``req1_valid``        in         62         255 to 256  198 to 199  167 to 169
+``rst_n``             in         5          256 to 269  199 to 209  168 to 177
+``scan_en``           in         18506      250 to 286  193 to 220  161 to 185
+``scan_in[15:0]``     in         16         264 to 272  203 to 212  171 to 180
+``scan_out[15:0]``    out        16         255 to 271  196 to 209  165 to 177
 ====================  =========  =========  ==========  ==========  ==========
 
-Release 1.4:
+At 937.5 MHz:
 
 .. Generated by scripts/clock_report.tcl from ecs_final.def. Do not edit by hand.
 
 ====================  =========  =========  ==========  ==========  ==========
 Port                  Direction  Registers  SS (ps)     TT (ps)     FF (ps)
 ====================  =========  =========  ==========  ==========  ==========
-``crd_data[47:0]``    out        48         238 to 242  183 to 187  154 to 158
-``crd_ready``         in         61         238 to 247  183 to 191  154 to 161
-``crd_valid``         out        1          239 to 239  183 to 183  154 to 154
-``depth_data[63:0]``  in         64         244 to 265  188 to 201  158 to 167
-``depth_ready``       out        1          247 to 247  191 to 191  162 to 162
-``depth_valid``       in         64         244 to 265  188 to 201  158 to 167
-``req0_data[47:0]``   in         58         238 to 239  183 to 184  154 to 155
-``req0_ready``        out        1          237 to 237  183 to 183  154 to 154
-``req0_valid``        in         62         237 to 239  183 to 184  154 to 155
-``req1_data[47:0]``   in         58         238 to 239  183 to 184  154 to 155
-``req1_ready``        out        1          237 to 237  183 to 183  154 to 154
-``req1_valid``        in         62         237 to 239  183 to 184  154 to 155
-``rst_n``             in         5          237 to 247  183 to 191  154 to 162
-``scan_en``           in         18506      237 to 276  181 to 211  149 to 177
-``scan_in[15:0]``     in         16         243 to 259  183 to 196  152 to 164
-``scan_out[15:0]``    out        16         238 to 267  184 to 205  153 to 172
+``crd_data[47:0]``    out        48         238 to 243  184 to 188  155 to 158
+``crd_ready``         in         61         238 to 246  184 to 191  154 to 161
+``crd_valid``         out        1          238 to 238  184 to 184  155 to 155
+``depth_data[63:0]``  in         64         242 to 260  187 to 201  158 to 169
+``depth_ready``       out        1          256 to 256  200 to 200  169 to 169
+``depth_valid``       in         64         242 to 260  187 to 201  158 to 169
+``req0_data[47:0]``   in         58         237 to 239  184 to 186  155 to 157
+``req0_ready``        out        1          238 to 238  184 to 184  156 to 156
+``req0_valid``        in         62         237 to 239  184 to 186  155 to 157
+``req1_data[47:0]``   in         58         238 to 242  184 to 187  156 to 158
+``req1_ready``        out        1          238 to 238  184 to 184  156 to 156
+``req1_valid``        in         62         238 to 242  184 to 187  156 to 158
+``rst_n``             in         5          238 to 256  184 to 200  155 to 169
+``scan_en``           in         18506      234 to 267  180 to 205  151 to 174
+``scan_in[15:0]``     in         16         243 to 250  184 to 193  153 to 163
+``scan_out[15:0]``    out        16         241 to 259  184 to 198  153 to 165
 ====================  =========  =========  ==========  ==========  ==========
 
-Against release 1.4 (``port_registers_change.txt`` of the grade), the
-ranges at SS of the grade moved later: ``crd_*`` from 238 to 247 ps to 256
+Against release 1.6 (``port_registers_change.txt``), the ranges at SS
+moved by up to 14 ps (``scan_en``, whose registers are every flop). In the grade ``crd_*`` went from 256 to 269 ps to
+256 to 263 ps, ``req*`` from 263 to 265 ps to 253 to 256 ps, ``depth_*``
+from 254 to 263 ps to 257 to 265 ps, and ``rst_n`` from 257 to 269 ps to
+256 to 269 ps.
+At 937.5 MHz ``crd_*`` stayed at 238 to 247 ps, ``req*`` went from 237 to
+239 ps to 237 to 242 ps, ``depth_*`` from 244 to 265 ps to 242 to 260 ps,
+``depth_ready`` from 247 to 256 ps, and ``rst_n`` from 237 to 247 ps to 238
+to 256 ps. The TT and FF columns moved alike. A neighbour must take its
+budget from the table of release 1.7 of the grade it meets.
+
+In release 1.6, against release 1.4, the ranges at SS of the grade had
+moved later: ``crd_*`` from 238 to 247 ps to 256
 to 269 ps, ``req*`` from 237 to 239 ps to 263 to 265 ps, ``depth_*`` from
 244 to 265 ps to 254 to 263 ps, and ``rst_n`` from 237 to 247 ps to 257 to
 269 ps. The TT and FF columns moved alike. The grade's tree has one or
@@ -277,10 +295,11 @@ Reset and test
 Spare cells
 -----------
 
-Release 1.4 and the grade each hold 127 clusters of spare cells, 1,905
-cells in all, named ``spare_c000_*`` to ``spare_c126_*``, placed on the
-routed layout by the plan of release 1.2 with one more cluster for cover.
-Their names and places differ from those of releases 1.2 and 1.3 and from
+Release 1.7 holds 124 clusters of spare cells at 937.5 MHz (1,860 cells)
+and 127 in the grade (1,905 cells), named ``spare_c000_*`` upwards, placed
+on the routed layout by the plan of release 1.2 where a site is free, with
+more clusters where a kind is still beyond the plan's cover.
+Their names and places differ from those of earlier releases and from
 one grade to the other, and every spare is free. Each
 cluster has two INVx2, a BUFx2, two NAND2x1, two NOR2x1, an AOI22x1, an
 OAI22x1, an XOR2x1, an AO22x1, an SDFHx1, an ICGx1, a TIEHIx1 and a
@@ -289,7 +308,7 @@ TIELOx1, all RVT. Every input of a cluster is on the net
 dont_touch and locked in the delivered database. The DEF and the netlist
 carry no such flag, so a flow at the top that reads them must keep
 ``spare_*`` out of its optimization and its sweep. Every kind lies within
-24.6 um of every standard cell in release 1.4, and within 24.2 um in the
+23.8 um of every standard cell at 937.5 MHz, and within 24.9 um in the
 grade.
 
 The spare flops and clock gates have their clock pins tied low. They are

@@ -403,8 +403,8 @@ sign-off does, so the port budgets' reference register is sign-off's
 pick and the slack is sign-off's within 0.1 ps. The router's timer, which
 the stages before it repair on, takes the reference register's clock
 early at setup and times cells with state-dependent arcs by other arcs
-than sign-off, so it reads the output ports about 29 ps and the SRAM write data up to
-12 ps below sign-off on the 1.4 layout.
+than sign-off, so it reads the output ports about 29 ps and the SRAM
+write data up to 12 ps below sign-off on the 1.4 layout.
 
 Release 1.6, bench and hand-off views
 -------------------------------------
@@ -454,7 +454,8 @@ bucket, demand (4)   ``wclk``     ``u_write_gate``     ``wen``
   be stable a setup time before the gate's clock rises, some 50 ps ahead of
   the macro's own clock. The enables come from registers and a few gates
   and had at least 169 ps to spare at the macros in release 1.6, so none is
-  computed a cycle earlier.
+  computed a cycle earlier. On the layouts of release 1.7 they keep at
+  least 171 ps of setup slack at the gates at SS.
 - The tree builder leaves the gates alone. Each gate is placed at its
   macro's clock pin with a buffer after it that drives the pin, and its
   clock input is tapped from the register tree so that the pin is clocked
@@ -464,3 +465,7 @@ bucket, demand (4)   ``wclk``     ``u_write_gate``     ``wen``
 - The two bucket memories refill every queue in turn and are accessed in
   nearly every cycle, so their gates save little. They are gated all the
   same, so that every macro clock is treated alike.
+
+The workload then takes 61.2 mW at 937.5 MHz and 65.0 mW at 1.0 GHz at SS,
+against 106.6 and 114.6 mW in release 1.6, of which 28.8 and 30.7 mW are
+the macros' fixed power that the specification sets for IR analysis.

@@ -40,6 +40,8 @@ Run  Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)  No
 28   sign-off    +28.0      0         +9.1 FF    0         0      26,996      ``28_release.rst``
 29   sign-off    +28.0      0         +9.1 FF    0         0      26,996      ``29_release_1_4.rst``
 30   sign-off    +28.0      0         +9.1 FF    0         0      26,996      ``30_release.rst``
+31   sign-off    +70.1      0         +8.3 FF    0         0      26,960      ``31_power.rst``
+32   sign-off    +70.1      0         +8.3 FF    0         0      26,960      ``32_release.rst``
 ===  ==========  =========  ========  =========  ========  =====  ==========  ====================
 
 Runs 1 and 2 used the units before they were committed, with
@@ -114,3 +116,9 @@ Run 28 is one ``make signoff`` of commit ``dd3e4a2``, whose seed sweep
 found a failing seed of the bench. Run 29 is ``make signoff RELEASE=1.4``
 with the scripts of release 1.6. Run 30 is one ``make signoff`` of commit
 ``3f84084``, which mends the bench, and it passed.
+
+Runs 31 and 32 are release 1.7, which gates the SRAM clocks and builds
+both grades again. Their rows are the 937.5 MHz layout; the 1.0 GHz layout
+gave +23.9 ps of setup slack, +11.0 ps of hold at FF and 27,281 um2 in
+both. Run 31 is the development, with whole sign-off runs of both grades.
+Run 32 is one ``make signoff`` of commit ``7b6eba4``.

@@ -6,98 +6,107 @@ It issues 512-byte credits for the 256 egress queues of one egress core
 cycle, through a two-level token-bucket shaper and a weighted round-robin over
 the sources. It is one flat ASAP7 block, `ecs`, with twenty SRAM macros, in
 two timing grades of one design on one outline, pin plan and power mesh:
-`ecs` at 937.5 MHz (the layout of release 1.4) and `ecs_g1000` at 1.0 GHz
-(the layout of release 1.5). Release 1.6 signs off both.
+`ecs` at 937.5 MHz and `ecs_g1000` at 1.0 GHz. Release 1.7 signs off both.
 
-![routed layout of the 1.0 GHz grade](doc/layout_g1000_routed.png)
+![routed layout of the 1.0 GHz grade, release 1.7](doc/layout_g1000_routed.png)
 
-## Release 1.7 (in preparation)
+## Release 1.7
 
-Release 1.7 puts every SRAM clock pin behind a clock gate enabled by its
-port's access, and builds both grades again by the whole flow on the
-outline, pins and power mesh of release 1.6. The development builds of run
-31 (`runs/31_power.rst`) gave SIGNOFF PASS at 61.2 mW (937.5 MHz, setup
-+70.1 ps, hold +8.3 ps) and 65.0 mW (1.0 GHz, +23.9 ps, +11.0 ps) on the
-workload at SS, against 106.6 and 114.6 mW in release 1.6 and targets of
-80 and 86 mW. The release run is still to come; until then the figures
-below are release 1.6's (run 30), and the picture shows the 1.0 GHz
-layout of run 31.
+Release 1.7 is commit `7b6eba4`. It cuts the power of both grades with the
+function unchanged:
 
-## Release 1.6
+- Every SRAM clock pin is behind a clock gate in its wrapper, enabled by its
+  port's access (`ce` for a bank, `ren` for the read clock, `wen` for the
+  write clock) and opened by `scan_en`. A macro clock pin takes the same
+  energy on every edge whatever its enable, and release 1.6 clocked all 24
+  of them every cycle, 63 of its 107 mW. The banks are accessed in about 7%
+  of the cycles and the demand memories' ports in about 20%.
+- The tree stage places each gate at its macro's pin with a buffer after it
+  and taps it from the register tree for the grade's lead, trying four
+  buffer sizes on twelve tree nets.
+- Both grades are built again by the whole flow on the outline, pins, pin
+  order, ports and M8/V8/M9 mesh of release 1.6, which sign-off's frozen
+  check compares with committed views of the 1.6 layouts (`signoff/frozen/`)
+  and finds unchanged. No older release is rebuilt for it.
+- The flow's final check and the hand-off Liberty models are timed in
+  OpenROAD, one session per corner, which gives sign-off's slack within
+  0.1 ps where the router's timer read the output ports 29 ps and the SRAM
+  inputs up to 12 ps low. The typical model is now compared too.
+- `make sram-clock` shows in a gate-level run of the final netlist that each
+  macro clock toggles only in its port's access cycles, and `make
+  power-report` gives the power of the workload, a half-load run and an
+  idle run with OpenROAD, within 0.2% of sign-off's on the workload.
 
-Release 1.6 is commit `3f84084`. It changes the bench, the model and the
-hand-off views, and no RTL or layout: both grades keep their final DEFs
-(`ea50bfe3...` of run 24 and `eeb44d72...` of run 26), and 0x0F0 still
-reads 0x0EC5_0104.
+The bench, the model and the limits are locked as in release 1.6, and the
+interface is unchanged: the gates are not visible at the ports, which the
+locked bench, the seed sweep and the equivalence of the final netlist to
+the RTL show. Register 0x0F0 still reads 0x0EC5_0104. That value names the
+function and register map of release 1.4, which release 1.7 does not change,
+so software cannot tell 1.7 apart by it. Release 1.7 is known by its commit
+and its final DEFs: `fd812f21...` at 937.5 MHz and `ca28fca4...` at 1.0 GHz.
 
-- The interface states the order of a request and a debit on one balance
-  word, and the model follows it. `test=banks` seed 24, which the model of
-  release 1.5 failed on a correct design, passes (review R8-6).
-- Three faults that the bench caught only on chosen seeds or through a
-  design assertion now fail on every seed: the port view of release 1.3
-  and the zero guard of the write-cycle charge in `stop_latency`, the
-  reservation flag of the south round-robin in `order`. The bench list's
-  seeds follow a plan (`tb/README.rst`).
-- `banks` streams demand-word reads against a class service bound that now
-  covers reads at least 38 cycles apart (review R7-10).
-- `make seed-sweep` runs every run of the bench list on seeds 1 to 450 as
-  a project check; CI runs seeds 1 to 3.
-- The hand-off SPEF is the final extraction, which is sign-off's, and the
-  Liberty models are written from it. `make handoff-correlation` compares
-  them with flat timing of each layout per port group.
-- The flow's final check times each corner with the port budgets'
-  reference register that sign-off and the hand-off SDC pick.
+Run 31 (`runs/31_power.rst`) records where the power went, the change and
+the development builds. One `make signoff` on a clean checkout of
+`7b6eba4`, with an empty build folder, built both layouts with those
+checksums, wrote both grades' hand-off views, gave SIGNOFF PASS under the
+release bars for `signoff/ecs-1.7.toml` and `signoff/ecs_g1000-1.7.toml`,
+passed the project's checks on both layouts and passed the seed sweep. That
+is run 32 (`runs/32_release.rst`, 177 minutes), from which every figure
+below comes. SRAM figures rest on the macros' typical-only views and are
+estimates.
 
-Run 27 (`runs/27_bench.rst`) records the development. One `make signoff`
-on a clean checkout of `dd3e4a2` (run 28, `runs/28_release.rst`) passed
-everything but its seed sweep, which failed `workload` on seed 113. The
-fault was the bench's: the workload's start is a fresh start of both
-halves, for which the interface gives 256 cycles, and the bench kept its
-own 128 there (review R9-7). Commit `b5c27d3` mends it. One `make signoff`
-on a clean checkout of `3f84084`, with an empty build folder, then built
-both layouts with the checksums above, wrote both grades' hand-off views,
-gave SIGNOFF PASS under the release bars for `signoff/ecs-1.6.toml` and
-`signoff/ecs_g1000-1.6.toml`, passed the project's checks on both layouts
-and passed the seed sweep, 5,400 of 5,400 runs. That is run 30
-(`runs/30_release.rst`, 177 minutes). Its figures equal run 28's,
-from which the table's project-check columns come. SRAM figures rest on the
-macros' typical-only views and are estimates.
-
-Closed: the five findings of the review of release 1.5 (R9-1 to R9-5,
-`doc/design_review.rst`), the model's fault R8-6, the seed-bound catches of
-R7-15, R8-4 and R8-7, and R7-10 for reads at least 38 cycles apart. Open:
-the weaknesses under Status.
+Closed: the power targets and the four findings of the review of release
+1.6 that this release could close (R10-1 to R10-3, and R10-5 for the change
+itself, `doc/design_review.rst`). Open: the weaknesses under Status, R10-4
+among them.
 
 | Target | Limit | `ecs`, 937.5 MHz | `ecs_g1000`, 1.0 GHz | Source |
 |---|---|---|---|---|
-| Clock at SS (0.63 V, 100 C, 5% OCV) | the grade's period | setup slack +28.0 ps, TNS 0 | +27.5 ps, TNS 0 | sign-off |
-| Hold, SS and FF | 0 ps, 8 ps uncertainty | +12.4 ps at SS, +9.1 ps at FF | +12.8 ps, +8.3 ps | sign-off |
-| Input and output budgets | 425 / 530 ps from the mean clock arrival | met; port register skew 16.0 ps | met; 11.0 ps | sign-off |
-| Insertion delay, every flop and SRAM clock pin | 350 ps or less | 276.0 ps (SS) | 272.0 ps | latency report |
-| Skew, macros included | 80 ps or less | 69.2 ps (SS), 38.8 ps flops only | 45.5 ps, 19.9 ps | latency report |
-| Clock slew at every pin of the tree, both modes, SS, TT and FF | 10% of the period | 85.9 ps (SS) | 76.8 ps | `make clock-slew` |
-| Hold buffers | under 10% of cell area | 1.50% | 1.69% | latency report |
-| SLVT cells | 35% or less | 7.0% | 9.2% | `make cell-report` |
-| Static IR drop | 3% per rail | 1.57% | 1.68% | sign-off |
-| Spare cells | about 1 to 2% of the cell area, every kind within 25 um | 1,905 free; within 24.6 um | 1,905 free; within 24.2 um | `make spare-report` |
-| Hand-off models against flat timing, per port group, SS and FF | a few ps (3 ps) | 0.57 ps at most | 2.82 ps at most | `make handoff-correlation` |
+| Power at SS, workload | 80 mW and 86 mW (106.6 and 114.6 in 1.6) | 61.2 mW, of which SRAMs 46.3 mW | 65.0 mW, SRAMs 49.2 mW | sign-off |
+| Power at SS, half load and idle | none | 61.5 and 54.7 mW (106.5 and 104.8 in 1.6) | 65.3 and 58.0 mW (114.4 and 112.6) | `make power-report` |
+| SRAM clock edges outside access cycles | none | 0 of 24 ports | 0 of 24 ports | `make sram-clock` |
+| Clock at SS (0.63 V, 100 C, 5% OCV) | the grade's period | setup slack +70.1 ps, TNS 0 | +23.9 ps, TNS 0 | sign-off |
+| Hold, SS and FF | 0 ps, 8 ps uncertainty | +24.0 ps at SS, +8.3 ps at FF | +22.8 ps, +11.0 ps | sign-off |
+| Input and output budgets | 425 / 530 ps from the mean clock arrival | met; port register skew 12.0 ps | met; 10.7 ps | sign-off |
+| Insertion delay, every flop and SRAM clock pin | 350 ps or less | 266.9 ps (SS) | 286.0 ps | latency report |
+| Skew, macros included | 80 ps or less | 56.3 ps (SS), 33.4 ps flops only | 44.4 ps, 36.0 ps | latency report |
+| SRAM lead on the flop mean, SS | the grade's, 30 and 15 ps | 31.2 ps (27.3 in 1.6) | 16.2 ps (15.8) | final check |
+| Clock slew at every pin of the tree, both modes, SS, TT and FF | 10% of the period | 74.4 ps (SS) | 74.4 ps | `make clock-slew` |
+| Hold buffers | under 10% of cell area | 1.22% | 1.61% | latency report |
+| SLVT cells | 35% or less | 7.6% | 4.0% | `make cell-report` |
+| Static IR drop | 3% per rail | 1.57% | 1.67% | sign-off |
+| Spare cells | about 1 to 2% of the cell area, every kind within 25 um | 1,860 free; within 23.8 um | 1,905 free; within 24.9 um | `make spare-report` |
+| Hand-off models against flat timing, per port group, SS, TT and FF | a few ps (3 ps) | 1.52 ps at most | 1.83 ps at most | `make handoff-correlation` |
 | Sustained credits per cycle, every queue backlogged | 1.0 | 1.0000 | 1.0000 | bench `workload` |
 | Credits per cycle, 512-byte requests over the banks in turn, and to random queues | 1.0 (own goal) | 1.0000 and 1.0000 | 1.0000 and 1.0000 | bench `single`, `uniform` |
-| Port rates of one half, sixteen ports backlogged | up to 0.875 credits a cycle | 128, 512 and 898 to 900 credits per port (expected 128, 512, 896) at 4, 16 and 28 B a cycle | the same | bench `banks` |
-| Longest wait of a backlogged class, one half | 1424, 560 and 437 cycles at 4, 16 and 28 B a cycle | 976, 208 and 119 cycles | the same | bench `banks` |
-| Class wait under demand-word reads, 28 B a cycle | 555, 1124 and 2069 cycles at reads 256, 64 and 48 cycles apart | 103, 103 and 108 cycles | the same | bench `banks` |
-| Utilization | 52% at the floorplan | 57.8% routed | 58.1% routed | cell report |
+| Utilization | 52% at the floorplan | 57.7% routed | 58.4% routed | cell report |
 | Scan shift, 16 chains at 100 MHz | every chain | 16 of 16, 1,156 or 1,157 flops each | the same | `make scan-shift` |
 | Four-state reset, RTL and routed netlist | no unknown control output | pass | pass | `make reset-x`, `make reset-x-netlist` |
-| Seed sweep, every run of the bench list | seeds 1 to 450 pass | 5,400 of 5,400 (run 30) | | `make seed-sweep` |
-| Cells | the locked ceiling 98,000 | 83,096, 18,506 registers | 82,502 | sign-off |
+| Seed sweep, every run of the bench list | seeds 1 to 450 pass | 5,400 of 5,400 (run 32) | | `make seed-sweep` |
+| Cells | the locked ceiling 98,000 | 83,391, 18,506 registers | 86,230 | sign-off |
 | Coverage and mutants | 90% / 90%, 26 of 30 and 14 of 20 | 100% lines, 99.4% branches; 29 of 30 and 19 of 20 | the same | sign-off |
-| Power at SS, workload | none | 106.6 mW, of which SRAMs 92.0 mW | 114.6 mW, SRAMs 97.9 mW | sign-off |
 
 The bench figures come from sign-off's runs of the bench list, which are
-the same for both grades. The table of clock latency at each port
-register, for the neighbours' budgets, is in `doc/integration.rst` for
-each grade.
+the same for both grades, and so are the bench's bounds (the port rates and
+class waits of release 1.6, `runs/30_release.rst`). The table of clock
+latency at each port register, for the neighbours' budgets, is in
+`doc/integration.rst` for each grade with its change against release 1.6.
+
+![routed layout of the 937.5 MHz grade, release 1.7](doc/layout_routed.png)
+
+## Release 1.6
+
+Release 1.6 is commit `3f84084` (run 30, `runs/30_release.rst`). It changed
+the bench, the model and the hand-off views, and no RTL or layout: the
+interface gained the order of a request and a debit on one balance word,
+three faults that the bench caught only on chosen seeds now fail on every
+seed, `banks` streams demand-word reads against the class service bound,
+and `make seed-sweep` joined the project checks. Both grades kept the final
+DEFs of releases 1.4 (`ea50bfe3...`) and 1.5 (`eeb44d72...`), and signed
+off at 106.6 and 114.6 mW. `make signoff RELEASE=1.6` builds both again,
+signs them off with `signoff/ecs-1.6.toml` and `signoff/ecs_g1000-1.6.toml`
+and checks the committed views of its layouts that release 1.7 reads
+(`make frozen-views`).
 
 ## Release 1.5, the 1.0 GHz grade
 
@@ -124,8 +133,6 @@ the grade off with `signoff/ecs_g1000.toml` and the bench of release 1.5,
 which the reverse patch of `eco/release_1_6` gives.
 
 ## Release 1.4, the 937.5 MHz grade
-
-![routed layout of release 1.4](doc/layout_routed.png)
 
 Release 1.4 is commit `fab0ddf` (run 24, `runs/24_release.rst`). It
 corrected the class pick of release 1.3, which at 28 B a cycle per port let
@@ -182,9 +189,10 @@ give.
 
 ## Status
 
-Signed off: release 1.6 gives SIGNOFF PASS under the release bars for both
+Signed off: release 1.7 gives SIGNOFF PASS under the release bars for both
 grades, and the project's checks and the seed sweep pass on both layouts
-(run 30). No target is open, and nothing is pending.
+(run 32). Both grades meet their power targets. No target is open, and
+nothing is pending.
 
 Weaknesses that stay listed:
 
@@ -203,13 +211,24 @@ Weaknesses that stay listed:
 - The earliest cycle from which a request counts for the picks (four
   cycles after its acceptance) is read from the RTL; no run reaches it
   (eight cycles at least were seen).
-- The flow's final check is timed in OpenROAD, one session per corner,
-  and gives sign-off's slack within 0.1 ps at every endpoint class of both
-  layouts. The hand-off Liberty models are written there too. The stages
-  before the final check still repair on the router's timer, which on the
-  1.4 layout gives the SRAM inputs 6.9 ps less slack on average (11.7 at
-  most) and the output ports 29 ps less, so repair spends some area and
-  SLVT cells on slack that sign-off does not need (`tools/README.rst`).
+- The repair stages before the final check run on the router's timer,
+  which reads the output ports 29 ps and some SRAM input paths up to
+  12 ps below sign-off (review R10-1), so repair spends some area and SLVT
+  cells on slack that sign-off does not need. The final check and the
+  models are timed in OpenROAD. The OpenROAD models' outputs differ from
+  flat timing by up to 2.6 ps, for a cause not found, so the correlation
+  check's bad twin shifts the arcs by 6 ps, not 5.
+- The flops without a clock gate take 7.6 and 8.0 mW and change rarely;
+  gating them, operand isolation, Vt and tree buffer changes were not made
+  (run 31). The half-load run reads 0.4 mW above the workload at 937.5 MHz,
+  which was not looked into, and the power report's annotation bar was
+  only seen passing (100% of pins).
+- The hand-made mutants of the testbench notes were not run again on the
+  RTL of release 1.7, whose change touches only the SRAM wrappers.
+- `make signoff RELEASE=1.6` was not run with the scripts of release 1.7.
+  `make RELEASE=1.4 final` with them gave release 1.4's final DEF again,
+  and `make frozen-views RELEASE=1.6` matched the committed views on
+  builds of both 1.6 layouts, but the grade's layout was not rebuilt.
 - The ECO stage keeps the router's extraction, 2 to 12 ps pessimistic on
   internal paths and not on input ports (`eco/README.rst`).
 - With every backlogged port in one half the block gives about 0.92 credits
@@ -234,14 +253,14 @@ Weaknesses that stay listed:
 ## Hand-off
 
 `make signoff` builds both grades from a clean checkout and fills
-`build/ecs-1.4/handoff/` (937.5 MHz) and `build/ecs-1.5/handoff/` (1.0 GHz)
-with the routed database, DEF, GDS, final netlist, LEF, Liberty at SS, TT
-and FF written from the final extraction, that SPEF, stand-alone SDCs of
-both modes, the latency report, the port register table and its
-comparison with the release before. It then runs the sign-off command with
-`--release` on both grades and the project's checks on both, the seed
-sweep among them. `doc/integration.rst` describes each file and what
-integration needs to know.
+`build/ecs-1.7/handoff/` (937.5 MHz) and `build/ecs_g1000-1.7/handoff/`
+(1.0 GHz) with the routed database, DEF, GDS, final netlist, LEF, Liberty
+at SS, TT and FF written from the final extraction, that SPEF, stand-alone
+SDCs of both modes, the latency report, the port register table and its
+comparison with release 1.6. It then runs the sign-off command with
+`--release` on both grades and the project's checks on both, the SRAM clock
+check, the power report and the seed sweep among them. `doc/integration.rst`
+describes each file and what integration needs to know.
 
 ## Layout of the repository
 
@@ -256,7 +275,7 @@ integration needs to know.
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, final and hand-off scripts (OpenROAD Tcl) |
 | `tools/` | synthesis script, tool invocation and tool versions |
 | `scripts/` | the project's own checks, the ECO edit list, the reverse patches, the source copy of an older release, the grade's design description, path classes and pictures |
-| `signoff/` | sign-off configurations and locked limits of both grades |
+| `signoff/` | sign-off configurations and locked limits of both grades, and the views of release 1.6 that release 1.7 is checked against |
 | `runs/` | table and records of the runs |
 
 ## Tools
@@ -269,11 +288,11 @@ design off), OpenROAD, KLayout, Verilator and the tools listed in
 
     make ci
 
-It runs, on the sources of release 1.6 as `rtl/`, `tb/` and `model/` hold
+It runs, on the sources of release 1.7 as `rtl/`, `tb/` and `model/` hold
 them, the lock, design, testbench, coverage and mutant checks of the
-sign-off command (`signoff/ecs-1.6.toml`), the seed sweep on seeds 1 to 3
+sign-off command (`signoff/ecs-1.7.toml`), the seed sweep on seeds 1 to 3
 and the four-state reset simulation of the RTL with its bad twin; and, for
-release 1.0 and for the 1.0 GHz grade from their reverse-patched sources,
-the flow through placement with the floorplan and scan check, the
-equivalence proof of the placed netlist against the RTL and the early
+release 1.0 from its reverse-patched sources and for both grades of
+release 1.7, the flow through placement with the floorplan and scan check,
+the equivalence proof of the placed netlist against the RTL and the early
 sign-off on the placed database.
