@@ -192,7 +192,11 @@ give.
 Signed off: release 1.7 gives SIGNOFF PASS under the release bars for both
 grades, and the project's checks and the seed sweep pass on both layouts
 (run 32). Both grades meet their power targets. No target is open, and
-nothing is pending.
+nothing is pending. The clean checkout of run 32 had no locked files
+beside it, so sign-off's lock check had nothing to compare there; in the
+project's checkout `signoff lock` passes. CI (`make ci` on a clean clone
+with an empty home) passed 19 of 19 steps at `7b6eba4` in 21 minutes,
+beside the release run.
 
 Weaknesses that stay listed:
 
