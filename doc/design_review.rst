@@ -879,3 +879,33 @@ front of every SRAM clock pin, was reviewed with them (R10-5).
        places each at its macro's pin with a buffer after it and taps it
        for the grade's lead, as the plain taps before it.
      - sign-off's slack (gating and setup), latency report
+
+Eleventh review
+---------------
+
+Release 1.7 was read against requirement 5 cycle by cycle, and the change
+of release 1.8 was reviewed with it (R11-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11-1
+     - A report that stops a queue, accepted in cycle a, is in the report
+       register in a + 1 and its decision in a decision register in
+       a + 2, but the stop flop is written only at the end of a + 2, and
+       the class pick reads the stop flops alone. The queue is still
+       picked in a + 2, the second cycle after the report is registered,
+       which requirement 5 forbids (credit offered in a + 6 in 7 to 9 of
+       160 trials). A queue-state write takes the same path.
+     - serious
+     - Each decision register decodes its stop onto one line per queue,
+       and the class pick leaves out a queue whose line is high
+       (specification, Release 1.8). Un-stops keep their latencies. The
+       stop path is timed on its own in the final check at SS, TT and FF.
+     - ``stop_latency`` (fails on the RTL of release 1.7), final check

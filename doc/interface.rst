@@ -362,10 +362,10 @@ pick to credit output        A queue picked in cycle c has its credit on
                              ``crd_data`` with ``crd_valid`` high in cycle
                              c + 4 when no earlier message is waiting.
 stop                         After a report with the stop condition accepted
-                             in cycle a, the queue is not picked in cycle a + 3
+                             in cycle a, the queue is not picked in cycle a + 2
                              or later. With an empty output queue and
                              ``crd_ready`` high, its last credit can therefore
-                             be offered in cycle a + 6, and none in cycle a + 7
+                             be offered in cycle a + 5, and none in cycle a + 6
                              or later.
 un-stop                      After a report that clears the stop bit, accepted
                              in cycle a, the queue can be picked from cycle

@@ -185,9 +185,13 @@ Ingest to rate adaptation
 
 The report is compared in cycle N, the decision is registered at the end of
 N in a copy for each group of 32 queues, and ``stop`` and ``band`` change at
-the end of N + 1.
+the end of N + 1. In N + 1 each copy also decodes a decided stop onto
+``stop_decided``, which the class pick reads beside ``stop``, so a stop holds
+the pick from N + 1 on. A queue-state write takes the same registers one
+cycle after its strobe.
 
-Rate adaptation to shaper: ``stop`` [255:0], ``band`` [255:0][3:0].
+Rate adaptation to shaper: ``stop`` [255:0], ``stop_decided`` [255:0],
+``band`` [255:0][3:0].
 
 Shaper to halves, banks and output
 

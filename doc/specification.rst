@@ -469,3 +469,34 @@ bucket, demand (4)   ``wclk``     ``u_write_gate``     ``wen``
 The workload then takes 61.2 mW at 937.5 MHz and 65.0 mW at 1.0 GHz at SS,
 against 106.6 and 114.6 mW in release 1.6, of which 28.8 and 30.7 mW are
 the macros' fixed power that the specification sets for IR analysis.
+
+Release 1.8, stop latency
+-------------------------
+
+A report over the stop threshold must stop the queue's picks from the
+second cycle after the report is registered. Rate adaptation compares a
+report in the cycle after the report register, holds the result in one of
+eight decision registers (one per group of 32 queues) and writes the stop
+flop a cycle later. The class pick of release 1.7 read the stop flops
+alone, so a report accepted in cycle a still let its queue be picked in
+a + 2.
+
+- In release 1.8 each decision register also decodes a stop onto one line
+  per queue of its group (``stop_decided``), and the class pick leaves out
+  a queue whose line or stop flop is high. A stop accepted in cycle a then
+  holds the pick from a + 2, and its last credit is offered in a + 5 at
+  the latest. A queue-state write that stops a queue takes the same
+  registers one cycle after its strobe, with the same latencies.
+- Un-stops are unchanged: the decision's line is low, and the queue waits
+  for its stop flop to clear as before.
+- The line adds a 5-bit compare per queue and one term to the live
+  eligibility of the class pick. The port pick's registered eligibility
+  still reads the stop flops alone, so a port turn in a + 3 can still
+  fall on the stopped queue's port, where the class pick then finds it
+  stopped, as in release 1.7.
+- The stop path, from the decision registers and the stop flops to the
+  pick, is the timing risk that the requirements name. The final check
+  reports it on its own at every corner.
+
+Both grades are built again by the whole flow on the outline, pins and
+power mesh of release 1.6, as release 1.7 was.

@@ -21,7 +21,8 @@ package ecs_model_pkg;
 
   // TIMING FROM THE INTERFACE
   localparam int PICK_TO_OUTPUT = 4;
-  localparam int STOP_TO_PICK = 3;
+  localparam int STOP_TO_PICK = 2;
+  localparam int UNSTOP_TO_PICK = 3;
   localparam int UNSTOP_ALONE_TO_PICK = 5;
   localparam int REFILL_HOLD = 4;
   localparam int READ_LIMIT = 200;
@@ -649,7 +650,7 @@ package ecs_model_pkg;
       stopped = (depth >= stop_threshold[p]);
       if (stopped != stop[q]) state_change[q] = now;
       if (stopped && !stop[q]) set_stop_timing(q, now + STOP_TO_PICK);
-      if (!stopped && stop[q]) clear_stop_timing(q, now + STOP_TO_PICK);
+      if (!stopped && stop[q]) clear_stop_timing(q, now + UNSTOP_TO_PICK);
       band[q] = count;
       stop[q] = stopped;
       stop_rate[q] = stopped;

@@ -148,6 +148,7 @@ module ecs #(
 
   // RATE ADAPTATION
   logic [255:0]      stop;
+  logic [255:0]      stop_decided;
   logic [255:0][3:0] band;
 
   ecs_rate_adapt #(
@@ -169,6 +170,7 @@ module ecs #(
     .cfg_ack         (cfg_ack_rate),
     .cfg_rdata       (cfg_rdata_rate),
     .stop            (stop),
+    .stop_decided    (stop_decided),
     .band            (band)
   );
 
@@ -188,6 +190,7 @@ module ecs #(
     .rst           (rst_shaper),
     .scan_en       (scan_en),
     .stop          (stop),
+    .stop_decided  (stop_decided),
     .band          (band),
     .queue_profile (queue_profile),
     .entry_scale   (entry_scale),

@@ -22,6 +22,7 @@ module ecs_rate_adapt #(
   output logic [31:0] cfg_rdata,
 
   output logic [255:0]      stop,
+  output logic [255:0]      stop_decided,
   output logic [255:0][3:0] band
 );
 
@@ -96,6 +97,16 @@ module ecs_rate_adapt #(
         decision_band[g] <= report_band;
         decision_stop[g] <= report_stop;
       end
+    end
+  end
+
+  // STOPS DECIDED THIS CYCLE
+  // The stop flop is written a cycle after the decision, too late for the
+  // class pick in the second cycle after the report register, so the class
+  // pick reads the decided stops as well.
+  always_comb begin
+    for (int q = 0; q < 256; q++) begin
+      stop_decided[q] = decision_valid[q/32] && decision_stop[q/32] && decision_q[q/32] == 5'(q % 32);
     end
   end
 

@@ -7,6 +7,7 @@ module ecs_shaper #(
   input  logic                             scan_en,
 
   input  logic [255:0]                     stop,
+  input  logic [255:0]                     stop_decided,
   input  logic [255:0][3:0]                band,
   input  logic [255:0][1:0]                queue_profile,
   input  logic [PROFILE_ENTRIES-1:0][7:0]  entry_scale,
@@ -136,7 +137,7 @@ module ecs_shaper #(
 
   always_comb begin
     for (int q = 0; q < 256; q++) begin
-      live[q] = !stop[q] && demand_any[q] && allowance_nz[q] && !in_flight[q];
+      live[q] = !stop[q] && !stop_decided[q] && demand_any[q] && allowance_nz[q] && !in_flight[q];
     end
   end
 
@@ -328,7 +329,7 @@ module ecs_shaper #(
 
   // CHECKS
   pick_eligible : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    go |-> (take & (in_flight | stop | ~demand_any | ~allowance_nz)) == '0);
+    go |-> (take & (in_flight | stop | stop_decided | ~demand_any | ~allowance_nz)) == '0);
   release_in_flight : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (release_hit & ~in_flight) == '0);
   slot_bounds : assert property (@(posedge clk) disable iff (rst !== 1'b0)

@@ -1068,15 +1068,15 @@ module ecs_tb;
         fail($sformatf("un-stop accepted in cycle %0d: first credit in cycle %0d, expected %0d to %0d", u, first, u + 9, u + 11 + REFILL_HOLD));
       end
       if (first == u + 9) exact++;
-      if (logged_credits(q0, a + 7, a + 48) > 0) begin
+      if (logged_credits(q0, a + 6, a + 48) > 0) begin
         fail($sformatf("stop accepted in cycle %0d: credit in cycle %0d, none may follow cycle %0d",
-                       a, first_credit(q0, a + 7), a + 6));
+                       a, first_credit(q0, a + 6), a + 5));
       end
-      if (logged_credits(q0, a + 6, a + 6) > 0) hits++;
+      if (logged_credits(q0, a + 5, a + 5) > 0) hits++;
       wait_until(u + ((k == 23) ? 177 : 140));
     end
-    $display("stop sweep: %0d of 48 trials had their last credit in cycle a+6, %0d un-stops credited in u+9", hits, exact);
-    if (hits == 0) fail("no trial had a credit in cycle a+6 after a stop in cycle a");
+    $display("stop sweep: %0d of 48 trials had their last credit in cycle a+5, %0d un-stops credited in u+9", hits, exact);
+    if (hits == 0) fail("no trial had a credit in cycle a+5 after a stop in cycle a");
     if (exact == 0) fail("no un-stop of a queue alone in its port was credited in cycle u+9");
 
     // stop and un-stop back to back
@@ -1105,7 +1105,7 @@ module ecs_tb;
     $display("stop then un-stop: %0d of 24 trials picked in cycle a+4", hits);
     if (hits == 0) fail("after a stop in cycle a and an un-stop in cycle a+1 the queue was never picked in cycle a+4");
 
-    // un-stop and stop back to back: the stop closes picks from u+4, and a
+    // un-stop and stop back to back: the stop closes picks from u+3, and a
     // queue alone in its port is picked no earlier than u+5, so no credit
     recharge(q0, stop_depth);
     for (int n = 0; n < 6; n++) begin
@@ -1122,7 +1122,7 @@ module ecs_tb;
     end
 
     // un-stop in every cycle of the refill period
-    // A stop three cycles after the un-stop closes picks from u+6, so the queue
+    // A stop four cycles after the un-stop closes picks from u+6, so the queue
     // has the single pick in u+5 and its credit in u+9. The un-stops step
     // through all 128 phases of its refill, which must never delay that pick.
     watchdog_limit = cycle + 40000;
@@ -1138,13 +1138,13 @@ module ecs_tb;
       u += ((start + k - u) % REFILL_CYCLES + REFILL_CYCLES) % REFILL_CYCLES;
       clear_log();
       send_depth_at(report_packet(q0, 0), u);
-      send_depth_at(report_packet(q0, stop_depth), u + 3);
+      send_depth_at(report_packet(q0, stop_depth), u + 4);
       wait_until(u + 48);
       if (logged_credits(q0, u + 1, u + 48) == 1 && first_credit(q0, u + 1) == u + 9) begin
         exact++;
       end else begin
         fail($sformatf("un-stop in cycle %0d and stop in cycle %0d (refill phase %0d): %0d credits, first in cycle %0d, expected one in cycle %0d",
-                       u, u + 3, k, logged_credits(q0, u + 1, u + 48), first_credit(q0, u + 1), u + 9));
+                       u, u + 4, k, logged_credits(q0, u + 1, u + 48), first_credit(q0, u + 1), u + 9));
       end
     end
     $display("un-stop over the refill period: %0d of %0d phases credited in u+9 alone", exact, REFILL_CYCLES);
