@@ -12,11 +12,13 @@ THREADS   := 4
 # the layouts of releases 1.4 and 1.5 again, so it builds no layout of its
 # own. Release 1.7 gates the SRAM clocks and is built by the whole flow in
 # both grades, on the outline, pins and power mesh of release 1.6, which it
-# reads from the committed views in signoff/frozen/. A change's folder
+# reads from the committed views in signoff/frozen/. Release 1.8 holds the
+# class pick from the second cycle after a stop's report, and is built as
+# 1.7 was, on the same views. A change's folder
 # under eco/ holds the reverse patch that takes the sources back to the
 # release before it, where the sources changed.
-RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5 1.6 1.7
-REBUILT  := 1.4 1.5 1.7
+RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5 1.6 1.7 1.8
+REBUILT  := 1.4 1.5 1.7 1.8
 LATEST   := $(lastword $(RELEASES))
 RELEASE  ?= $(LATEST)
 LAYOUTS  := $(if $(filter 1.6,$(RELEASE)),1.4 1.5)
@@ -25,10 +27,10 @@ LAYOUTS  := $(if $(filter 1.6,$(RELEASE)),1.4 1.5)
 # A grade has its own limits and sign-off configuration, and sets the clock
 # period of the functional SDC and the grade's flow settings. The period is
 # always exported, so that a stray one in the shell can't change a build.
-# Release 1.7 builds both grades: GRADE=g1000 on make's command line names
-# the 1.0 GHz one. Every other release has one grade, which a GRADE passed
+# Releases 1.7 and 1.8 build both grades: GRADE=g1000 on make's command line
+# names the 1.0 GHz one. Every other release has one grade, which a GRADE passed
 # down from a parent make can't change.
-BOTH_GRADES := 1.7
+BOTH_GRADES := 1.7 1.8
 ifeq ($(filter $(BOTH_GRADES),$(RELEASE)),)
 override GRADE := $(if $(filter 1.5,$(RELEASE)),g1000)
 else
@@ -205,8 +207,9 @@ endif
 
 # FROZEN PINS
 # A rebuilt release places its pins as release 1.0 did, from the pin
-# section of that release's floorplan. Release 1.7 takes them from the
-# committed view of its grade's layout in release 1.6, which holds the same.
+# section of that release's floorplan. Releases 1.7 and 1.8 take them from
+# the committed view of their grade's layout in release 1.6, which holds the
+# same.
 FROZEN_VIEW := signoff/frozen/$(DESIGN)$(if $(GRADE),_$(GRADE))-1.6.def
 ifdef FROZEN_PINS
 ifneq ($(filter $(BOTH_GRADES),$(RELEASE)),)
@@ -763,7 +766,7 @@ function: $(SOURCE_STAMP) $(GRADE_DESIGN)
 # The newest sources are checked on rtl/ with the bench, the model and a
 # short seed sweep. Release 1.0 and both grades of the newest layout are
 # checked through placement, since the ECOs of 1.1 to 1.3 go back to the
-# one and release 1.7 builds the others. A step names its release, and a
+# one and the newest release builds the others. A step names its release, and a
 # grade after a slash.
 CI_LAYOUT_STEPS := place equivalence early check-floorplan check-floorplan-bad
 CI_PLAN := $(addprefix 1.0:,$(CI_LAYOUT_STEPS)) $(addprefix $(LATEST):,$(CI_LAYOUT_STEPS)) \
@@ -858,13 +861,14 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_SDC) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_D
 	ls -l $(BUILD_DIR)/handoff
 
 # The neighbours' budgets rest on the port registers' latency of the base
-# release, so a change reports how it moved them. Release 1.7 compares with
-# the committed port register table of its grade's layout in release 1.6,
-# whose sinks it does not have at hand.
+# release, so a change reports how it moved them. Releases 1.7 and 1.8
+# compare with the committed port register table of their grade's layout in
+# the release before, whose sinks they do not have at hand.
+PORT_VIEW := signoff/frozen/$(DESIGN)$(if $(GRADE),_$(GRADE))-$(BASE_RELEASE).port_registers.rst
+
 ifdef CHANGE_DIR
 ifneq ($(filter $(BOTH_GRADES),$(RELEASE)),)
-$(BUILD_DIR)/handoff/port_registers_change.txt: $(FROZEN_VIEW:.def=.port_registers.rst) $(BUILD_DIR)/handoff/port_registers.rst \
-  scripts/compare_latency.py
+$(BUILD_DIR)/handoff/port_registers_change.txt: $(PORT_VIEW) $(BUILD_DIR)/handoff/port_registers.rst scripts/compare_latency.py
 	python3 scripts/compare_latency.py --base-ports $< --new $(BUILD_DIR)/handoff > $@
 	cat $@
 else
@@ -879,14 +883,17 @@ endif
 endif
 
 # FROZEN VIEWS
-# Release 1.7 is checked against views of release 1.6's two layouts, kept
-# in signoff/frozen/: the outline, pins, macros and M8/V8/M9 mesh of each
-# final DEF, and the port register table of each hand-off. Made for release
-# 1.6, this writes them again from its build and fails where a kept one
-# differs; FROZEN_WRITE=1 writes them into signoff/frozen/ instead.
-ifdef LAYOUTS
+# Releases 1.7 and 1.8 are checked against views of release 1.6's two
+# layouts, kept in signoff/frozen/: the outline, pins, macros and M8/V8/M9
+# mesh of each final DEF, and the port register table of each hand-off.
+# Made for release 1.6, this writes them again from its build and fails
+# where a kept one differs; FROZEN_WRITE=1 writes them into signoff/frozen/
+# instead. Made for release 1.7 with a grade, it does the same for that
+# grade's port register table, which release 1.8 compares with.
 .PHONY: frozen-views
 FROZEN_DIR := $(if $(FROZEN_WRITE),signoff/frozen,$(BUILD_DIR)/frozen)
+
+ifdef LAYOUTS
 view_name   = $(DESIGN)$(if $(filter $(lastword $(LAYOUTS)),$(1)),_g1000)-$(RELEASE)
 
 frozen-views:
@@ -897,6 +904,15 @@ frozen-views:
 	{ echo ".. Port registers of $(call view_name,$(layout)), from the hand-off of release $(layout); written by make frozen-views."; \
 	  echo; cat $(call build_dir,$(layout))/handoff/port_registers.rst; } > $(FROZEN_DIR)/$(call view_name,$(layout)).port_registers.rst && ) true
 	$(if $(FROZEN_WRITE),ls -l $(FROZEN_DIR),diff -r signoff/frozen $(FROZEN_DIR) && echo "the views in signoff/frozen equal those of the build")
+else ifneq ($(filter $(BOTH_GRADES),$(RELEASE)),)
+PORT_VIEW_NAME := $(DESIGN)$(if $(GRADE),_$(GRADE))-$(RELEASE).port_registers.rst
+
+frozen-views: $(BUILD_DIR)/handoff/port_registers.rst
+	rm -rf $(BUILD_DIR)/frozen && mkdir -p $(FROZEN_DIR)
+	{ echo ".. Port registers of $(basename $(PORT_VIEW_NAME:.rst=)), from the hand-off of release $(RELEASE); written by make frozen-views."; \
+	  echo; cat $<; } > $(FROZEN_DIR)/$(PORT_VIEW_NAME)
+	$(if $(FROZEN_WRITE),ls -l $(FROZEN_DIR)/$(PORT_VIEW_NAME),diff signoff/frozen/$(PORT_VIEW_NAME) $(FROZEN_DIR)/$(PORT_VIEW_NAME) \
+	  && echo "the view in signoff/frozen equals that of the build")
 endif
 
 # SIGN-OFF

@@ -57,9 +57,22 @@ if {$corner eq "slow"} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/limits_$corner.rpt
 
+# STOP PATH
+# The stop decision and the stop flops reach the class pick in one cycle,
+# which the specification names as a timing risk, so their worst paths are
+# kept apart in the reports.
+set stop_starts [get_cells {u_rate_adapt.decision_q* u_rate_adapt.decision_stop* u_rate_adapt.decision_valid* u_rate_adapt.stop*}]
+if {[llength $stop_starts] != 312} {
+  error "found [llength $stop_starts] stop path registers, expected 312"
+}
+report_checks -path_delay max -from $stop_starts -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
+  -fields {fanout} -digits 1 > $report_dir/stop_path_$corner.rpt
+set stop_slack [get_property [lindex [find_timing_paths -path_delay max -from $stop_starts] 0] slack]
+
 set channel [open $report_dir/summary_$corner.txt w]
 foreach {side name} {max setup min hold} {
   puts $channel [format "%s_wns_%s_ps %.1f" $name $corner [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
   puts $channel [format "%s_tns_%s_ps %.1f" $name $corner [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
 }
+puts $channel [format "stop_path_wns_%s_ps %.1f" $corner $stop_slack]
 close $channel

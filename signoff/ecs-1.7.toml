@@ -1,5 +1,5 @@
 include = "signoff/ecs.limits.toml"
-design = "design.json"
+design = "build/ecs-1.7/source/design.json"
 patience = 3
 
 [[goal]]
