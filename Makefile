@@ -721,13 +721,14 @@ SWEEP_FAULT   := tests/cases/port_view_fault.patch
 BENCH_DESIGN  := $(if $(SOURCE_DIR),$(SOURCE_DIR)/design.json,design.json)
 BENCH_FILES   := $(SIM_MODELS) $(RTL) $(call in_source,model/%.sv) $(TB_SOURCE)/ecs_tb.sv
 
-# $(1) is the folder, $(2) the source files
+# $(1) is the folder, $(2) the source files and $(3) the top module, by
+# default ecs_tb
 build_bench = rm -rf $(1)/obj && mkdir -p $(1)/obj && \
   verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
   -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique --Mdir $(1)/obj --cc --main --exe \
-  --prefix Vbench --top-module ecs_tb -o bench $(2) > $(1)/build.log 2>&1 && \
+  --prefix Vbench --top-module $(or $(3),ecs_tb) -o bench $(2) > $(1)/build.log 2>&1 && \
   $(MAKE) -s -C $(1)/obj -f Vbench.mk -j $(SWEEP_THREADS) OBJCACHE= > $(1)/compile.log 2>&1 \
-  || { tail -20 $(1)/build.log $(1)/compile.log; exit 1; }
+  || { tail -n 20 $(1)/build.log $(1)/compile.log; exit 1; }
 
 $(SWEEP_DIR)/obj/bench: $(BENCH_FILES) $(SOURCE_STAMP)
 	$(call build_bench,$(SWEEP_DIR),$(abspath $(BENCH_FILES)))
@@ -756,6 +757,41 @@ seed-sweep-bad: $(BENCH_FILES) $(BENCH_DESIGN) $(SWEEP_FAULT)
 	  || { echo "the fault was not caught on every seed"; exit 1; }
 	@echo "the sweep failed every seed of the faulty bench, as it must"
 
+# STOP LATENCY OF EVERY QUEUE
+# tb/ecs_stop_tb.sv stops each of the 256 queues, alone in the block, by a
+# report and by a queue-state write placed on the queue's own pick cadence,
+# and the run must end with its PASS line. The bad twin builds the bench on
+# a copy of the RTL whose stop decoder of group 5 compares against the wrong
+# queue, and the bench must fail on queues 160 to 191 and on no others.
+.PHONY: stop-queues stop-queues-bad
+STOP_DIR     := $(BUILD_DIR)/stop_queues
+STOP_BAD_DIR := $(STOP_DIR)/bad
+STOP_FAULT   := tests/cases/stop_decode_fault.patch
+STOP_BENCH   := $(TB_SOURCE)/ecs_stop_tb.sv
+STOP_GROUP    = $(shell seq -s ' ' 160 191)
+
+$(STOP_DIR)/obj/bench: $(SIM_MODELS) $(RTL) $(STOP_BENCH) $(SOURCE_STAMP)
+	$(call build_bench,$(STOP_DIR),$(abspath $(SIM_MODELS) $(RTL) $(STOP_BENCH)),ecs_stop_tb)
+
+stop-queues: $(STOP_DIR)/obj/bench
+	$< +verilator+seed+1 > $(STOP_DIR)/run.log 2>&1 \
+	  || { grep -m 30 '^ERROR' $(STOP_DIR)/run.log; grep '^stop queues\|^STOP QUEUES' $(STOP_DIR)/run.log; exit 1; }
+	@grep '^stop queues: pick\|^stop queues: [0-9]' $(STOP_DIR)/run.log
+	@grep '^STOP QUEUES PASS' $(STOP_DIR)/run.log
+
+stop-queues-bad: $(SIM_MODELS) $(RTL) $(STOP_BENCH) $(STOP_FAULT)
+	rm -rf $(STOP_BAD_DIR) && mkdir -p $(STOP_BAD_DIR)/source/rtl
+	cp $(RTL) $(STOP_BAD_DIR)/source/rtl/
+	patch -p1 --quiet -d $(STOP_BAD_DIR)/source < $(STOP_FAULT)
+	$(call build_bench,$(STOP_BAD_DIR),$(abspath $(SIM_MODELS) $(addprefix $(STOP_BAD_DIR)/source/rtl/,$(notdir $(RTL))) $(STOP_BENCH)),ecs_stop_tb)
+	@if $(STOP_BAD_DIR)/obj/bench +verilator+seed+1 > $(STOP_BAD_DIR)/run.log 2>&1; then \
+	  echo "the stop bench passed on $(STOP_FAULT)"; exit 1; \
+	fi
+	@grep '^stop queues: failed\|^STOP QUEUES' $(STOP_BAD_DIR)/run.log
+	@test "$$(sed -n 's/^stop queues: failed queues: *//p' $(STOP_BAD_DIR)/run.log)" = "$(STOP_GROUP)" \
+	  || { echo "the stop bench did not fail on queues 160 to 191 alone"; exit 1; }
+	@echo "the stop bench failed on queues 160 to 191 and no others, as it must"
+
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, so one run shows every miss.
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
@@ -770,7 +806,8 @@ function: $(SOURCE_STAMP) $(GRADE_DESIGN)
 # grade after a slash.
 CI_LAYOUT_STEPS := place equivalence early check-floorplan check-floorplan-bad
 CI_PLAN := $(addprefix 1.0:,$(CI_LAYOUT_STEPS)) $(addprefix $(LATEST):,$(CI_LAYOUT_STEPS)) \
-  $(addprefix $(LATEST)/g1000:,$(CI_LAYOUT_STEPS)) $(addprefix $(LATEST):,function seed-sweep-short reset-x reset-x-bad)
+  $(addprefix $(LATEST)/g1000:,$(CI_LAYOUT_STEPS)) $(addprefix $(LATEST):,function seed-sweep-short reset-x reset-x-bad \
+  stop-queues stop-queues-bad)
 
 ci:
 	@passed=0; failed=0; \

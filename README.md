@@ -295,7 +295,8 @@ design off), OpenROAD, KLayout, Verilator and the tools listed in
 It runs, on the sources of release 1.7 as `rtl/`, `tb/` and `model/` hold
 them, the lock, design, testbench, coverage and mutant checks of the
 sign-off command (`signoff/ecs-1.7.toml`), the seed sweep on seeds 1 to 3
-and the four-state reset simulation of the RTL with its bad twin; and, for
+and the four-state reset simulation of the RTL with its bad twin, and the
+stop latency bench of every queue with its bad twin; and, for
 release 1.0 from its reverse-patched sources and for both grades of
 release 1.7, the flow through placement with the floorplan and scan check,
 the equivalence proof of the placed netlist against the RTL and the early
