@@ -27,7 +27,7 @@ builds of run 31. ``make signoff RELEASE=1.6``, ``1.5``, ``1.4``, ``1.3``,
 ``1.2``, ``1.1`` and ``1.0`` still build and sign off older releases.
 
 Software can tell the releases apart by register 0x0F0 of space 0, which
-reads 0x0EC5_0104 in releases 1.4 to 1.7, 0x0EC5_0103 in 1.3, 0x0EC5_0102 in 1.2,
+reads 0x0EC5_0104 in releases 1.4 to 1.8, 0x0EC5_0103 in 1.3, 0x0EC5_0102 in 1.2,
 0x0EC5_0101 in 1.1 and zero in release 1.0. Release 1.4 serves the classes
 of a port in round-robin order at every port rate, which release 1.3 did
 not (design review R6-10). Software needs no change for it. The value

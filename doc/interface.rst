@@ -101,10 +101,11 @@ Configuration space
 A configuration packet reads or writes 32 bits. The depth channel takes no
 further packet until a configuration packet has finished, so packets act in
 the order in which they are accepted, and a read that follows a write returns
-the written value (registers 0x0F0 and 0x0F4 aside). A write to an address
-that the tables do not list, or to a space that cannot be written, changes
-nothing but the configuration status (register 0x0F4), and a read of an
-unlisted address returns zero.
+the written value (registers 0x0F0 and 0x0F4 aside). A read has finished
+once its answer is queued at the output, which can be before ``crd_ready``
+takes it. A write to an address that the tables do not list, or to a space
+that cannot be written, changes nothing but the configuration status
+(register 0x0F4), and a read of an unlisted address returns zero.
 
 ===== =========================== ===================================== =====
 Space Contents                    Address                               Write
@@ -132,7 +133,7 @@ Address       Bits      Field                                           Reset
               31:24     profile entry e: rate scale in 1/16             0
 0x080 + p     23:0      stop threshold of profile p (p 0 to 3)          0
 0x0A0 + k     2j+1:2j   profile of queue 16k + j (k 0 to 15, j 0 to 15) 0
-0x0F0         7:0       block identification: minor release number      0x03
+0x0F0         7:0       block identification: minor release number      0x04
               15:8      block identification: major release number      0x01
               31:16     block identification: design code               0x0EC5
 0x0F4         0         configuration status: ignored write seen        0
@@ -143,9 +144,9 @@ B = ``PROFILE_ENTRIES`` / 4 bands per profile, entry e belongs to profile
 e / B as its band e mod B. Unused bits of a register read as zero.
 
 Register 0x0F0 identifies the block and can only be read. It holds the design
-code 0x0EC5 and the release number, and reads 0x0EC5_0104 in release 1.4
-(0x0EC5_0103 in 1.3, 0x0EC5_0102 in 1.2, 0x0EC5_0101 in 1.1), always, from
-the end of reset on.
+code 0x0EC5 and the release number, and reads 0x0EC5_0104 in releases 1.4
+to 1.8 (0x0EC5_0103 in 1.3, 0x0EC5_0102 in 1.2, 0x0EC5_0101 in 1.1), always,
+from the end of reset on.
 A write to it is acked and changes nothing. Release 1.0 has no such
 register, so software that reads zero there has release 1.0.
 
@@ -207,9 +208,11 @@ Depth reports
     once, against the profile table as it stands then. With p the queue's
     profile, the band is the number of entries b = 1 to B - 1 of profile p
     whose threshold is at most d, and the stop bit is set when d is at least
-    the stop threshold of p. A later write to a threshold, a scale or a
-    profile select acts on the queue at its next report. A write to space 4
-    sets a queue's band and stop bit directly.
+    the stop threshold of p. A later write to a threshold or a profile
+    select changes the queue's band and stop bit at its next report. A
+    refill takes its scale from the profile table and the queue's profile as
+    they stand then, for the band last set. A write to space 4 sets a
+    queue's band and stop bit directly.
 
 Credit requests
     A request adds its byte count to the balance of (q, s), saturating at
@@ -239,9 +242,11 @@ Queue pick
     allowance left, its port bucket is positive, and no credit of the queue
     is still being processed. A credit is being processed from its pick
     until its balance update has been written back, which takes 12 cycles
-    or more, and longer while completions of the half wait for its demand
-    write port (the testbench allows 48 cycles). Ports are taken in
-    round-robin order of {port[3:0], port[4]} (0, 16, 1, 17, and so on).
+    or more. It takes longer while completions of the half wait for its
+    demand write port, up to 43 cycles while no request or balance read is
+    in progress in the half (the testbench allows 48 cycles). Ports are
+    taken in round-robin order of {port[3:0], port[4]} (0, 16, 1, 17, and
+    so on).
     Within a port, a turn takes the first class after the port's last
     pick, in class order, that meets these conditions. At most one queue is
     picked per cycle.
@@ -298,7 +303,9 @@ Source choice
     after the pointer that has demand, and its remaining weight is loaded
     with its weight. A source with weight w therefore takes w + 1 credits in
     a row when it has the demand. The credit is subtracted from the granted
-    source's balance.
+    source's balance. A space-0 write accepted in cycle a is in force from
+    cycle a + 3, and a move picked in cycle c loads the weight in force in
+    cycle c + 3.
 
 Throughput
     One credit per cycle is sustained while enough queues are eligible and
@@ -319,13 +326,30 @@ Throughput
 
 Port rates
     Every backlogged port gets its configured rate while the rates of the
-    backlogged ports add up to at most one credit per cycle over the block
-    and to at most 0.875 credits per cycle in either half. In the rate
-    fields that is a sum of at most 8192 over the block and 7168 over one
-    half (512 and 448 bytes per cycle). With every backlogged port in one
-    half, each credit's completion goes through that half's demand write
-    port, and the half gives about 0.92 credits per cycle however high its
-    rates are. Ports of equal rate then share that equally.
+    backlogged ports add up to at most one credit per cycle over the block,
+    to at most 0.875 credits per cycle in either half, and to at most 728
+    over the two ports of a pair. In the rate fields the first two are sums
+    of 8192 and 7168 (512 and 448 bytes per cycle). A pair has at most four
+    credits in process, one in each place of its bank, and a place is picked
+    again in the third cycle after its credit leaves process. A credit is in
+    process for 12 to 43 cycles (paragraph "Queue pick"), so each place
+    serves a credit at least once in 45 cycles, and 4 × 8192 / 45 = 728. The
+    43 cycles are three credits of the pair's bank ahead of it, each behind
+    up to seven completions of the half's other banks at its demand write
+    port. They are derived for a half with no request or balance read in
+    progress, and no run with requests arriving went beyond them. The two
+    ports of a pair alone take four credits in 14 cycles (2340).
+
+    With every backlogged port in one half, the completions of its credits
+    and the demand sets of its arriving requests share that half's demand
+    write port. With ports 0 to 15 at rate 4096, the half gives 1.0 credits
+    per cycle with its demand loaded ahead, and about 0.90 while 4 KB
+    requests to random queues and sources, offered at 0.2 a lane a cycle,
+    keep raising new demand in it (the lanes take about 0.23 of them a
+    cycle). With 512-byte requests offered on both lanes in every cycle it
+    gives about 0.875 behind a backlog, while the lanes take 0.21 to 0.23
+    requests a cycle, and about 0.76 without one, as many as the lanes
+    take. Ports of equal rate then share the half's credits equally.
 
     One credit per cycle is reached when both halves have backlogged ports
     and their rates ask for one credit per cycle or more. At 100G with the
@@ -376,11 +400,14 @@ un-stop                      After a report that clears the stop bit, accepted
                              When it is the only eligible queue of the block,
                              it is picked in cycle a + 5. A refill of the
                              queue in these cycles does not delay the pick.
+queue-state write            A queue-state write (space 4) acts with the
+                             latencies of a report.
 request to credit            A request accepted in cycle a that gives an
                              otherwise eligible queue its only demand, with
                              nothing else eligible and the output empty, has
                              its credit offered by cycle a + 24.
-configuration read           The answer is offered within 200 cycles.
+configuration read           The answer is offered within 200 cycles, not
+                             counting cycles in which ``crd_ready`` is low.
 ============================ ===================================================
 
 Reset
@@ -450,10 +477,19 @@ Request and debit on one balance word
     A debit counts at the pick of its credit. A request accepted in cycle a
     counts for the picks, in the balance of (q, s) and in the demand of s,
     from cycle a + 4 at the earliest, so a pick in cycle c never sees a
-    request accepted in cycle c - 3 or later. A request counts later while
-    it waits for its bank, which serves debits first, or for the demand
-    write port of its half. That wait is bounded only for a fresh start of
-    one half (paragraph "Port rates").
+    request accepted in cycle c - 3 or later. It counts from cycle a + 8 at
+    the latest while its half has no credit in process, no other request
+    and no read of a balance in progress. Otherwise it can also wait in its
+    lane behind a request to another bank, in its bank, which serves debits
+    first, for room among the 16 pending demand sets of its half, and
+    behind the completions of its bank at the half's demand write port.
+    That wait is bounded only for a fresh start of one half (paragraph
+    "Port rates"), and it stays open while the completions and pending sets
+    of a half keep its demand write port busy. It reached 22 cycles with
+    ports 0 to 15 at rate 448 and 4 KB requests at 0.05 a lane a cycle, 56
+    with one pair at its four places and 512-byte requests to it at 0.05 a
+    lane a cycle, and 220 with ports 0 to 15 backlogged and 4 KB requests,
+    or 512-byte ones behind a backlog, offered on both lanes in every cycle.
 
     A request that does not count at a pick can reach the balance word
     before or after that pick's debit, and the picks see it as after. With

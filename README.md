@@ -235,9 +235,11 @@ Weaknesses that stay listed:
   builds of both 1.6 layouts, but the grade's layout was not rebuilt.
 - The ECO stage keeps the router's extraction, 2 to 12 ps pessimistic on
   internal paths and not on input ports (`eco/README.rst`).
-- With every backlogged port in one half the block gives about 0.92 credits
-  per cycle, and each port its rate only up to 0.875 credits per cycle for
-  the half (interface specification, port rates).
+- With every backlogged port in one half the block gives 1.0 credits per
+  cycle with the demand loaded ahead, about 0.90 while 4 KB requests keep
+  raising new demand in the half and 0.76 to 0.875 with 512-byte requests
+  offered in every cycle, and each port its rate only up to 0.875 credits
+  per cycle for the half (interface specification, port rates).
 - Release 1.4 was asked for as an ECO on release 1.3 and was built by the
   whole flow instead (run 21, review R7-13). The grade is built by the
   whole flow too, so a neighbour that serves both grades must take each
