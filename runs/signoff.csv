@@ -118,6 +118,23 @@ ecs-1.7,setup_slack_ns,0.070061
 ecs-1.7,synth_cells,83391
 ecs-1.7,timed_endpoints,77654
 ecs-1.7,wire_length_um,683277
+ecs-1.8,bench_credits_per_cycle,1
+ecs-1.8,bench_credits_per_cycle_single,1
+ecs-1.8,bench_credits_per_cycle_uniform,1
+ecs-1.8,bench_cycles,23872
+ecs-1.8,bench_requests_per_cycle_uniform,1.2551
+ecs-1.8,cell_area_um2,14724.6
+ecs-1.8,core_area_um2,47113.2
+ecs-1.8,die_area_um2,49007.5
+ecs-1.8,excepted_endpoints,0
+ecs-1.8,exceptions,2
+ecs-1.8,hold_slack_ns,0.007341
+ecs-1.8,period_ns,1.06667
+ecs-1.8,power_mw,60.9966
+ecs-1.8,setup_slack_ns,0.063434
+ecs-1.8,synth_cells,83593
+ecs-1.8,timed_endpoints,77654
+ecs-1.8,wire_length_um,675426
 ecs_g1000,bench_credits_per_cycle,1
 ecs_g1000,bench_credits_per_cycle_single,1
 ecs_g1000,bench_credits_per_cycle_uniform,1
@@ -169,3 +186,20 @@ ecs_g1000-1.7,setup_slack_ns,0.023864
 ecs_g1000-1.7,synth_cells,86230
 ecs_g1000-1.7,timed_endpoints,77654
 ecs_g1000-1.7,wire_length_um,702798
+ecs_g1000-1.8,bench_credits_per_cycle,1
+ecs_g1000-1.8,bench_credits_per_cycle_single,1
+ecs_g1000-1.8,bench_credits_per_cycle_uniform,1
+ecs_g1000-1.8,bench_cycles,23872
+ecs_g1000-1.8,bench_requests_per_cycle_uniform,1.2551
+ecs_g1000-1.8,cell_area_um2,14858.9
+ecs_g1000-1.8,core_area_um2,47113.2
+ecs_g1000-1.8,die_area_um2,49007.5
+ecs_g1000-1.8,excepted_endpoints,0
+ecs_g1000-1.8,exceptions,2
+ecs_g1000-1.8,hold_slack_ns,0.005858
+ecs_g1000-1.8,period_ns,1
+ecs_g1000-1.8,power_mw,65.3082
+ecs_g1000-1.8,setup_slack_ns,0.022408
+ecs_g1000-1.8,synth_cells,84088
+ecs_g1000-1.8,timed_endpoints,77654
+ecs_g1000-1.8,wire_length_um,684013
