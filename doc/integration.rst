@@ -8,32 +8,34 @@ design, for the same place on the chip floorplan:
 ========================  ==========  ============================  ==============================
 Grade                     Release     Clock in mode ``func``         Hand-off folder
 ========================  ==========  ============================  ==============================
-``ecs``                   1.7         937.5 MHz (1066.7 ps)         ``build/ecs-1.7/handoff/``
-``ecs_g1000``             1.7         1.0 GHz (1000 ps)             ``build/ecs_g1000-1.7/handoff/``
+``ecs``                   1.8         937.5 MHz (1066.7 ps)         ``build/ecs-1.8/handoff/``
+``ecs_g1000``             1.8         1.0 GHz (1000 ps)             ``build/ecs_g1000-1.8/handoff/``
 ========================  ==========  ============================  ==============================
 
-Both have the RTL of release 1.7, whose ports, registers and function are
-those of release 1.4, the outline, pin shapes and order of release 1.0, and
-the M8 and M9 power mesh of release 1.4. Release 1.7 puts a clock gate in
-front of every SRAM clock pin, which cuts the block's power by some 45 mW
-and is not visible at the ports. Both grades are built again by the whole
-flow from that RTL. They differ in their synthesis, placement and clock
-tree, so each has its own views and its own latency at the port registers
-(tables below), and each moved against release 1.6. ``make signoff`` of a
-clean checkout builds both grades, fills both hand-off folders and signs
-off both with the locked bench of release 1.6. The figures here are those
-of that run (run 32 in runs/, commit ``7b6eba4``), equal to the development
-builds of run 31. ``make signoff RELEASE=1.6``, ``1.5``, ``1.4``, ``1.3``,
-``1.2``, ``1.1`` and ``1.0`` still build and sign off older releases.
+Both have the RTL of release 1.8, whose ports and registers are those of
+release 1.4, the outline, pin shapes and order of release 1.0, and the M8
+and M9 power mesh of release 1.4. Release 1.7 put a clock gate in front of
+every SRAM clock pin, which cut the block's power by some 45 mW and is not
+visible at the ports. Release 1.8 closes a queue's picks from the second
+cycle after its stop report is registered, one cycle earlier than 1.7
+(interface specification, latencies). Both grades are built again by the
+whole flow from that RTL. They differ in their synthesis, placement and
+clock tree, so each has its own views and its own latency at the port
+registers (tables below), and each moved against release 1.7. ``make
+signoff`` of a clean checkout builds both grades, fills both hand-off
+folders and signs off both with the locked bench and model. The figures
+here are those of the development builds of run 33 (commit ``5d37e7f``).
+``make signoff RELEASE=1.7``, ``1.6``, ``1.5``, ``1.4``, ``1.3``, ``1.2``,
+``1.1`` and ``1.0`` still build and sign off older releases.
 
 Software can tell the releases apart by register 0x0F0 of space 0, which
 reads 0x0EC5_0104 in releases 1.4 to 1.8, 0x0EC5_0103 in 1.3, 0x0EC5_0102 in 1.2,
 0x0EC5_0101 in 1.1 and zero in release 1.0. Release 1.4 serves the classes
 of a port in round-robin order at every port rate, which release 1.3 did
 not (design review R6-10). Software needs no change for it. The value
-names the function and register map of release 1.4, which releases 1.5 to
-1.7 keep, so software cannot tell 1.7 apart by it: release 1.7 is known by
-its commit and the checksums of its final DEFs.
+names the register map of release 1.4, which releases 1.5 to 1.8 keep, so
+software cannot tell 1.7 or 1.8 apart by it: each is known by its commit and
+the checksums of its final DEFs.
 
 From release 1.3, bit 0 of register 0x0F4 of space 0 (configuration
 status) is set by any configuration write that changed no register: an
@@ -148,15 +150,15 @@ Power
 The grid below them runs M8, M7, M6 and M5 straps down to M1 and M2 rails,
 with M5 straps over each SRAM's M4 supply pins.
 
-Power at the workload run is 61.2 mW at SS at 937.5 MHz and 65.0 mW in
-the grade (106.6 and 114.6 mW in release 1.6). The SRAMs take 46.3 and
-49.2 mW of it: the power that their
+Power at the workload run is 61.0 mW at SS at 937.5 MHz and 65.3 mW in
+the grade (61.2 and 65.0 mW in release 1.7, 106.6 and 114.6 mW in release
+1.6). The SRAMs take 46.3 and 49.2 mW of it: the power that their
 Liberty views give at the workload's activity, plus the power that the
 specification sets for IR analysis, 1.5 mW a single-port macro and 1.2 mW
 a 1R1W macro at 937.5 MHz, scaled with the clock to 1.6 and 1.28 mW for the
 grade. The static IR drop, computed by the sign-off command at that power
-with the supply ideal along every M9 strap, is 1.57% on ``VDD`` and
-1.50% on ``VSS`` at 937.5 MHz, and 1.67% and 1.60% in the grade (limit
+with the supply ideal along every M9 strap, is 1.56% on ``VDD`` and
+1.49% on ``VSS`` at 937.5 MHz, and 1.66% and 1.59% in the grade (limit
 3% per rail). The SRAM views are typical-only, so these figures are
 estimates. The chip's bumps and any drop above M9 add to the drop.
 
@@ -167,31 +169,31 @@ The neighbours time their port flops against our insertion delay, which is
 capped at 350 ps at every flop and SRAM clock pin at SS, with 80 ps of skew.
 The summary of ``latency_report.txt`` of the grade ``ecs_g1000``::
 
-  SS latest sink      286.0 ps  g_bank[1].u_bank.write_delta[53]$_DFF_P_/CLK
-  SS earliest sink    241.6 ps  g_half[1].u_source_rr.u_demand.u_macro/wclk
-  SS skew              44.4 ps with the SRAMs, 36.0 ps flops only
-  TT latest sink      219.5 ps  g_bank[1].u_bank.write_delta[53]$_DFF_P_/CLK
-  TT earliest sink    185.3 ps  g_half[1].u_source_rr.u_demand.u_macro/wclk
-  TT skew              34.2 ps with the SRAMs, 26.7 ps flops only
-  FF latest sink      184.6 ps  g_bank[0].u_bank.write_word[3]$_DFF_P_/CLK
-  FF earliest sink    154.3 ps  g_half[0].u_source_rr.u_demand.u_macro/rclk
-  FF skew              30.3 ps with the SRAMs, 23.7 ps flops only
+  SS latest sink      269.6 ps  g_bank[4].u_bank.read_data[60]$_DFF_P_/CLK
+  SS earliest sink    226.7 ps  g_bank[3].u_bank.u_memory.u_macro/clk
+  SS skew              42.9 ps with the SRAMs, 24.5 ps flops only
+  TT latest sink      206.1 ps  g_bank[4].u_bank.write_delta[4]$_DFF_P_/CLK
+  TT earliest sink    176.0 ps  g_bank[3].u_bank.u_memory.u_macro/clk
+  TT skew              30.0 ps with the SRAMs, 20.3 ps flops only
+  FF latest sink      172.4 ps  g_bank[4].u_bank.write_delta[4]$_DFF_P_/CLK
+  FF earliest sink    147.3 ps  g_half[1].u_source_rr.u_demand.u_macro/wclk
+  FF skew              25.1 ps with the SRAMs, 19.1 ps flops only
 
-  Hold buffers: 2979 cells, 240.9 of 14921.6 um2, 1.61% of the standard-cell area
+  Hold buffers: 2777 cells, 225.4 of 14858.9 um2, 1.52% of the standard-cell area
 
 and at 937.5 MHz::
 
-  SS latest sink      266.9 ps  g_bank[8].u_bank.write_debit$_DFF_P_/CLK
-  SS earliest sink    210.7 ps  g_bank[12].u_bank.u_memory.u_macro/clk
-  SS skew              56.3 ps with the SRAMs, 33.4 ps flops only
-  TT latest sink      205.3 ps  g_bank[0].u_bank.write_debit$_DFF_P_/CLK
-  TT earliest sink    160.1 ps  g_half[0].u_source_rr.u_demand.u_macro/wclk
-  TT skew              45.2 ps with the SRAMs, 25.2 ps flops only
-  FF latest sink      174.3 ps  g_bank[0].u_bank.write_debit$_DFF_P_/CLK
-  FF earliest sink    132.3 ps  g_half[0].u_source_rr.u_demand.u_macro/wclk
-  FF skew              42.0 ps with the SRAMs, 23.4 ps flops only
+  SS latest sink      273.5 ps  g_bank[2].u_bank.read_delta[62]$_DFF_P_/CLK
+  SS earliest sink    211.6 ps  g_half[1].u_source_rr.u_demand.u_macro/rclk
+  SS skew              62.0 ps with the SRAMs, 34.4 ps flops only
+  TT latest sink      208.2 ps  g_bank[2].u_bank.write_half$_DFF_P_/CLK
+  TT earliest sink    160.7 ps  g_half[1].u_source_rr.u_demand.u_macro/rclk
+  TT skew              47.6 ps with the SRAMs, 23.6 ps flops only
+  FF latest sink      174.7 ps  g_bank[2].u_bank.write_half$_DFF_P_/CLK
+  FF earliest sink    132.7 ps  g_half[0].u_source_rr.u_demand.u_macro/rclk
+  FF skew              42.0 ps with the SRAMs, 22.5 ps flops only
 
-  Hold buffers: 2213 cells, 177.4 of 14600.4 um2, 1.22% of the standard-cell area
+  Hold buffers: 2703 cells, 220.3 of 14724.6 um2, 1.50% of the standard-cell area
 
 The SRAM clock pins are tapped ahead of the flops on purpose, since the
 SRAM inputs need 50 ps of hold: about 30 ps at 937.5 MHz and 15 ps in the
@@ -210,22 +212,22 @@ Grade ``ecs_g1000``:
 ====================  =========  =========  ==========  ==========  ==========
 Port                  Direction  Registers  SS (ps)     TT (ps)     FF (ps)
 ====================  =========  =========  ==========  ==========  ==========
-``crd_data[47:0]``    out        48         256 to 263  199 to 206  168 to 176
-``crd_ready``         in         61         256 to 263  199 to 206  168 to 176
-``crd_valid``         out        1          257 to 257  200 to 200  169 to 169
-``depth_data[63:0]``  in         64         257 to 265  201 to 208  172 to 177
-``depth_ready``       out        1          260 to 260  202 to 202  172 to 172
-``depth_valid``       in         64         257 to 265  201 to 208  172 to 177
-``req0_data[47:0]``   in         58         255 to 256  198 to 199  167 to 169
-``req0_ready``        out        1          256 to 256  199 to 199  168 to 168
-``req0_valid``        in         62         253 to 256  196 to 199  166 to 169
-``req1_data[47:0]``   in         58         255 to 256  198 to 199  167 to 169
-``req1_ready``        out        1          256 to 256  199 to 199  168 to 168
-``req1_valid``        in         62         255 to 256  198 to 199  167 to 169
-``rst_n``             in         5          256 to 269  199 to 209  168 to 177
-``scan_en``           in         18506      250 to 286  193 to 220  161 to 185
-``scan_in[15:0]``     in         16         264 to 272  203 to 212  171 to 180
-``scan_out[15:0]``    out        16         255 to 271  196 to 209  165 to 177
+``crd_data[47:0]``    out        48         251 to 252  194 to 196  164 to 166
+``crd_ready``         in         61         246 to 252  191 to 196  162 to 166
+``crd_valid``         out        1          251 to 251  194 to 194  164 to 164
+``depth_data[63:0]``  in         64         247 to 258  193 to 200  164 to 168
+``depth_ready``       out        1          248 to 248  194 to 194  165 to 165
+``depth_valid``       in         64         247 to 258  193 to 200  164 to 168
+``req0_data[47:0]``   in         58         246 to 248  191 to 193  161 to 164
+``req0_ready``        out        1          247 to 247  193 to 193  164 to 164
+``req0_valid``        in         62         246 to 248  191 to 193  161 to 164
+``req1_data[47:0]``   in         58         246 to 248  191 to 193  161 to 164
+``req1_ready``        out        1          247 to 247  193 to 193  164 to 164
+``req1_valid``        in         62         246 to 248  191 to 193  161 to 164
+``rst_n``             in         5          247 to 251  193 to 194  164 to 165
+``scan_en``           in         18506      245 to 270  186 to 206  153 to 172
+``scan_in[15:0]``     in         16         252 to 262  193 to 199  160 to 166
+``scan_out[15:0]``    out        16         246 to 267  191 to 202  161 to 169
 ====================  =========  =========  ==========  ==========  ==========
 
 At 937.5 MHz:
@@ -235,34 +237,37 @@ At 937.5 MHz:
 ====================  =========  =========  ==========  ==========  ==========
 Port                  Direction  Registers  SS (ps)     TT (ps)     FF (ps)
 ====================  =========  =========  ==========  ==========  ==========
-``crd_data[47:0]``    out        48         238 to 243  184 to 188  155 to 158
-``crd_ready``         in         61         238 to 246  184 to 191  154 to 161
-``crd_valid``         out        1          238 to 238  184 to 184  155 to 155
-``depth_data[63:0]``  in         64         242 to 260  187 to 201  158 to 169
-``depth_ready``       out        1          256 to 256  200 to 200  169 to 169
-``depth_valid``       in         64         242 to 260  187 to 201  158 to 169
-``req0_data[47:0]``   in         58         237 to 239  184 to 186  155 to 157
-``req0_ready``        out        1          238 to 238  184 to 184  156 to 156
-``req0_valid``        in         62         237 to 239  184 to 186  155 to 157
-``req1_data[47:0]``   in         58         238 to 242  184 to 187  156 to 158
-``req1_ready``        out        1          238 to 238  184 to 184  156 to 156
-``req1_valid``        in         62         238 to 242  184 to 187  156 to 158
-``rst_n``             in         5          238 to 256  184 to 200  155 to 169
-``scan_en``           in         18506      234 to 267  180 to 205  151 to 174
-``scan_in[15:0]``     in         16         243 to 250  184 to 193  153 to 163
-``scan_out[15:0]``    out        16         241 to 259  184 to 198  153 to 165
+``crd_data[47:0]``    out        48         247 to 249  191 to 193  161 to 163
+``crd_ready``         in         61         247 to 250  191 to 193  161 to 163
+``crd_valid``         out        1          248 to 248  191 to 191  161 to 161
+``depth_data[63:0]``  in         64         246 to 260  191 to 202  161 to 172
+``depth_ready``       out        1          249 to 249  192 to 192  162 to 162
+``depth_valid``       in         64         246 to 260  191 to 202  161 to 172
+``req0_data[47:0]``   in         58         243 to 250  189 to 193  160 to 163
+``req0_ready``        out        1          242 to 242  189 to 189  160 to 160
+``req0_valid``        in         62         242 to 250  188 to 193  159 to 163
+``req1_data[47:0]``   in         58         243 to 250  189 to 193  160 to 163
+``req1_ready``        out        1          242 to 242  189 to 189  160 to 160
+``req1_valid``        in         62         242 to 250  188 to 193  159 to 163
+``rst_n``             in         5          242 to 249  189 to 192  160 to 162
+``scan_en``           in         18506      239 to 274  185 to 208  152 to 175
+``scan_in[15:0]``     in         16         252 to 261  191 to 195  157 to 160
+``scan_out[15:0]``    out        16         243 to 267  185 to 204  153 to 172
 ====================  =========  =========  ==========  ==========  ==========
 
-Against release 1.6 (``port_registers_change.txt``), the ranges at SS
-moved by up to 14 ps (``scan_en``, whose registers are every flop). In the grade ``crd_*`` went from 256 to 269 ps to
-256 to 263 ps, ``req*`` from 263 to 265 ps to 253 to 256 ps, ``depth_*``
-from 254 to 263 ps to 257 to 265 ps, and ``rst_n`` from 257 to 269 ps to
-256 to 269 ps.
-At 937.5 MHz ``crd_*`` stayed at 238 to 247 ps, ``req*`` went from 237 to
-239 ps to 237 to 242 ps, ``depth_*`` from 244 to 265 ps to 242 to 260 ps,
-``depth_ready`` from 247 to 256 ps, and ``rst_n`` from 237 to 247 ps to 238
-to 256 ps. The TT and FF columns moved alike. A neighbour must take its
-budget from the table of release 1.7 of the grade it meets.
+Against release 1.7 (``port_registers_change.txt``), the ranges at SS
+moved by up to 18 ps. In the grade they moved earlier: ``crd_*`` from 256
+to 263 ps to 246 to 252 ps, ``req*`` from 253 to 256 ps to 246 to 248 ps,
+``depth_*`` from 257 to 265 ps to 247 to 258 ps, and ``rst_n`` from 256 to
+269 ps to 247 to 251 ps. At 937.5 MHz they moved later: ``crd_*`` from
+238 to 246 ps to 247 to 250 ps, ``req*`` from 237 to 242 ps to 242 to
+250 ps, ``depth_*`` from 242 to 260 ps to 246 to 260 ps, while
+``depth_ready`` went from 256 to 249 ps and ``rst_n`` from 238 to 256 ps
+to 242 to 249 ps. The TT and FF columns moved alike. A neighbour must take
+its budget from the table of release 1.8 of the grade it meets.
+
+In release 1.7, against release 1.6, the ranges at SS had moved by up to
+14 ps (``scan_en``, whose registers are every flop).
 
 In release 1.6, against release 1.4, the ranges at SS of the grade had
 moved later: ``crd_*`` from 238 to 247 ps to 256

@@ -42,6 +42,8 @@ Run  Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)  No
 30   sign-off    +28.0      0         +9.1 FF    0         0      26,996      ``30_release.rst``
 31   sign-off    +70.1      0         +8.3 FF    0         0      26,960      ``31_power.rst``
 32   sign-off    +70.1      0         +8.3 FF    0         0      26,960      ``32_release.rst``
+33   sign-off    +63.4      0         +7.3 FF    0         0      27,084      ``33_stop.rst``
+34   simulation  n/a        n/a       n/a        n/a       n/a    n/a         ``34_interface.rst``
 ===  ==========  =========  ========  =========  ========  =====  ==========  ====================
 
 Runs 1 and 2 used the units before they were committed, with
@@ -122,3 +124,9 @@ both grades again. Their rows are the 937.5 MHz layout; the 1.0 GHz layout
 gave +23.9 ps of setup slack, +11.0 ps of hold at FF and 27,281 um2 in
 both. Run 31 is the development, with whole sign-off runs of both grades.
 Run 32 is one ``make signoff`` of commit ``7b6eba4``.
+
+Run 33 is the development of release 1.8, which holds the class pick from
+the second cycle after a stop's report, with whole sign-off runs of both
+grades. Its row is the 937.5 MHz layout. Run 34 is no flow run: directed
+benches outside the repository measured the figures of the interface's
+port rates, request timing and configuration items.
