@@ -884,7 +884,8 @@ Eleventh review
 ---------------
 
 Release 1.7 was read against requirement 5 cycle by cycle, and the change
-of release 1.8 was reviewed with it (R11-1).
+of release 1.8 was reviewed with it (R11-1). The interface specification
+was read against directed runs of release 1.7 (R11-2 and R11-3).
 
 .. list-table::
    :header-rows: 1
@@ -908,4 +909,25 @@ of release 1.8 was reviewed with it (R11-1).
        and the class pick leaves out a queue whose line is high
        (specification, Release 1.8). Un-stops keep their latencies. The
        stop path is timed on its own in the final check at SS, TT and FF.
-     - ``stop_latency`` (fails on the RTL of release 1.7), final check
+     - ``stop_latency`` (fails on the RTL of release 1.7), ``make
+       stop-queues`` on all 256 queues and its bad twin, final check
+   * - R11-2
+     - The interface promised every backlogged port its rate up to one
+       credit per cycle over the block and 0.875 in a half. Ports 2m and
+       2m + 1 alone at 2048 each took 1171 and 1170 credits in 8192
+       cycles, since the pair's four credits in process hold it to four
+       credits in 14 cycles or more.
+     - minor
+     - The interface gives the pair's ceiling, 728 in the rate fields,
+       from four places each taken again within 45 cycles, derived for a
+       half with no request in progress.
+     - run 34
+   * - R11-3
+     - The interface held one half alone to about 0.92 credits per cycle
+       however high its rates, and left open when a request counts at the
+       latest. With demand loaded ahead one half gives 1.0000.
+     - minor
+     - The interface gives one half's figures with their conditions, and
+       a request's latest cycle (a + 8) for an idle half, naming the
+       condition that leaves the wait open.
+     - run 34

@@ -300,8 +300,8 @@ Reset and test
 Spare cells
 -----------
 
-Release 1.7 holds 124 clusters of spare cells at 937.5 MHz (1,860 cells)
-and 127 in the grade (1,905 cells), named ``spare_c000_*`` upwards, placed
+Release 1.8 holds 125 clusters of spare cells at 937.5 MHz (1,875 cells)
+and 126 in the grade (1,890 cells), named ``spare_c000_*`` upwards, placed
 on the routed layout by the plan of release 1.2 where a site is free, with
 more clusters where a kind is still beyond the plan's cover.
 Their names and places differ from those of earlier releases and from
@@ -313,7 +313,7 @@ TIELOx1, all RVT. Every input of a cluster is on the net
 dont_touch and locked in the delivered database. The DEF and the netlist
 carry no such flag, so a flow at the top that reads them must keep
 ``spare_*`` out of its optimization and its sweep. Every kind lies within
-23.8 um of every standard cell at 937.5 MHz, and within 24.9 um in the
+24.7 um of every standard cell at 937.5 MHz, and within 24.9 um in the
 grade.
 
 The spare flops and clock gates have their clock pins tied low. They are
@@ -333,7 +333,7 @@ Known limits
   ``req*_data[31:16]`` and ``req*_data[47:45]``) are not read.
 - The reference pins of the delivered SDCs are picked on the final
   extraction, which is the sign-off command's, and they are the registers
-  that sign-off picked at SS, TT and FF in release 1.6's run. Another
+  that sign-off picks at SS, TT and FF on the same layout. Another
   extraction of the same layout can place another register equally near
   the mean.
 - The Liberty models are written by OpenROAD, which sets the derates aside
