@@ -13,7 +13,12 @@ clocks, is built by the whole flow in both grades, ``make RELEASE=1.7`` in
 grade's layout in release 1.6 in ``signoff/frozen/``, which sign-off's
 frozen check also reads, so that it needs no older release built first.
 ``make frozen-views RELEASE=1.6`` writes the views again from a build of
-release 1.6 and fails where they differ. ``rtl/``, ``sim/``, ``tb/``, ``model/`` and
+release 1.6 and fails where they differ. Release 1.8, which holds the
+class pick from the second cycle after a stop's report, is built the same
+way on the same views, in ``build/ecs-1.8`` and ``build/ecs_g1000-1.8``,
+and compares its port registers with the tables of release 1.7 that
+``make frozen-views RELEASE=1.7`` (with ``GRADE=g1000`` for the grade)
+wrote. No ECO script or patch was made for it. ``rtl/``, ``sim/``, ``tb/``, ``model/`` and
 ``design.json`` hold the newest release. Each change has a folder here,
 named after the release that it makes:
 
