@@ -24,7 +24,8 @@ clock tree, so each has its own views and its own latency at the port
 registers (tables below), and each moved against release 1.7. ``make
 signoff`` of a clean checkout builds both grades, fills both hand-off
 folders and signs off both with the locked bench and model. The figures
-here are those of the development builds of run 33 (commit ``5d37e7f``).
+here are those of that run (run 35 in runs/, commit ``5d37e7f``), equal to
+the development builds of run 33.
 ``make signoff RELEASE=1.7``, ``1.6``, ``1.5``, ``1.4``, ``1.3``, ``1.2``,
 ``1.1`` and ``1.0`` still build and sign off older releases.
 
@@ -342,5 +343,5 @@ Known limits
   from that input's worst slack, and adds an early copy of each
   clock-to-output arc under an ``sdf_cond``. The inputs then meet flat
   timing of the final layout exactly. The outputs, derated by the top,
-  differ by up to 2.2 ps, optimistic at max and pessimistic at min.
+  differ by up to 2.24 ps, optimistic at max and pessimistic at min.
   ``make handoff-correlation`` holds every group within 3 ps.

@@ -44,6 +44,7 @@ Run  Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)  No
 32   sign-off    +70.1      0         +8.3 FF    0         0      26,960      ``32_release.rst``
 33   sign-off    +63.4      0         +7.3 FF    0         0      27,084      ``33_stop.rst``
 34   simulation  n/a        n/a       n/a        n/a       n/a    n/a         ``34_interface.rst``
+35   sign-off    +63.4      0         +7.3 FF    0         0      27,084      ``35_release.rst``
 ===  ==========  =========  ========  =========  ========  =====  ==========  ====================
 
 Runs 1 and 2 used the units before they were committed, with
@@ -130,3 +131,7 @@ the second cycle after a stop's report, with whole sign-off runs of both
 grades. Its row is the 937.5 MHz layout. Run 34 is no flow run: directed
 benches outside the repository measured the figures of the interface's
 port rates, request timing and configuration items.
+Run 35 is one ``make signoff`` of commit ``5d37e7f``, started again once
+in the same checkout after its recipe was terminated. Runs 33 and 35 give
++22.4 ps of setup slack, +5.9 ps of hold at FF and 27,218 um2 for the
+1.0 GHz layout.

@@ -6,14 +6,99 @@ It issues 512-byte credits for the 256 egress queues of one egress core
 cycle, through a two-level token-bucket shaper and a weighted round-robin over
 the sources. It is one flat ASAP7 block, `ecs`, with twenty SRAM macros, in
 two timing grades of one design on one outline, pin plan and power mesh:
-`ecs` at 937.5 MHz and `ecs_g1000` at 1.0 GHz. Release 1.7 signs off both.
+`ecs` at 937.5 MHz and `ecs_g1000` at 1.0 GHz. Release 1.8 signs off both.
 
-![routed layout of the 1.0 GHz grade, release 1.7](doc/layout_g1000_routed.png)
+![routed layout of the 1.0 GHz grade, release 1.8](doc/layout_g1000_routed.png)
+
+## Release 1.8
+
+Release 1.8 is commit `5d37e7f`. It mends the stop latency of
+requirement 5 in both grades:
+
+- A report over the stop threshold, accepted in cycle a, now holds the
+  queue's picks from a + 2, the second cycle after the report register,
+  and its last credit is offered in a + 5 at the latest. Release 1.7 still
+  picked the queue in a + 2, because the class pick read only the stop
+  flops, which rate adaptation writes a cycle after its decision. Each of
+  the eight decision registers now decodes its stop onto one line per
+  queue, and the class pick leaves such a queue out. A queue-state write
+  takes the same registers. Un-stops keep their latencies.
+- The locked bench checks the new timing on queue 43, and the project's
+  own bench (`make stop-queues`, in CI) stops each of the 256 queues by a
+  report and by a queue-state write on the queue's own pick cadence. Its
+  bad twin, the mutant of the stop decoder that sign-off's draw left
+  alive, fails on queues 160 to 191 alone, and on the RTL of release 1.7
+  the bench fails on all 256 queues.
+- Both grades are built again by the whole flow on the outline, pins, pin
+  order, ports and M8/V8/M9 mesh of release 1.6, as release 1.7 was, and
+  the frozen check finds them unchanged. The stop path, the timing risk
+  that the requirements name, is reported on its own by the final check:
+  +123.5 ps at SS at 937.5 MHz and +71.9 ps at 1.0 GHz, with OCV.
+- The interface specification gains a port pair's rate ceiling (728), one
+  half's figures under arriving requests, the latest cycle from which a
+  request counts where one exists, and when weight, scale, queue-state and
+  read operations act (run 34).
+
+Register 0x0F0 still reads 0x0EC5_0104, which names the register map of
+release 1.4, so software cannot tell 1.8 apart by it. Release 1.8 is known
+by its commit and its final DEFs: `4a653080...` at 937.5 MHz and `6103dc1e...`
+at 1.0 GHz.
+
+Run 33 (`runs/33_stop.rst`) records the fault, the change and the
+development builds. One `make signoff` on a clean checkout of `5d37e7f`,
+with an empty build folder, built both layouts with those checksums, wrote
+both grades' hand-off views, gave SIGNOFF PASS under the release bars for
+`signoff/ecs-1.8.toml` and `signoff/ecs_g1000-1.8.toml`, passed the
+project's checks on both layouts and passed the seed sweep. Its recipe was
+terminated once, while the first sign-off ran, and was started again in
+the same checkout and build folder, where make kept the layouts it had
+built. That is run 35 (`runs/35_release.rst`), from which every figure
+below comes. SRAM figures rest on the macros'
+typical-only views and are estimates.
+
+Closed: the stop latency of requirement 5 in both grades (review R11-1)
+and the nine items on the interface specification. Open: the weaknesses
+under Status, the new mutant survivor among them.
+
+| Target | Limit | `ecs`, 937.5 MHz | `ecs_g1000`, 1.0 GHz | Source |
+|---|---|---|---|---|
+| Stop to pick (requirement 5) | no pick from the second cycle after the report register | none from a + 2, on every queue, by report and by queue-state write | the same | bench `stop_latency`, `make stop-queues` |
+| Stop path at SS, 5% OCV | the grade's period | setup slack +123.5 ps | +71.9 ps | final check |
+| Power at SS, workload | 80 mW and 86 mW (61.2 and 65.0 in 1.7) | 61.0 mW, of which SRAMs 46.3 mW | 65.3 mW, SRAMs 49.2 mW | sign-off |
+| Power at SS, half load and idle | none | 61.3 and 54.5 mW | 65.6 and 58.3 mW | `make power-report` |
+| SRAM clock edges outside access cycles | none | 0 of 24 ports | 0 of 24 ports | `make sram-clock` |
+| Clock at SS (0.63 V, 100 C, 5% OCV) | the grade's period | setup slack +63.4 ps, TNS 0 | +22.4 ps, TNS 0 | sign-off |
+| Hold, SS and FF | 0 ps, 8 ps uncertainty | +16.4 ps at SS, +7.3 ps at FF | +20.5 ps, +5.9 ps | sign-off |
+| Input and output budgets | 425 / 530 ps from the mean clock arrival | met; port register skew 12.4 ps | met; 10.7 ps | sign-off |
+| Insertion delay, every flop and SRAM clock pin | 350 ps or less | 273.5 ps (SS) | 269.6 ps | latency report |
+| Skew, macros included | 80 ps or less | 62.0 ps (SS), 34.4 ps flops only | 42.9 ps, 24.5 ps | latency report |
+| SRAM lead, flop mean less SRAM mean, SS | the grade's, 30 and 15 ps | 29.3 ps (31.8 in 1.7) | 15.1 ps (16.9) | latency report |
+| Clock slew at every pin of the tree, both modes, SS, TT and FF | 10% of the period | 80.6 ps (SS) | 73.2 ps | `make clock-slew` |
+| Hold buffers | under 10% of cell area | 1.50% | 1.52% | latency report |
+| SLVT cells | 35% or less | 6.6% | 8.0% | `make cell-report` |
+| Static IR drop | 3% per rail | 1.56% | 1.66% | sign-off |
+| Spare cells | about 1 to 2% of the cell area, every kind within 25 um | 1,875 free; within 24.7 um | 1,890 free; within 24.9 um | `make spare-report` |
+| Hand-off models against flat timing, per port group, SS, TT and FF | a few ps (3 ps) | 2.23 ps at most | 2.24 ps at most | `make handoff-correlation` |
+| Sustained credits per cycle, every queue backlogged | 1.0 | 1.0000 | 1.0000 | bench `workload` |
+| Credits per cycle, 512-byte requests over the banks in turn, and to random queues | 1.0 (own goal) | 1.0000 and 1.0000 | 1.0000 and 1.0000 | bench `single`, `uniform` |
+| Utilization | 52% at the floorplan | 58.0% routed | 58.3% routed | cell report |
+| Scan shift, 16 chains at 100 MHz | every chain | 16 of 16, 1,156 or 1,157 flops each | the same | `make scan-shift` |
+| Four-state reset, RTL and routed netlist | no unknown control output | pass | pass | `make reset-x`, `make reset-x-netlist` |
+| Seed sweep, every run of the bench list | seeds 1 to 450 pass | 5,400 of 5,400 (run 35) | | `make seed-sweep` |
+| Cells | the locked ceiling 98,000 | 83,593, 18,506 registers | 84,088 | sign-off |
+| Coverage and mutants | 90% / 90%, 26 of 30 and 14 of 20 | 100% lines, 99.4% branches; 28 of 30 and 19 of 20 | the same | sign-off |
+
+The bench figures come from sign-off's runs of the bench list, which are
+the same for both grades, and so are the bench's bounds. The table of
+clock latency at each port register, for the neighbours' budgets, is in
+`doc/integration.rst` for each grade with its change against release 1.7.
+
+![routed layout of the 937.5 MHz grade, release 1.8](doc/layout_routed.png)
 
 ## Release 1.7
 
-Release 1.7 is commit `7b6eba4`. It cuts the power of both grades with the
-function unchanged:
+Release 1.7 is commit `7b6eba4` (run 32, `runs/32_release.rst`). It cut
+the power of both grades with the function unchanged:
 
 - Every SRAM clock pin is behind a clock gate in its wrapper, enabled by its
   port's access (`ce` for a bank, `ren` for the read clock, `wen` for the
@@ -47,52 +132,13 @@ and its final DEFs: `fd812f21...` at 937.5 MHz and `ca28fca4...` at 1.0 GHz.
 
 Run 31 (`runs/31_power.rst`) records where the power went, the change and
 the development builds. One `make signoff` on a clean checkout of
-`7b6eba4`, with an empty build folder, built both layouts with those
-checksums, wrote both grades' hand-off views, gave SIGNOFF PASS under the
-release bars for `signoff/ecs-1.7.toml` and `signoff/ecs_g1000-1.7.toml`,
-passed the project's checks on both layouts and passed the seed sweep. That
-is run 32 (`runs/32_release.rst`, 177 minutes), from which every figure
-below comes. SRAM figures rest on the macros' typical-only views and are
-estimates.
-
-Closed: the power targets and the four findings of the review of release
-1.6 that this release could close (R10-1 to R10-3, and R10-5 for the change
-itself, `doc/design_review.rst`). Open: the weaknesses under Status, R10-4
-among them.
-
-| Target | Limit | `ecs`, 937.5 MHz | `ecs_g1000`, 1.0 GHz | Source |
-|---|---|---|---|---|
-| Power at SS, workload | 80 mW and 86 mW (106.6 and 114.6 in 1.6) | 61.2 mW, of which SRAMs 46.3 mW | 65.0 mW, SRAMs 49.2 mW | sign-off |
-| Power at SS, half load and idle | none | 61.5 and 54.7 mW (106.5 and 104.8 in 1.6) | 65.3 and 58.0 mW (114.4 and 112.6) | `make power-report` |
-| SRAM clock edges outside access cycles | none | 0 of 24 ports | 0 of 24 ports | `make sram-clock` |
-| Clock at SS (0.63 V, 100 C, 5% OCV) | the grade's period | setup slack +70.1 ps, TNS 0 | +23.9 ps, TNS 0 | sign-off |
-| Hold, SS and FF | 0 ps, 8 ps uncertainty | +24.0 ps at SS, +8.3 ps at FF | +22.8 ps, +11.0 ps | sign-off |
-| Input and output budgets | 425 / 530 ps from the mean clock arrival | met; port register skew 12.0 ps | met; 10.7 ps | sign-off |
-| Insertion delay, every flop and SRAM clock pin | 350 ps or less | 266.9 ps (SS) | 286.0 ps | latency report |
-| Skew, macros included | 80 ps or less | 56.3 ps (SS), 33.4 ps flops only | 44.4 ps, 36.0 ps | latency report |
-| SRAM lead on the flop mean, SS | the grade's, 30 and 15 ps | 31.2 ps (27.3 in 1.6) | 16.2 ps (15.8) | final check |
-| Clock slew at every pin of the tree, both modes, SS, TT and FF | 10% of the period | 74.4 ps (SS) | 74.4 ps | `make clock-slew` |
-| Hold buffers | under 10% of cell area | 1.22% | 1.61% | latency report |
-| SLVT cells | 35% or less | 7.6% | 4.0% | `make cell-report` |
-| Static IR drop | 3% per rail | 1.57% | 1.67% | sign-off |
-| Spare cells | about 1 to 2% of the cell area, every kind within 25 um | 1,860 free; within 23.8 um | 1,905 free; within 24.9 um | `make spare-report` |
-| Hand-off models against flat timing, per port group, SS, TT and FF | a few ps (3 ps) | 1.52 ps at most | 1.83 ps at most | `make handoff-correlation` |
-| Sustained credits per cycle, every queue backlogged | 1.0 | 1.0000 | 1.0000 | bench `workload` |
-| Credits per cycle, 512-byte requests over the banks in turn, and to random queues | 1.0 (own goal) | 1.0000 and 1.0000 | 1.0000 and 1.0000 | bench `single`, `uniform` |
-| Utilization | 52% at the floorplan | 57.7% routed | 58.4% routed | cell report |
-| Scan shift, 16 chains at 100 MHz | every chain | 16 of 16, 1,156 or 1,157 flops each | the same | `make scan-shift` |
-| Four-state reset, RTL and routed netlist | no unknown control output | pass | pass | `make reset-x`, `make reset-x-netlist` |
-| Seed sweep, every run of the bench list | seeds 1 to 450 pass | 5,400 of 5,400 (run 32) | | `make seed-sweep` |
-| Cells | the locked ceiling 98,000 | 83,391, 18,506 registers | 86,230 | sign-off |
-| Coverage and mutants | 90% / 90%, 26 of 30 and 14 of 20 | 100% lines, 99.4% branches; 29 of 30 and 19 of 20 | the same | sign-off |
-
-The bench figures come from sign-off's runs of the bench list, which are
-the same for both grades, and so are the bench's bounds (the port rates and
-class waits of release 1.6, `runs/30_release.rst`). The table of clock
-latency at each port register, for the neighbours' budgets, is in
-`doc/integration.rst` for each grade with its change against release 1.6.
-
-![routed layout of the 937.5 MHz grade, release 1.7](doc/layout_routed.png)
+`7b6eba4` gave SIGNOFF PASS under the release bars for both grades, at
+61.2 and 65.0 mW (106.6 and 114.6 mW in release 1.6), with the project's
+checks and the seed sweep passing (run 32, `runs/32_release.rst`, 177
+minutes, which gives its whole target table). Release 1.8 keeps all of
+this. `make signoff RELEASE=1.7` builds both 1.7 layouts from the sources
+that the reverse patch of `eco/release_1_8` gives and signs them off with
+`signoff/ecs-1.7.toml` and `signoff/ecs_g1000-1.7.toml`.
 
 ## Release 1.6
 
@@ -105,8 +151,8 @@ and `make seed-sweep` joined the project checks. Both grades kept the final
 DEFs of releases 1.4 (`ea50bfe3...`) and 1.5 (`eeb44d72...`), and signed
 off at 106.6 and 114.6 mW. `make signoff RELEASE=1.6` builds both again,
 signs them off with `signoff/ecs-1.6.toml` and `signoff/ecs_g1000-1.6.toml`
-and checks the committed views of its layouts that release 1.7 reads
-(`make frozen-views`).
+and checks the committed views of its layouts that releases 1.7 and 1.8
+read (`make frozen-views`).
 
 ## Release 1.5, the 1.0 GHz grade
 
@@ -189,18 +235,24 @@ give.
 
 ## Status
 
-Signed off: release 1.7 gives SIGNOFF PASS under the release bars for both
+Signed off: release 1.8 gives SIGNOFF PASS under the release bars for both
 grades, and the project's checks and the seed sweep pass on both layouts
-(run 32). Both grades meet their power targets. No target is open, and
-nothing is pending. The clean checkout of run 32 had no locked files
-beside it, so sign-off's lock check had nothing to compare there; in the
-project's checkout `signoff lock` passes. CI (`make ci` on a clean clone
-with an empty home) passed 19 of 19 steps at `7b6eba4` in 21 minutes,
-beside the release run.
+(run 35). Both grades meet every target above. No target is
+open, and nothing is pending. The clean checkout of the release run had no
+locked files beside it, so sign-off's lock check had nothing to compare
+there; in the project's checkout `signoff run --only lock` passes. CI
+(`make ci` on a clean clone with an empty home) passed 21 of 21 steps at
+`5d37e7f` and again at `fa47f3b`, beside the release run.
 
 Weaknesses that stay listed:
 
-- One mutant of the sign-off draw survives: the reservation arbiter of the
+- A mutant of the new stop decoder survives the sign-off draw: bit 1 of
+  group 5's decision register inverted in its compare, which moves the
+  a + 2 hold of queues 160 to 191 onto other queues of the group. The
+  locked bench stops queue 43 alone. `make stop-queues-bad` shows that the
+  project's stop bench catches it on exactly those queues, but sign-off's
+  draw runs only the locked bench list, so its figure stays at 28 of 30.
+- Another mutant of the sign-off draw survives: the reservation arbiter of the
   south source round-robin that skips bank 11 after its last grant. It
   changes only timings under load that the interface leaves free. The
   other survivor, the reset term of bank 8's read enable, is argued in
@@ -228,18 +280,24 @@ Weaknesses that stay listed:
   which was not looked into, and the power report's annotation bar was
   only seen passing (100% of pins).
 - The hand-made mutants of the testbench notes were not run again on the
-  RTL of release 1.7, whose change touches only the SRAM wrappers.
-- `make signoff RELEASE=1.6` was not run with the scripts of release 1.7.
-  `make RELEASE=1.4 final` with them gave release 1.4's final DEF again,
-  and `make frozen-views RELEASE=1.6` matched the committed views on
-  builds of both 1.6 layouts, but the grade's layout was not rebuilt.
+  RTL of releases 1.7 and 1.8. The port-view mutant is the seed sweep's
+  bad twin, which still fails `stop_latency` on every seed.
+- `make signoff RELEASE=1.7` and `RELEASE=1.6` were not run with the
+  scripts of release 1.8. `make RELEASE=1.7 final` in both grades with
+  them gave release 1.7's final DEFs again, from which `make frozen-views
+  RELEASE=1.7` wrote the port register tables that release 1.8 compares
+  with.
+- The pair ceiling of the interface (728) and the latest cycle from which a
+  request counts are derived for a half with no request in progress;
+  under arriving requests they rest on runs only (run 34).
 - The ECO stage keeps the router's extraction, 2 to 12 ps pessimistic on
   internal paths and not on input ports (`eco/README.rst`).
 - With every backlogged port in one half the block gives 1.0 credits per
   cycle with the demand loaded ahead, about 0.90 while 4 KB requests keep
   raising new demand in the half and 0.76 to 0.875 with 512-byte requests
   offered in every cycle, and each port its rate only up to 0.875 credits
-  per cycle for the half (interface specification, port rates).
+  per cycle for the half and 728 in the rate fields for a port pair
+  (interface specification, port rates).
 - Release 1.4 was asked for as an ECO on release 1.3 and was built by the
   whole flow instead (run 21, review R7-13). The grade is built by the
   whole flow too, so a neighbour that serves both grades must take each
@@ -259,11 +317,11 @@ Weaknesses that stay listed:
 ## Hand-off
 
 `make signoff` builds both grades from a clean checkout and fills
-`build/ecs-1.7/handoff/` (937.5 MHz) and `build/ecs_g1000-1.7/handoff/`
+`build/ecs-1.8/handoff/` (937.5 MHz) and `build/ecs_g1000-1.8/handoff/`
 (1.0 GHz) with the routed database, DEF, GDS, final netlist, LEF, Liberty
 at SS, TT and FF written from the final extraction, that SPEF, stand-alone
 SDCs of both modes, the latency report, the port register table and its
-comparison with release 1.6. It then runs the sign-off command with
+comparison with release 1.7. It then runs the sign-off command with
 `--release` on both grades and the project's checks on both, the SRAM clock
 check, the power report and the seed sweep among them. `doc/integration.rst`
 describes each file and what integration needs to know.
@@ -281,7 +339,7 @@ describes each file and what integration needs to know.
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, final and hand-off scripts (OpenROAD Tcl) |
 | `tools/` | synthesis script, tool invocation and tool versions |
 | `scripts/` | the project's own checks, the ECO edit list, the reverse patches, the source copy of an older release, the grade's design description, path classes and pictures |
-| `signoff/` | sign-off configurations and locked limits of both grades, and the views of release 1.6 that release 1.7 is checked against |
+| `signoff/` | sign-off configurations and locked limits of both grades, the views of release 1.6 that releases 1.7 and 1.8 are checked against, and the port register tables of release 1.7 |
 | `runs/` | table and records of the runs |
 
 ## Tools
@@ -294,12 +352,12 @@ design off), OpenROAD, KLayout, Verilator and the tools listed in
 
     make ci
 
-It runs, on the sources of release 1.7 as `rtl/`, `tb/` and `model/` hold
+It runs, on the sources of release 1.8 as `rtl/`, `tb/` and `model/` hold
 them, the lock, design, testbench, coverage and mutant checks of the
-sign-off command (`signoff/ecs-1.7.toml`), the seed sweep on seeds 1 to 3
-and the four-state reset simulation of the RTL with its bad twin, and the
-stop latency bench of every queue with its bad twin; and, for
-release 1.0 from its reverse-patched sources and for both grades of
-release 1.7, the flow through placement with the floorplan and scan check,
-the equivalence proof of the placed netlist against the RTL and the early
-sign-off on the placed database.
+sign-off command (`signoff/ecs-1.8.toml`), the seed sweep on seeds 1 to 3,
+the four-state reset simulation of the RTL with its bad twin, and the stop
+latency bench of every queue with its bad twin; and, for release 1.0 from
+its reverse-patched sources and for both grades of release 1.8, the flow
+through placement with the floorplan and scan check, the equivalence proof
+of the placed netlist against the RTL and the early sign-off on the placed
+database.
